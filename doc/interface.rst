@@ -99,11 +99,11 @@ of each port is given in the specification (section 6).
 | ``scan_mode``      | in   | 1      |              | north   | Test clocking, bypasses reset   |
 |                    |      |        |              |         | synchronizers                   |
 +--------------------+------+--------+--------------+---------+---------------------------------+
-| ``scan_in``        | in   | 44     | ``core_clk`` | north   | Chain inputs, [8n+7:8n] for     |
-|                    |      |        | (shift)      |         | ``u_link`` n, [43:32] for the   |
+| ``scan_in``        | in   | 48     | ``core_clk`` | north   | Chain inputs, [8n+7:8n] for     |
+|                    |      |        | (shift)      |         | ``u_link`` n, [47:32] for the   |
 |                    |      |        |              |         | top                             |
 +--------------------+------+--------+--------------+---------+---------------------------------+
-| ``scan_out``       | out  | 44     | ``core_clk`` | north   | Chain outputs, bits as          |
+| ``scan_out``       | out  | 48     | ``core_clk`` | north   | Chain outputs, bits as          |
 |                    |      |        | (shift)      |         | ``scan_in``                     |
 +--------------------+------+--------+--------------+---------+---------------------------------+
 | ``phy_rxp``        | in   | 4      | analog       | south   | Serial receive, lane n in bit   |

@@ -1122,10 +1122,10 @@ ends on a synchronizer's first stage. The chains are listed below.
 | 8 per partition    | ``scan_in`` and ``scan_out`` | 8,000 registers per partition  |
 |                    | [8n+7:8n] for ``u_link`` n   |                                |
 +--------------------+------------------------------+--------------------------------+
-| 12 of the top      | ``scan_in`` and ``scan_out`` | 12,000 registers, against      |
-|                    | [43:32]                      | about 11,300 estimated from    |
-|                    |                              | 1.2 mm2 at 60% and 64 um2 per  |
-|                    |                              | register                       |
+| 16 of the top      | ``scan_in`` and ``scan_out`` | 16,000 registers, against      |
+|                    | [47:32]                      | 12,323 in the synthesized top  |
+|                    |                              | (12 chains of 1,000 were too   |
+|                    |                              | few)                           |
 +--------------------+------------------------------+--------------------------------+
 
 Shifting the longest chain takes 1,000 cycles of 20 ns, or 20 us. ``scan_en``

@@ -39,8 +39,8 @@ module rp3a_top (
 
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [43:0]  scan_in,
-  output logic [43:0]  scan_out,
+  input  logic [47:0]  scan_in,
+  output logic [47:0]  scan_out,
 
   input  logic [3:0]   phy_rxp,
   input  logic [3:0]   phy_rxn,
@@ -169,7 +169,7 @@ module rp3a_top (
   logic [7:0]        phy_rate;
   logic [3:0]        phy_power_down;
 
-  assign scan_out[43:32] = '0;
+  assign scan_out[47:32] = '0;
 
   // ==========================================================================
   // Register port

@@ -16,7 +16,7 @@ set db    [ord::get_db]
 # Chain settings
 # ------------------------------------------------------------------------------
 set first_port    32
-set chains        12
+set chains        16
 set longest_chain 1000
 set port_buffer   [$db findMaster sg13g2_buf_2]
 

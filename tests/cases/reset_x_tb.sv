@@ -51,8 +51,8 @@ module reset_x_tb;
 
   logic         scan_en       = 1'b0;
   logic         scan_mode     = 1'b0;
-  logic [43:0]  scan_in       = '0;
-  logic [43:0]  scan_out;
+  logic [47:0]  scan_in       = '0;
+  logic [47:0]  scan_out;
 
   logic [3:0]   phy_rxp       = 4'b0000;
   logic [3:0]   phy_rxn       = 4'b1111;
@@ -87,28 +87,28 @@ module reset_x_tb;
     "bb_out_valid",  "scan_out",     "u_phy.rate",   "u_phy.power_down"
   };
 
-  logic [43:0] values [SIGNALS];
+  logic [47:0] values [SIGNALS];
   int          unknown_count [SIGNALS];
   realtime     first_unknown [SIGNALS];
-  logic [43:0] first_value   [SIGNALS];
+  logic [47:0] first_value   [SIGNALS];
   int          checked_cycles;
 
   // The PHY pins are taken as the model last sampled them at a word clock edge
   function automatic void sample_outputs();
     logic [11:0] lane_control;
     lane_control = serdes_phy_pkg::lane_control_seen;
-    values[0]  = 44'(s_axi_awready);
-    values[1]  = 44'(s_axi_wready);
-    values[2]  = 44'(s_axi_bvalid);
-    values[3]  = 44'(s_axi_bresp);
-    values[4]  = 44'(s_axi_arready);
-    values[5]  = 44'(s_axi_rvalid);
-    values[6]  = 44'(s_axi_rresp);
-    values[7]  = 44'(bb_in_ready);
-    values[8]  = 44'(bb_out_valid);
+    values[0]  = 48'(s_axi_awready);
+    values[1]  = 48'(s_axi_wready);
+    values[2]  = 48'(s_axi_bvalid);
+    values[3]  = 48'(s_axi_bresp);
+    values[4]  = 48'(s_axi_arready);
+    values[5]  = 48'(s_axi_rvalid);
+    values[6]  = 48'(s_axi_rresp);
+    values[7]  = 48'(bb_in_ready);
+    values[8]  = 48'(bb_out_valid);
     values[9]  = scan_out;
-    values[10] = 44'(lane_control[7:0]);
-    values[11] = 44'(lane_control[11:8]);
+    values[10] = 48'(lane_control[7:0]);
+    values[11] = 48'(lane_control[11:8]);
   endfunction
 
   // Sampled at the falling edge, away from every launching edge
