@@ -25,6 +25,50 @@ source $::env(LAYOUT_HOOKS)
 
 set block [ord::get_db_block]
 
+# A single-strength buffer from repair drove twelve reset pins over a detour
+# around u_link1 at 4.9 ns of slew, which the estimate before routing missed.
+set_dont_use sg13g2_buf_1
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# The serial lines stay bare wires from the PHY to the pads. buffer_ports
+# leaves out ports under case analysis, so scan_mode gets its buffer by hand;
+# the stitch stage has buffered the scan chains' ports and scan_en.
+set serial_nets [get_nets -of_objects [get_ports {phy_rxp* phy_rxn* phy_txp* phy_txn*}]]
+set_dont_touch $serial_nets
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+unset_dont_touch $serial_nets
+insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets scan_mode] \
+              -buffer_name scan_mode_port -net_name scan_mode_port
+
+# phy_rst_n also reaches the PHY's own reset pin, and buffer_ports passes it by.
+set phy_reset_loads  [[[$block findBTerm phy_rst_n] getNet] getITerms]
+set phy_reset_master [[[[lindex $phy_reset_loads 0] getInst] getMaster] getName]
+if {[llength $phy_reset_loads] != 1 || ![string match sg13g2_buf* $phy_reset_master]} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets phy_rst_n] \
+                  -buffer_name phy_reset_port -net_name phy_reset_port
+}
+
+# Timing repair removes buffers it finds idle, the resets' port buffers
+# among them, so every buffer next to a port is kept.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            lappend port_buffers [$inst getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers kept: [llength $port_buffers]"
+detailed_placement
+
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
@@ -49,6 +93,15 @@ read_sdc $::env(LAYOUT_SDC)
 # in both sign-off modes, so its own paths are not timed.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# In shift the AXI ports are budgeted against core_clk, whose test clock
+# reaches the AXI registers without axi_clk's delay cells. A second, hold-only
+# budget against core_clk gives them that check here.
+set core_reference [at_mean_arrival core_clk]
+set axi_inputs     [get_ports -filter "direction == input"  s_axi_*]
+set axi_outputs    [get_ports -filter "direction == output" s_axi_*]
+set_input_delay  {*}$core_reference -min 0.000 -add_delay $axi_inputs
+set_output_delay {*}$core_reference -min 0.000 -add_delay $axi_outputs
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

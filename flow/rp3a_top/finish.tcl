@@ -12,10 +12,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set out $::env(LAYOUT_OUT)
 
 # ------------------------------------------------------------------------------
-# Layout and netlist
+# Layout, netlist and parasitics
 # ------------------------------------------------------------------------------
 write_def     $out/rp3a_top.def
 write_verilog $out/rp3a_top.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef    $out/rp3a_top.spef
 
 # ------------------------------------------------------------------------------
 # GDS

@@ -52,7 +52,29 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name blocks -macro -cells {rp3a_link serdes_phy} -grid_over_boundary
 add_pdn_connect -grid blocks -layers {TopMetal1 TopMetal2}
 
+# The routed partition obstructs TopMetal1 over its whole outline, which the
+# placement abstract read here does not. Obstructions two spacings wider than
+# each partition keep the top's TopMetal1 straps off it, and go once the grid
+# stands. The rows end 4 um from the partitions, so every rail still meets a
+# strap.
+set top1_layer [[ord::get_db_tech] findLayer TopMetal1]
+set margin     [expr {2 * [$top1_layer getSpacing]}]
+set keepouts   {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rp3a_link"} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend keepouts [odb::dbObstruction_create $block $top1_layer \
+        [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+
 pdngen
+
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 
 check_power_grid -net VDD
 check_power_grid -net VSS

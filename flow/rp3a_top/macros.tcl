@@ -25,7 +25,7 @@ foreach spot [dict get $plan macros] {
 # PHY keep-out ring and rows
 # ------------------------------------------------------------------------------
 create_blockage -region [dict get $plan phy_keepout]
-cut_rows
+cut_rows -halo_width_y 4.0
 
 # ------------------------------------------------------------------------------
 # Routing regions

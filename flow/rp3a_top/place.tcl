@@ -23,6 +23,19 @@ dict for {layer share} [dict get $plan routing_adjustment] {
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
+# Single-strength buffers from repair stretched over the partitions' edges
+set_dont_use sg13g2_buf_1
+
+# ------------------------------------------------------------------------------
+# Constants
+# ------------------------------------------------------------------------------
+# The resets of registers without one and the synchronizers' first stages
+# share one constant net from synthesis, which repair had buffered across
+# the die. Each load gets a tie cell of its own, and repair_design merges
+# the ties of neighbouring loads again.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
 # ------------------------------------------------------------------------------
 # Global placement, repair, legalization
 # ------------------------------------------------------------------------------

@@ -17,6 +17,12 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(LAYOUT_HOOKS)
+set_dont_use sg13g2_buf_1
+
+# Hold-only budget of the AXI ports against core_clk, as in shift
+set core_reference [at_mean_arrival core_clk]
+set_input_delay  {*}$core_reference -min 0.000 -add_delay [get_ports -filter "direction == input"  s_axi_*]
+set_output_delay {*}$core_reference -min 0.000 -add_delay [get_ports -filter "direction == output" s_axi_*]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
