@@ -64,9 +64,9 @@ $(LINK_FINISH)/views.sdc: $(LINK_SDC)
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(LINK_FINISH)/inputs.sha: FORCE $(BUILD)/rp3a_link/route/route.odb $(LINK_FINISH)/views.sdc $(LINK_FINISH)/sg13g2.lyt
+$(LINK_FINISH)/inputs.sha: FORCE $(BUILD)/rp3a_link/route/route.odb $(LINK_FINISH)/sg13g2.lyt
 	@$(call content-stamp,flow/rp3a_link/finish.tcl tools/route.mk $(BUILD)/rp3a_link/route/route.odb \
-	  $(LINK_FINISH)/views.sdc $(LINK_FINISH)/sg13g2.lyt $(ROUTE_GDS_CELLS),threads=$(ROUTE_THREADS))
+	  $(LINK_FINISH)/sg13g2.lyt $(ROUTE_GDS_CELLS),threads=$(ROUTE_THREADS))
 
 finish-env = LAYOUT_IN=$(BUILD)/rp3a_link/route/route.odb LAYOUT_OUT=$(LINK_FINISH) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
              LAYOUT_VIEWS_SDC=$(LINK_FINISH)/views.sdc FLOW_HOME=$(FLOW_HOME) LAYOUT_LYT=$(LINK_FINISH)/sg13g2.lyt \
@@ -76,13 +76,20 @@ GDS_ALLOW_EMPTY_IHP := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|
 
 $(LINK_FINISH)/rp3a_link.def: $(LINK_FINISH)/inputs.sha
 	@echo "==== rp3a_link finish"
-	$(call route-run,$(finish-env) LAYOUT_CORNER=slow LAYOUT_LIBS="$(LINK_LIBS)",finish_slow,flow/rp3a_link/finish.tcl) \
-	  || { tail -20 $(@D)/finish_slow.log; exit 1; }
+	$(call route-run,$(finish-env) LAYOUT_LIBS="$(LINK_LIBS)",finish,flow/rp3a_link/finish.tcl) \
+	  || { tail -20 $(@D)/finish.log; exit 1; }
 
-$(LINK_FINISH)/rp3a_link.gds $(LINK_FINISH)/rp3a_link.lef $(LINK_FINISH)/rp3a_link_slow.lib: $(LINK_FINISH)/rp3a_link.def
+$(LINK_FINISH)/rp3a_link.gds $(LINK_FINISH)/rp3a_link.lef $(LINK_FINISH)/rp3a_link.spef $(LINK_FINISH)/rp3a_link.v: $(LINK_FINISH)/rp3a_link.def
 
-$(LINK_FINISH)/rp3a_link_typ.lib: $(LINK_FINISH)/inputs.sha
-	$(call route-run,$(finish-env) LAYOUT_CORNER=typ LAYOUT_LIBS="$(ROUTE_TYP_LIBS)",finish_typ,flow/rp3a_link/finish.tcl)
+# One session a corner, so that no view takes another corner's delays
+$(LINK_FINISH)/views.sha: FORCE $(BUILD)/rp3a_link/route/route.odb $(LINK_FINISH)/views.sdc
+	@$(call content-stamp,flow/rp3a_link/views.tcl tools/route.mk $(BUILD)/rp3a_link/route/route.odb \
+	  $(LINK_FINISH)/views.sdc,threads=$(ROUTE_THREADS))
 
-$(LINK_FINISH)/rp3a_link_fast.lib: $(LINK_FINISH)/inputs.sha
-	$(call route-run,$(finish-env) LAYOUT_CORNER=fast LAYOUT_LIBS="$(ROUTE_FAST_LIBS)",finish_fast,flow/rp3a_link/finish.tcl)
+view-libs-slow = $(LINK_LIBS)
+view-libs-typ  = $(ROUTE_TYP_LIBS)
+view-libs-fast = $(ROUTE_FAST_LIBS)
+
+$(LINK_FINISH)/rp3a_link_%.lib: $(LINK_FINISH)/views.sha
+	$(call route-run,$(finish-env) LAYOUT_CORNER=$* LAYOUT_LIBS="$(view-libs-$*)",views_$*,flow/rp3a_link/views.tcl) \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }

@@ -19,7 +19,7 @@ TOP_ALLOW_EMPTY := $(GDS_ALLOW_EMPTY_IHP)|serdes_phy
 
 .PHONY: route-top gds-top
 
-route-top: $(BUILD)/rp3a_top/route/route.odb
+route-top: $(BUILD)/rp3a_top/eco/eco.odb
 gds-top:   $(TOP_FINISH)/rp3a_top.gds
 
 # ==============================================================================
@@ -35,10 +35,12 @@ top-stitch-env = $(top-route-env) LAYOUT_LIBS="$(TOP_LIBS)" LAYOUT_IN=$(TOP_PLAC
 top-cts-env    = $(top-route-env) LAYOUT_LIBS="$(TOP_ROUTE_LIBS)" LAYOUT_LEFS="$(TOP_ROUTE_LEFS)" \
                  LAYOUT_IN=$(BUILD)/rp3a_top/stitch/stitch.def
 top-route-env2 = $(top-route-env) LAYOUT_LIBS="$(TOP_ROUTE_LIBS)" LAYOUT_IN=$(BUILD)/rp3a_top/cts/cts.odb
+top-eco-env    = $(top-route-env) LAYOUT_LIBS="$(TOP_ROUTE_LIBS)" LAYOUT_IN=$(BUILD)/rp3a_top/route/route.odb
 
 top-inputs-stitch = $(TOP_PLACED) $(TOP_LIBS)
 top-inputs-cts    = $(BUILD)/rp3a_top/stitch/stitch.def $(TOP_ROUTE_LEFS) $(TOP_ROUTE_LIBS) $(TOP_FAST_LIBS)
 top-inputs-route  = $(BUILD)/rp3a_top/cts/cts.odb $(TOP_ROUTE_LIBS) $(TOP_FAST_LIBS)
+top-inputs-eco    = $(BUILD)/rp3a_top/route/route.odb $(TOP_ROUTE_LIBS) $(TOP_FAST_LIBS)
 
 # $(1) stage, $(2) file of the stage before, $(3) environment
 define top-route-stage
@@ -58,6 +60,7 @@ endef
 $(eval $(call top-route-stage,stitch,$(TOP_PLACED),$(top-stitch-env)))
 $(eval $(call top-route-stage,cts,$(BUILD)/rp3a_top/stitch/stitch.odb,$(top-cts-env)))
 $(eval $(call top-route-stage,route,$(BUILD)/rp3a_top/cts/cts.odb,$(top-route-env2)))
+$(eval $(call top-route-stage,eco,$(BUILD)/rp3a_top/route/route.odb,$(top-eco-env)))
 
 $(BUILD)/rp3a_top/stitch/stitch.def: $(BUILD)/rp3a_top/stitch/stitch.odb
 
@@ -70,18 +73,18 @@ $(TOP_FINISH)/sg13g2.lyt: $(LAYOUT_PLATFORM)/sg13g2.lyt tools/route_top.mk
 	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(TOP_ROUTE_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	    -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(LAYOUT_PLATFORM)/sg13g2.map</map-file>|' $< > $@
 
-$(TOP_FINISH)/inputs.sha: FORCE $(BUILD)/rp3a_top/route/route.odb $(TOP_FINISH)/sg13g2.lyt
-	@$(call content-stamp,flow/rp3a_top/finish.tcl tools/route_top.mk $(BUILD)/rp3a_top/route/route.odb \
+$(TOP_FINISH)/inputs.sha: FORCE $(BUILD)/rp3a_top/eco/eco.odb $(TOP_FINISH)/sg13g2.lyt
+	@$(call content-stamp,flow/rp3a_top/finish.tcl tools/route_top.mk $(BUILD)/rp3a_top/eco/eco.odb \
 	  $(TOP_FINISH)/sg13g2.lyt $(TOP_GDS_CELLS) $(TOP_ROUTE_LIBS),threads=$(ROUTE_THREADS))
 
 $(TOP_FINISH)/rp3a_top.gds: $(TOP_FINISH)/inputs.sha
 	@echo "==== rp3a_top finish"
-	$(call route-run,LAYOUT_IN=$(BUILD)/rp3a_top/route/route.odb LAYOUT_OUT=$(TOP_FINISH) \
+	$(call route-run,LAYOUT_IN=$(BUILD)/rp3a_top/eco/eco.odb LAYOUT_OUT=$(TOP_FINISH) \
 	  LAYOUT_LIBS="$(TOP_ROUTE_LIBS)" LAYOUT_SDC=$(TOP_SDC) PLATFORM_DIR=$(LAYOUT_PLATFORM) FLOW_HOME=$(FLOW_HOME) \
 	  LAYOUT_LYT=$(TOP_FINISH)/sg13g2.lyt LAYOUT_GDS_CELLS="$(TOP_GDS_CELLS)" GDS_ALLOW_EMPTY='$(TOP_ALLOW_EMPTY)',finish,flow/rp3a_top/finish.tcl) \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
-$(TOP_FINISH)/rp3a_top.def $(TOP_FINISH)/rp3a_top.v: $(TOP_FINISH)/rp3a_top.gds
+$(TOP_FINISH)/rp3a_top.def $(TOP_FINISH)/rp3a_top.v $(TOP_FINISH)/rp3a_top.spef: $(TOP_FINISH)/rp3a_top.gds
 
 # ==============================================================================
 # Picture
