@@ -67,6 +67,17 @@ workload = "test=workload"
 mode     = "func"
 
 # ==============================================================================
+# Structure
+# ==============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]",
+          "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
+reason = "every register is a 32-bit word, so byte address bits 1 and 0 are not decoded, and the protection type is ignored"
+
+# ==============================================================================
 # Scan
 # ==============================================================================
 
