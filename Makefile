@@ -68,12 +68,48 @@ CI_STEPS := tool-versions \
             place-link place-top \
             early-rp3a_link early-rp3a_top \
             eq-rp3a_link eq-rp3a_top \
-            check-floorplan check-placed
+            check-floorplan check-placed \
+            gds-link gds-top check-final \
+            scan flat-timing reset-x
 
 # Placed slack and overflow, each miss either met or listed in signoff/pending
 .PHONY: check-placed
 check-placed:
 	python3 scripts/check_placed.py --build $(BUILD) $(LEVELS)
+
+# Floorplan, utilization, gaps, pins, layers and chains of the final layouts
+.PHONY: check-final
+check-final:
+	python3 scripts/check_floorplan.py --plan $(BUILD)/rp3a_link/plan/plan.json --def $(BUILD)/rp3a_link/finish/rp3a_link.def
+	python3 scripts/check_floorplan.py --plan $(BUILD)/rp3a_top/plan/plan.json --def $(BUILD)/rp3a_top/finish/rp3a_top.def
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# Both levels from a clean checkout to GDS, the whole sign-off run of each, the
+# partition first, and the project's own checks on the final layouts. Every
+# step runs, and the target fails if any of them does.
+SIGNOFF_STEPS := gds-link gds-top check-final scan flat-timing reset-x reset-x-netlist idle-power \
+                 signoff-rp3a_link signoff-rp3a_top
+
+.PHONY: signoff signoff-rp3a_link signoff-rp3a_top reset-x-netlist
+signoff-rp3a_link:
+	$(SIGNOFF) run signoff/rp3a_link.toml -j $(THREADS)
+
+signoff-rp3a_top:
+	$(SIGNOFF) run signoff/rp3a_top.toml -D partition_views=finish -j $(THREADS)
+
+reset-x-netlist:
+	$(MAKE) --no-print-directory reset-x RESET_X_NETLISTS="$(BUILD)/rp3a_top/finish/rp3a_top.v $(BUILD)/rp3a_link/finish/rp3a_link.v"
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "==== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; exit 1; fi
 
 ci:
 	@passed=0; failed=0; failures=""; \

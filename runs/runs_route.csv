@@ -8,3 +8,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 11_link_hold_and_ports.before_repair,rp3a_link,global_route,0.47,0,0.04,0,n/a,n/r
 11_link_hold_and_ports,rp3a_link,global_route,0.48,0,0.10,0,n/a,n/r
 11_link_hold_and_ports,rp3a_link,route,0.50,0,0.07,0,0,409011
+13_link_views_from_extraction,rp3a_link,stitch,0.11,0,-0.39,n/r,n/a,918373
+13_link_views_from_extraction,rp3a_link,cts,0.35,0,0.10,n/r,n/a,933117
+13_link_views_from_extraction,rp3a_link,global_route,0.33,0,0.10,0,n/a,n/r
+13_link_views_from_extraction,rp3a_link,route,0.40,0,0.09,n/r,0,935055

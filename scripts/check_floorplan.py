@@ -338,7 +338,7 @@ def check_scan(report, plan, design):
     previous = {}
     for net, connections in design["nets"].items():
         source = net
-        for _ in range(8):
+        for _ in range(64):
             if source in driver or source not in buffers:
                 break
             source = buffers[source]

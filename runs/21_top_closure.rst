@@ -1,0 +1,146 @@
+Top closed at sign-off's slack, electrical and routing checks
+==============================================================
+
+Cause
+-----
+
+Run 20 left the routed top with 5 shorts of its TopMetal1 straps into the
+partitions, 12 reset pins at 4.85 ns of slew, 45 ports without a buffer,
+shift-mode hold misses of up to 0.050 ns on the AXI inputs and top chains of
+1,026 to 1,028 registers, all found by sign-off's slack, electrical and
+routing checks.
+
+Fix
+---
+
+Each miss was read in sign-off's reports and traced in the layout.
+
+* Chains: 12,323 scan flops do not fit in 12 chains of 1,000. The top's
+  scan ports grew to [47:0], and the stitch stage cuts 16 chains of 759 to
+  771 registers.
+* Shorts: the grid stage reads the partition's placement abstract, which
+  leaves TopMetal1 open at its edges, while the routed LEF closes TopMetal1
+  over the whole partition. During ``pdngen`` an obstruction two spacings
+  wider than each partition keeps the top's straps off it. With the straps
+  ending there, the rails next to a partition had no via up (PDN-0257), so
+  the rows now end 4 um from the partitions.
+* Slew: the reset pins hung on the constant net that synthesis gives every
+  register without a reset, and repair had buffered that net across the die
+  with single-strength buffers. Each load now gets its own tie cell, which
+  repair merges again between neighbours (11,339 ties inserted, 9,718
+  merged), and ``sg13g2_buf_1`` is barred in the top's repairs.
+* Port buffers: ``buffer_ports`` skips ports under case analysis
+  (``scan_mode``) and the PHY reset, which also reaches the PHY's own pin.
+  Those get buffers by hand, and every buffer next to a port is kept with
+  ``set_dont_touch``, since timing repair had removed the resets' port
+  buffers as idle.
+* Shift hold: in shift the AXI ports are budgeted against core_clk, and the
+  AXI registers take the test clock without axi_clk's delay cells. The
+  flow's sessions give the AXI ports a second, hold-only budget against
+  core_clk, so that hold repair sees that case in function.
+* Final hold: a last stage (``eco``) reads the routed database, extracts it,
+  repairs hold with a margin of 0.06 ns and routes the new buffers in
+  detail. The flow's extraction and sign-off's fast corner differ by up to
+  0.06 ns on shift paths between neighbouring scan flops, where sign-off
+  found -0.031 ns before this stage.
+* The partition's views were rebuilt from extracted wires (run 13), and the
+  top's tree was built again against them.
+
+Stage figures
+-------------
+
+Slow and fast corners together; the tree and global route on estimated
+wires, the last rows on extracted wires. The area counts every cell, the
+partitions and the PHY among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - Router DRC
+     - Area (um2)
+   * - placement
+     - +0.80
+     - not repaired
+     - 41
+     - not run
+     - 7,182,636
+   * - stitch
+     - +0.43
+     - -0.20
+     - not run
+     - not run
+     - 7,183,514
+   * - cts
+     - +0.45
+     - +0.07
+     - not run
+     - not run
+     - 7,228,829
+   * - global route, after repair
+     - +0.15
+     - 0.00
+     - 154
+     - not run
+     - not recorded
+   * - detailed route
+     - +0.40
+     - -0.01
+     - not run
+     - 0
+     - 7,240,690
+   * - hold ECO, detailed route
+     - +0.40
+     - +0.12
+     - not run
+     - 0
+     - 7,257,681
+
+The ECO added 1,301 hold buffers. The top's own cells take 44.6% of the
+top-logic regions (spine 49.3%, corridor 42.9%, north-west 37.4%; target
+60%), and every gap of over 40 um between partitions holds top logic
+(``make check-final``).
+
+Before the whole run, sign-off's slack, electrical, routing, antenna and
+clock checks passed on this layout with the routed partition's views
+(``--only``, setup +0.210 ns, hold +0.010 ns). Flat timing of both levels
+met setup and hold in function at both corners (setup +0.237 ns), and in
+shift except one path (below).
+
+Overflow
+--------
+
+Global routing ends with 154 tracks of overflow on 108 gcell edges, and
+placement with 41 (28 at the floorplan-stage route). Nearly all of it lies in
+the spine at the corridor's north and south edges, beside u_link2's and
+u_link3's lowest and highest pins, where the wires to the partitions' pins
+turn between the corridor and the spine. The partitions' 525 pins lie within
+330 um of one end of their edge. Two ideas were judged at placement:
+
+* Soft blockages 40 um high and 260 um wide at both corners moved the
+  overflow to their edges and raised it to 112 tracks.
+* Adjustments of 0.05 in place of 0.15 on Metal4 and Metal5, which carry no
+  straps at the top, gave 28 tracks after placement and 26 at the
+  floorplan-stage route.
+
+Neither was kept. Spreading the partition's pins along more of its edge is
+the next step; it changes the partition. The router ends with no violation.
+
+What failed or went unchecked
+-----------------------------
+
+* Overflow as above.
+* Flat timing in shift at the fast corner: -0.003 ns into the first stage
+  of a receive FIFO pointer synchronizer, which is a core_clk to core_clk
+  path only in shift. The flow repairs hold in function alone.
+* The core_clk tree has up to 44 levels, because the top's registers are
+  balanced to the partitions' internal latency. Its latency runs from 2.64
+  to 5.19 ns.
+* The reset check on the final netlists (``make reset-x-netlist``) finds
+  ``scan_out`` unknown after reset, since each chain ends on a data register
+  without a reset. The other 11 control outputs are known.
+
+The picture rp3a_top_route.png shows the final layout of this run.
