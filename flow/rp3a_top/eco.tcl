@@ -52,6 +52,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.06 -setup_margin 0.0
 
+# In shift the PHY and AXI registers take core_clk, so their synchronizers
+# and crossings become core_clk paths that function never times. The shift
+# constraints are read over the functional ones for a second hold repair.
+read_sdc $::env(LAYOUT_SHIFT_SDC)
+repair_timing -hold -hold_margin 0.06 -setup_margin 0.0
+
 # New buffers go to free sites while every other cell is held. The nets that
 # gained a buffer lose their wires and are routed again.
 set added {}
@@ -101,6 +107,8 @@ write_def $::env(LAYOUT_OUT)/eco.def
 # Reports
 # ------------------------------------------------------------------------------
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_sdc $::env(LAYOUT_SDC)
+unset_case_analysis [get_ports scan_en]
 report_design_area
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
