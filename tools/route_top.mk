@@ -35,12 +35,13 @@ top-stitch-env = $(top-route-env) LAYOUT_LIBS="$(TOP_LIBS)" LAYOUT_IN=$(TOP_PLAC
 top-cts-env    = $(top-route-env) LAYOUT_LIBS="$(TOP_ROUTE_LIBS)" LAYOUT_LEFS="$(TOP_ROUTE_LEFS)" \
                  LAYOUT_IN=$(BUILD)/rp3a_top/stitch/stitch.def
 top-route-env2 = $(top-route-env) LAYOUT_LIBS="$(TOP_ROUTE_LIBS)" LAYOUT_IN=$(BUILD)/rp3a_top/cts/cts.odb
-top-eco-env    = $(top-route-env) LAYOUT_LIBS="$(TOP_ROUTE_LIBS)" LAYOUT_IN=$(BUILD)/rp3a_top/route/route.odb
+top-eco-env    = $(top-route-env) LAYOUT_LIBS="$(TOP_ROUTE_LIBS)" LAYOUT_IN=$(BUILD)/rp3a_top/route/route.odb \
+                 LAYOUT_SHIFT_SDC=constraints/rp3a_top.shift.sdc
 
 top-inputs-stitch = $(TOP_PLACED) $(TOP_LIBS)
 top-inputs-cts    = $(BUILD)/rp3a_top/stitch/stitch.def $(TOP_ROUTE_LEFS) $(TOP_ROUTE_LIBS) $(TOP_FAST_LIBS)
 top-inputs-route  = $(BUILD)/rp3a_top/cts/cts.odb $(TOP_ROUTE_LIBS) $(TOP_FAST_LIBS)
-top-inputs-eco    = $(BUILD)/rp3a_top/route/route.odb $(TOP_ROUTE_LIBS) $(TOP_FAST_LIBS)
+top-inputs-eco    = $(BUILD)/rp3a_top/route/route.odb $(TOP_ROUTE_LIBS) $(TOP_FAST_LIBS) constraints/rp3a_top.shift.sdc
 
 # $(1) stage, $(2) file of the stage before, $(3) environment
 define top-route-stage
