@@ -39,10 +39,13 @@ Each miss was read in sign-off's reports and traced in the layout.
   flow's sessions give the AXI ports a second, hold-only budget against
   core_clk, so that hold repair sees that case in function.
 * Final hold: a last stage (``eco``) reads the routed database, extracts it,
-  repairs hold with a margin of 0.06 ns and routes the new buffers in
+  repairs hold with a margin of 0.06 ns, first with the functional and then
+  with the shift constraints read over them, and routes the new buffers in
   detail. The flow's extraction and sign-off's fast corner differ by up to
   0.06 ns on shift paths between neighbouring scan flops, where sign-off
-  found -0.031 ns before this stage.
+  found -0.031 ns before this stage. In shift the PHY's receive
+  synchronizers become core_clk paths, which flat timing found at -0.003 ns
+  before the shift pass.
 * The partition's views were rebuilt from extracted wires (run 13), and the
   top's tree was built again against them.
 
@@ -93,22 +96,22 @@ partitions and the PHY among them.
      - 0
      - 7,240,690
    * - hold ECO, detailed route
-     - +0.40
+     - +0.39
      - +0.12
      - not run
      - 0
-     - 7,257,681
+     - 7,260,385
 
-The ECO added 1,301 hold buffers. The top's own cells take 44.6% of the
-top-logic regions (spine 49.3%, corridor 42.9%, north-west 37.4%; target
+The ECO added 1,523 hold buffers (1,301 for function, 222 for shift). The
+top's own cells take 44.7% of the top-logic regions (spine 49.5%, corridor 43.0%, north-west 37.4%; target
 60%), and every gap of over 40 um between partitions holds top logic
 (``make check-final``).
 
-Before the whole run, sign-off's slack, electrical, routing, antenna and
-clock checks passed on this layout with the routed partition's views
-(``--only``, setup +0.210 ns, hold +0.010 ns). Flat timing of both levels
-met setup and hold in function at both corners (setup +0.237 ns), and in
-shift except one path (below).
+Before the shift pass of the ECO, sign-off's slack, electrical, routing,
+antenna and clock checks passed on the layout with the routed partition's
+views (``--only``, setup +0.210 ns, hold +0.010 ns). On the final layout,
+flat timing of both levels meets setup and hold in both modes at both
+corners (setup +0.236 ns, hold +0.098 ns).
 
 Overflow
 --------
@@ -133,9 +136,6 @@ What failed or went unchecked
 -----------------------------
 
 * Overflow as above.
-* Flat timing in shift at the fast corner: -0.003 ns into the first stage
-  of a receive FIFO pointer synchronizer, which is a core_clk to core_clk
-  path only in shift. The flow repairs hold in function alone.
 * The core_clk tree has up to 44 levels, because the top's registers are
   balanced to the partitions' internal latency. Its latency runs from 2.64
   to 5.19 ns.

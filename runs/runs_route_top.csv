@@ -21,4 +21,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 21_top_closure,rp3a_top,cts,0.45,0,0.07,n/r,n/a,7228829
 21_top_closure,rp3a_top,global_route,0.15,n/r,0.00,154,n/a,n/r
 21_top_closure,rp3a_top,route,0.40,0,-0.01,n/r,0,7240690
-21_top_closure,rp3a_top,eco,0.40,0,0.12,n/r,0,7257681
+21_top_closure,rp3a_top,eco,0.39,0,0.12,n/r,0,7260385
