@@ -29,8 +29,8 @@ The design review of the architecture showed the eight faults below.
 +-----+--------------------------------+----------+--------------------------+--------------------+--------------------------+
 | No. | Failing case                   | Severity | Fix                      | Test or run        | Status                   |
 +=====+================================+==========+==========================+====================+==========================+
-| 1   | The fabric sends 64 messages,  | High     | Almost-full flag at 24   | bursts, overflow   | Open: bursts fails       |
-|     | one per cycle, to one class of |          | with 8 entries of        |                    |                          |
+| 1   | The fabric sends 64 messages,  | High     | Almost-full flag at 24   | bursts, overflow   | Closed (runs bursts and  |
+|     | one per cycle, to one class of |          | with 8 entries of        |                    | overflow pass)           |
 |     | a 4x link. The 32-entry queue  |          | margin. The baseband     |                    |                          |
 |     | fills after about 36, and      |          | head waits and           |                    |                          |
 |     | about 25 accepted messages are |          | ``bb_in_ready`` falls.   |                    |                          |
@@ -72,18 +72,18 @@ The design review of the architecture showed the eight faults below.
 |     | word clock in about 3% of      |          |                          |                    |                          |
 |     | changes                        |          |                          |                    |                          |
 +-----+--------------------------------+----------+--------------------------+--------------------+--------------------------+
-| 6   | A cross-shaped top region put  | High     | Two partition columns    | Floorplan run 04   | Open: 13 tracks of       |
-|     | the partitions 150 um and 810  |          | with a 40 um west        | with gap and fill  | overflow at the          |
+| 6   | A cross-shaped top region put  | High     | Two partition columns    | Floorplan run 04   | Open: 41 tracks after    |
+|     | the partitions 150 um and 810  |          | with a 40 um west        | with gap and fill  | placement, 28 at the     |
 |     | um apart, beyond the 40 um     |          | channel, an east         | report and global  | floorplan-stage route of |
-|     | channel limit, and left about  |          | corridor and a spine of  | route, latencies   | the top (run 04). Gap,   |
+|     | channel limit, and left about  |          | corridor and a spine of  | route, latencies   | the top (run 21). Gap,   |
 |     | 1.4 mm2 empty                  |          | top logic (section 5)    | in workload        | fill and latencies (10   |
 |     |                                |          |                          |                    | and 8 cycles) are met    |
 +-----+--------------------------------+----------+--------------------------+--------------------+--------------------------+
-| 7   | PHY receive capture hold fails | High     | Capture registers on an  | Flat timing at the | Open: flat timing not    |
-|     | at the slow corner. The        |          | ungated branch after the | slow and fast      | run                      |
-|     | capture clock arrives at about |          | test multiplexer, delay  | corners through    |                          |
-|     | 1.1 ns against data at 0.8 ns, |          | cells on receive and     | every ``u_phy``    |                          |
-|     | a slack of about -0.19 ns.     |          | transmit data paths      | pin                |                          |
+| 7   | PHY receive capture hold fails | High     | Capture registers on an  | Flat timing at the | Closed (flat timing, run |
+|     | at the slow corner. The        |          | ungated branch after the | slow and fast      | 21): receive hold        |
+|     | capture clock arrives at about |          | test multiplexer, delay  | corners through    | +0.295 ns, transmit hold |
+|     | 1.1 ns against data at 0.8 ns, |          | cells on receive and     | every ``u_phy``    | +0.520 ns, setup met at  |
+|     | a slack of about -0.19 ns.     |          | transmit data paths      | pin                | every pin                |
 |     | Transmit hold at the fast      |          | (section 7)              |                    |                          |
 |     | corner is also short           |          |                          |                    |                          |
 +-----+--------------------------------+----------+--------------------------+--------------------+--------------------------+

@@ -1167,3 +1167,39 @@ only the frame counters, the register port and the receive capture registers
 stay clocked. The standard-cell power there must be at most 15% of the
 full-load power. It is measured on the routed netlist with the activity of an
 idle run and of the workload run.
+
+----------
+RTL freeze
+----------
+
+The RTL is frozen at commit a2050d7, which gave the top 16 chains of its own
+(``scan_in`` and ``scan_out`` [47:0]). From that commit on, an RTL change
+needs a reason from a report, a review finding or a failing test, and the
+change, its reason and the runs it repeats are recorded in ``runs/``.
+
+The outline below is the one that the layouts of runs 13 and 21 were built
+and measured on. It is offered for the limits.
+
++------------------------------+--------------------------+-------------------------------+
+| Figure                       | Value                    | Measured by                   |
++==============================+==========================+===============================+
+| Die width                    | 3,467.52 um              | floorplan, run 21             |
++------------------------------+--------------------------+-------------------------------+
+| Die height                   | 2,570.40 um              | floorplan, run 21             |
++------------------------------+--------------------------+-------------------------------+
+| Die area                     | 8.913 mm2, 1.349:1       | floorplan, run 21             |
++------------------------------+--------------------------+-------------------------------+
+| Partition size               | 1,304.64 x 1,058.40 um   | floorplan, run 13             |
++------------------------------+--------------------------+-------------------------------+
+| Partition utilization        | 50.0% of the free core   | final layout, run 13          |
+|                              | (target 62%)             |                               |
++------------------------------+--------------------------+-------------------------------+
+| Top-logic utilization        | 44.7% overall, 49.5% in  | final layout, run 21          |
+|                              | the spine (target 60%)   |                               |
++------------------------------+--------------------------+-------------------------------+
+| West channel                 | 39.9 um (limit 40 um)    | floorplan, run 21             |
++------------------------------+--------------------------+-------------------------------+
+
+Both utilizations lie below their targets, since the outline is set by the
+partitions' memories and the PHY's width rather than by the logic (section on
+sizes). A smaller outline would have to change the partition's shape.
