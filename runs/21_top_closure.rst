@@ -129,8 +129,19 @@ turn between the corridor and the spine. The partitions' 525 pins lie within
   straps at the top, gave 28 tracks after placement and 26 at the
   floorplan-stage route.
 
-Neither was kept. Spreading the partition's pins along more of its edge is
-the next step; it changes the partition. The router ends with no violation.
+Three more were judged on a copy of the project, each from the same
+netlists, since the count moves by tens of tracks with small changes:
+
+* The partition's pins 5 tracks apart in place of 3 (the band over half the
+  edge) raised the top to 226 tracks after placement and 590 at global
+  route; 2 tracks apart gave 243 after placement.
+* A placement density of 0.47 in place of 0.55 gave 125 tracks after
+  placement and 80 at the floorplan-stage route; 0.62 gave 17 and 850.
+
+None was kept. The cause lies in the arrangement around the corridor's
+mouths, where the crossbar's buses to the baseband port and to the eastern
+partitions turn, and the cure is a floorplan change there. The router ends
+with no violation.
 
 What failed or went unchecked
 -----------------------------
