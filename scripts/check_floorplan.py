@@ -206,6 +206,25 @@ def check_top_regions(report, plan, design, macros):
     return cells
 
 
+def report_unit_areas(plan, design, macros, cells):
+    # Cells named by their unit; the layout's own buffers, ties and clock cells
+    # carry no unit and are counted apart.
+    scan_masters = set(plan["scan_twins"].values())
+    areas = {}
+    registers = {}
+    for name, box in cells:
+        match = re.match(r"\\?(u_[a-z_]+)[.\[]", name)
+        unit = match.group(1) if match else "added by the layout"
+        areas[unit] = areas.get(unit, 0.0) + area(box)
+        if design["components"][name]["master"] in scan_masters:
+            registers[unit] = registers.get(unit, 0) + 1
+    print(f"      {'area per top unit':34} um2, registers, um2 per register")
+    for unit in sorted(areas, key=lambda key: -areas[key]):
+        count = registers.get(unit, 0)
+        per = f"{areas[unit] / count:.1f}" if count else "-"
+        print(f"        {unit:32} {areas[unit]:12,.0f} {count:8} {per:>8}")
+
+
 def check_keepout(report, plan, design, macros, blocks, cells):
     ring = plan["phy_keepout"]
     phy = next(c for c in blocks.values() if c["master"] == "serdes_phy")
@@ -393,6 +412,7 @@ def main():
         check_partition_utilization(report, plan, design, macros, blocks)
     else:
         cells = check_top_regions(report, plan, design, macros)
+        report_unit_areas(plan, design, macros, cells)
         check_keepout(report, plan, design, macros, blocks, cells)
         check_gaps(report, plan, design, macros, blocks, cells)
     check_pins(report, plan, design, pins_plan)
