@@ -388,15 +388,22 @@ package rp3a_model_pkg;
     return rule;
   endfunction
 
-  function automatic int rule_class(int link, int slot, int group);
+  // Lowest enabled rule that matches the slot, -1 for none
+  function automatic int rule_number(int link, int slot, int group);
     for (int r = 0; r < SLOT_RULES; r++) begin
       slot_rule_t rule;
       rule = slot_rules[link][r];
       if (rule.enable && rule.first <= slot && slot <= rule.last
           && (13'(group) & rule.mask) == rule.match)
-        return rule.class_index;
+        return r;
     end
     return -1;
+  endfunction
+
+  function automatic int rule_class(int link, int slot, int group);
+    int r;
+    r = rule_number(link, slot, group);
+    return r < 0 ? -1 : int'(slot_rules[link][r].class_index);
   endfunction
 
   // Class the framer takes for a slot, -1 for an empty message.

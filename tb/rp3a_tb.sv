@@ -500,6 +500,41 @@ module rp3a_tb;
     bb_queue.push_back(item);
   endfunction
 
+  // In a balanced feed the next message goes to the link and class with the
+  // fewest copies still to be sent, as long as that number is below the level.
+  bit bb_balance;
+  int bb_balance_level = 12;
+
+  function automatic int bb_outstanding(int link, int class_index);
+    int count;
+    count = board.pending[link][BASEBAND][class_index].size();
+    foreach (bb_queue[i])
+      if (bb_queue[i].mask[link] && bb_queue[i].class_index == class_index)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void bb_send_lowest();
+    int lowest, chosen_mask, chosen_class, count;
+    lowest = bb_balance_level;
+    chosen_mask  = -1;
+    chosen_class = 0;
+    foreach (bb_masks[m])
+      foreach (bb_classes[c]) begin
+        count = 0;
+        for (int d = 0; d < 4; d++)
+          if (bb_masks[m][d] && bb_outstanding(d, bb_classes[c]) > count)
+            count = bb_outstanding(d, bb_classes[c]);
+        if (count < lowest) begin
+          lowest       = count;
+          chosen_mask  = m;
+          chosen_class = c;
+        end
+      end
+    if (chosen_mask >= 0)
+      bb_send(bb_masks[chosen_mask], bb_classes[chosen_class]);
+  endfunction
+
   bit bb_presented;
 
   always @(core_sample) begin
@@ -522,7 +557,9 @@ module rp3a_tb;
       fail("bb_in_ready high while core_rst_n is asserted");
 
     if (bb_stream && bb_queue.size() < 4 && bb_masks.size() > 0 && $urandom_range(1, 100) <= bb_stream_percent) begin
-      if (bb_rotate) begin
+      if (bb_balance) begin
+        bb_send_lowest();
+      end else if (bb_rotate) begin
         bb_send(bb_masks[bb_turn % bb_masks.size()], bb_classes[bb_turn % bb_classes.size()]);
         bb_turn++;
       end else begin
@@ -658,10 +695,16 @@ module rp3a_tb;
     serdes_phy_pkg::lane_control_allow({reg_power_down, reg_rate});
   endfunction
 
+  // Time of the last clear of the drop counters, by a write or a core reset
+  realtime drops_cleared_at;
+
   // Core reset clears every register, queue and FIFO of the core domain.
+  // The links restart from a hunt afterwards, so no misaligned words remain.
   function automatic void core_reset_effects();
     realtime deadline;
     deadline = $realtime + 6 * serdes_phy_pkg::word_period_ns * 4 + 4 * period_ns;
+    board.garbage_until = $realtime;
+    drops_cleared_at    = $realtime;
     for (int d = 0; d < 5; d++) begin
       flush_dest(d, deadline);
       set_dest(d, d == BASEBAND ? TRANSITION : DEAD);
@@ -692,7 +735,8 @@ module rp3a_tb;
   endtask
 
   function automatic void phy_reset_effects();
-    board.garbage_until = $realtime + 3 * WORDS_PER_GROUP * word_ns(0) * 4 + 2000 * period_ns;
+    if (core_rst_n)
+      board.garbage_until = $realtime + 3 * WORDS_PER_GROUP * word_ns(0) * 4 + 2000 * period_ns;
     for (int n = 0; n < 4; n++) begin
       if (far[n].armed) begin
         board.loosen_source(n);
@@ -781,7 +825,29 @@ module rp3a_tb;
       end
   endtask
 
+  // The PHY model forgets the older legal words once the pins show the
+  // newest. A write back to a word that the pins may still show would let it
+  // forget a word in flight, so such a write waits until the pins show the
+  // newest word.
+  task automatic lane_control_wait(logic [11:0] word);
+    bit older;
+    int waited;
+    older  = 1'b0;
+    waited = 0;
+    for (int i = 0; i < serdes_phy_pkg::lane_control_legal.size() - 1; i++)
+      if (serdes_phy_pkg::lane_control_legal[i] === word)
+        older = 1'b1;
+    while (older && serdes_phy_pkg::lane_control_seen !== serdes_phy_pkg::lane_control_newest() && waited < 400) begin
+      cycles(4);
+      waited += 4;
+    end
+  endtask
+
   task automatic write_rates(logic [1:0] rates [4]);
+    logic [7:0] rate_word;
+    for (int n = 0; n < 4; n++)
+      rate_word[2 * n +: 2] = rates[n];
+    lane_control_wait({reg_power_down, rate_word});
     for (int n = 0; n < 4; n++) begin
       lane_rate[n]        = rates[n];
       reg_rate[2 * n +: 2] = rates[n];
@@ -792,6 +858,7 @@ module rp3a_tb;
 
   task automatic write_link_ctrl(logic [3:0] enable, logic [3:0] power_down);
     logic [3:0] old_power_down;
+    lane_control_wait({power_down, reg_rate});
     old_power_down = reg_power_down;
     reg_power_down = power_down;
     lane_control_expect();
@@ -961,6 +1028,7 @@ module rp3a_tb;
   endtask
 
   task automatic clear_drop_counters();
+    drops_cleared_at = $realtime;
     for (int p = 0; p < 5; p++)
       write_register(REG_XBAR_DROP + 16'(4 * p), 32'd0);
     for (int n = 0; n < 4; n++)
@@ -970,8 +1038,12 @@ module rp3a_tb;
   endtask
 
   // Every copy that did not arrive is a counted drop, or was near a change.
+  // Misaligned words after a PHY reset decode as messages that the bench
+  // never sent, and their copies may be dropped too. Drops are then only
+  // bounded from below.
   task automatic account(string phase);
-    int lower, upper;
+    int lower, upper, unbounded;
+    unbounded = board.garbage_until > drops_cleared_at ? 1 << 20 : 0;
     board.close_pending();
     read_drop_counters();
     for (int n = 0; n < 4; n++)
@@ -982,7 +1054,7 @@ module rp3a_tb;
       if (xbar_drop[p] != 0)
         note($sformatf("XBAR_DROP %0d: %0d", p, xbar_drop[p]));
     lower = board.required_link_missing;
-    upper = board.required_link_missing + board.optional_missing + board.forbidden_missing;
+    upper = board.required_link_missing + board.optional_missing + board.forbidden_missing + unbounded;
     note($sformatf("%s: delivered %0d/%0d/%0d/%0d/%0d, missing required %0d optional %0d forbidden %0d, counted %0d (crossbar %0d, queues %0d)",
                    phase, board.delivered_count[0], board.delivered_count[1], board.delivered_count[2], board.delivered_count[3],
                    board.delivered_count[4], board.required_link_missing, board.optional_missing, board.forbidden_missing,
@@ -997,7 +1069,7 @@ module rp3a_tb;
     for (int n = 0; n < 4; n++)
       for (int c = 0; c < 8; c++) begin
         lower = board.queue_missing[n][c][REQUIRED];
-        upper = lower + board.queue_missing[n][c][OPTIONAL] + board.queue_missing[n][c][FORBIDDEN];
+        upper = lower + board.queue_missing[n][c][OPTIONAL] + board.queue_missing[n][c][FORBIDDEN] + unbounded;
         if (queue_drop[n][c] < lower || queue_drop[n][c] > upper)
           fail($sformatf("%s: QUEUE_DROP of link %0d class %0d reads %0d, the scoreboard allows %0d to %0d",
                          phase, n, c, queue_drop[n][c], lower, upper));
@@ -1005,7 +1077,7 @@ module rp3a_tb;
     for (int p = 0; p < 5; p++) begin
       lower = p < 4 ? board.baseband_missing[p] : 0;
       upper = board.source_missing[p][REQUIRED] + board.source_missing[p][OPTIONAL]
-              + board.source_missing[p][FORBIDDEN];
+              + board.source_missing[p][FORBIDDEN] + unbounded;
       if (xbar_drop[p] < lower || xbar_drop[p] > upper)
         fail($sformatf("%s: XBAR_DROP %0d reads %0d, the scoreboard allows %0d to %0d", phase, p, xbar_drop[p],
                        lower, upper));

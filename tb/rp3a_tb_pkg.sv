@@ -82,6 +82,7 @@ package rp3a_tb_pkg;
     int       delivered_from [5];
 
     bit       slot_check [4];
+    logic [SLOT_RULES-1:0] rules_checked [4];
     realtime  bb_message_times [$];
     int       bb_message_index [4];
     int       bb_copy_messages [4][$];
@@ -358,7 +359,7 @@ package rp3a_tb_pkg;
     // be in the input, and 3 more granted but not yet written.
     function void check_slot(int lane, deframed_t item, int class_index, realtime window);
       logic [7:0] sure;
-      int rule, highest;
+      int rule, winner, highest;
       realtime limit;
       limit = item.time_ns - window;
 
@@ -375,6 +376,7 @@ package rp3a_tb_pkg;
       for (int c = 0; c < 8; c++)
         sure[c] = bb_settled[lane][c] - bb_transmitted[lane][c] >= 1;
       rule    = rule_class(lane, item.slot, item.group);
+      winner  = rule_number(lane, item.slot, item.group);
       highest = -1;
       for (int c = 7; c >= 0; c--)
         if (sure[c] && highest < 0)
@@ -384,6 +386,7 @@ package rp3a_tb_pkg;
           fail($sformatf("link %0d sent an empty message in group %0d slot %0d while class %0d held entries",
                          lane, item.group, item.slot, highest));
       end else if (rule >= 0 && sure[rule]) begin
+        rules_checked[lane][winner] = 1'b1;
         if (class_index != rule)
           fail($sformatf("link %0d slot %0d of group %0d carried class %0d, its rule gives class %0d",
                          lane, item.slot, item.group, class_index, rule));
@@ -437,6 +440,7 @@ package rp3a_tb_pkg;
     int         expected_rx_messages;
     int         expected_route_miss;
     int         expected_sync_errors;
+    int         empty_sent;
 
     function new(int lane_index, scoreboard scores);
       lane  = lane_index;
@@ -503,6 +507,8 @@ package rp3a_tb_pkg;
           if (error_slot < 0 && code_errors > 0)
             error_slot = m;
         end
+        if (is_empty(messages[m]))
+          empty_sent++;
       end
       frame_group(bytes, messages, group == 0);
       group = (group + 1) % frame_groups;

@@ -96,6 +96,60 @@
                        PULSE_SPACING * words_per_125_cycles(lane_rate[n]) / 125 / WORDS_PER_GROUP));
   endtask
 
+  // Until the words already queued for the design have arrived
+  task automatic rx_settle(logic [3:0] links);
+    realtime longest;
+    longest = 0;
+    for (int n = 0; n < 4; n++)
+      if (links[n] && (serdes_phy_pkg::receive_words[n].size() + far[n].line.size() / 4 + 110) * word_ns(n) > longest)
+        longest = (serdes_phy_pkg::receive_words[n].size() + far[n].line.size() / 4 + 110) * word_ns(n);
+    #(longest);
+    cycles(60);
+  endtask
+
+  // RX_EMPTY is read at both ends of a window while the lanes carry full
+  // groups of unrouted messages, so that the count is at rest when read.
+  task automatic check_empty_counters(logic [3:0] links, int fill);
+    logic [31:0] at_start [4];
+    logic [31:0] at_end [4];
+    int          sent [4];
+    int          old_fill [4];
+    logic [7:0]  old_nodes [4][$];
+
+    for (int n = 0; n < 4; n++)
+      if (links[n]) begin
+        old_fill[n]  = far[n].fill_percent;
+        old_nodes[n] = far[n].nodes;
+        rx_use(n, 100, '{NODE_MISS});
+      end
+    rx_resume(links);
+    rx_settle(links);
+    for (int n = 0; n < 4; n++)
+      if (links[n]) begin
+        read_register(link_address(n, LINK_RX_EMPTY), at_start[n]);
+        sent[n]             = far[n].empty_sent;
+        far[n].fill_percent = fill;
+      end
+    cycles(PULSE_SPACING / 2);
+    for (int n = 0; n < 4; n++)
+      if (links[n]) begin
+        far[n].fill_percent = 100;
+        sent[n]             = far[n].empty_sent - sent[n];
+      end
+    rx_settle(links);
+    for (int n = 0; n < 4; n++)
+      if (links[n]) begin
+        read_register(link_address(n, LINK_RX_EMPTY), at_end[n]);
+        if (at_end[n] - at_start[n] != sent[n])
+          fail($sformatf("link %0d RX_EMPTY rose by %0d over a window with %0d empty messages", n,
+                         at_end[n] - at_start[n], sent[n]));
+        if (sent[n] == 0)
+          fail($sformatf("link %0d received no empty message in the RX_EMPTY window", n));
+        rx_use(n, old_fill[n], old_nodes[n]);
+        far[n].traffic = 1'b0;
+      end
+  endtask
+
   // ==========================================================================
   // workload: all links at 4x, every slot filled both ways
   // ==========================================================================
@@ -215,6 +269,7 @@
     drain(6000);
     account("rates in traffic");
     check_receive_counters(4'hF);
+    check_empty_counters(4'hF, 50);
     write_register(REG_TX_FIFO_STATUS, 32'hFF);
 
     // Lane control words changed together on every lane, at random spacing,
@@ -241,6 +296,39 @@
     drain(6000);
     account("lane control");
     check_fifo_flags(4'b0011);
+  endtask
+
+  // ==========================================================================
+  // Route-table accesses in traffic
+  // ==========================================================================
+  // Spare entries are written with a valid mask and read back between the
+  // lookups of running links, so that a lookup and an access that take each
+  // other's entry show as a misrouted message or a wrong read.
+  bit route_probe_on;
+  bit route_probe_busy;
+
+  task automatic probe_routes();
+    int turn;
+    route_probe_busy = 1'b1;
+    turn = 0;
+    while (route_probe_on) begin
+      int         link;
+      logic [7:0] spare, used;
+      link  = turn % 4;
+      spare = 8'h80 | 8'(turn / 4);
+      used  = NODE_BASEBAND + 8'(turn / 4 % 7);
+      write_route(link, spare, route_entry(5'b11111, 3'(turn)));
+      expect_register(route_address(link, spare), route_table[link][spare]);
+      expect_register(route_address(link, used), route_table[link][used]);
+      turn++;
+    end
+    route_probe_busy = 1'b0;
+  endtask
+
+  task automatic route_probe_stop();
+    route_probe_on = 1'b0;
+    while (route_probe_busy)
+      cycles(10);
   endtask
 
   // ==========================================================================
@@ -283,10 +371,15 @@
     bb_ready_percent = 90;
     far[1].code_errors   = 3;
     far[2].missing_idles = 1;
+    route_probe_on       = 1'b1;
+    fork
+      probe_routes();
+    join_none
     cycles(PULSE_SPACING);
     far[2].missing_idles = 1;
     far[3].code_errors   = 1;
     cycles(PULSE_SPACING);
+    route_probe_stop();
     rx_quiet(4'hF);
     drain(6000);
     account("multicast");
@@ -330,12 +423,14 @@
     set_rates(rates, RATE_1X, RATE_4X, RATE_4X, RATE_4X);
     write_rates(rates);
     write_route(1, NODE_QUEUE, route_entry(5'b00001, 3'd3));
+    write_route(2, NODE_QUEUE, route_entry(5'b00001, 3'd6));
     write_route(2, NODE_BASEBAND, route_entry(5'b10000, 3'd0));
     links_up(4'b0111);
 
-    // Link 1 at 4x into link 0 class 3 at 1x.
+    // Links 1 and 2 at 4x into link 0 classes 3 and 6 at 1x.
     rx_use(1, 100, '{NODE_QUEUE});
-    rx_resume(4'b0010);
+    rx_use(2, 100, '{NODE_QUEUE});
+    rx_resume(4'b0110);
     bb_use('{5'b00100}, '{3'd1});
     bb_stream_percent = 10;
     bb_stream = 1'b1;
@@ -354,6 +449,10 @@
     if (highest < LINK_LIMIT - 2)
       fail($sformatf("link 0 class 3 reached only %0d entries under a 4x overload", highest));
 
+    // Class 6 goes first, so it is emptied before the baseband needs class 3.
+    rx_quiet(4'b0100);
+    cycles(LINK_LIMIT * 40);
+
     // Baseband messages to the same class pass while it holds fewer than 24.
     bb_use('{5'b00001, 5'b00100}, '{3'd3});
     bb_stream_percent = 4;
@@ -371,11 +470,12 @@
     rx_quiet(4'b0010);
     drain(8000);
     account("link limit");
-    if (queue_drop[0][3] == 0)
-      fail("no message was dropped at the link limit of link 0 class 3");
-    if (queue_drop_total != queue_drop[0][3] || xbar_drop_total != 0)
-      fail($sformatf("drops outside link 0 class 3: queues %0d, crossbar %0d", queue_drop_total - queue_drop[0][3],
-                     xbar_drop_total));
+    if (queue_drop[0][3] == 0 || queue_drop[0][6] == 0)
+      fail($sformatf("link limit drops of link 0: %0d in class 3, %0d in class 6", queue_drop[0][3],
+                     queue_drop[0][6]));
+    if (queue_drop_total != queue_drop[0][3] + queue_drop[0][6] || xbar_drop_total != 0)
+      fail($sformatf("drops outside link 0 classes 3 and 6: queues %0d, crossbar %0d",
+                     queue_drop_total - queue_drop[0][3] - queue_drop[0][6], xbar_drop_total));
 
     // Baseband FIFO full: link copies dropped, baseband copies held.
     rx_use(2, 100, '{NODE_BASEBAND});
@@ -403,11 +503,62 @@
   endtask
 
   // ==========================================================================
+  // Slot rule patterns
+  // ==========================================================================
+  // Pattern 0 nests the ranges. In even groups rule r covers slots 0 to r,
+  // and in odd groups rule 21 + i covers slots 20 - i to 20, so each slot
+  // goes to the lowest of several matching rules. Pattern 1 gives each rule a
+  // slot of its own in reverse order, selected by group bit 1. Neighbouring
+  // rules differ in class, and in pattern 1 no rule names class 7, which is
+  // where a slot goes without a rule.
+  function automatic slot_rule_t pattern_rule(int pattern, int link, int r);
+    slot_rule_t rule;
+    int         i;
+    rule        = '0;
+    rule.enable = 1'b1;
+    i           = r - MESSAGES_PER_GROUP;
+    if (pattern == 0) begin
+      rule.class_index = 3'(3 * r + link);
+      rule.mask        = 13'd1;
+      if (r < MESSAGES_PER_GROUP) begin
+        rule.enable = r != 0;
+        rule.last   = 5'(r);
+      end else begin
+        rule.first = 5'(20 - i);
+        rule.last  = 5'd20;
+        rule.match = 13'd1;
+      end
+    end else begin
+      rule.class_index = 3'((r + link) % 7);
+      rule.mask        = 13'd2;
+      if (r < MESSAGES_PER_GROUP) begin
+        rule.first = 5'(20 - r);
+        rule.last  = 5'(20 - r);
+      end else begin
+        rule.first = 5'(i);
+        rule.last  = 5'(i);
+        rule.match = 13'd2;
+      end
+    end
+    return rule;
+  endfunction
+
+  // Every enabled rule must have decided at least one checked slot.
+  function automatic void check_rule_coverage(int link, int pattern);
+    int missed;
+    missed = 0;
+    for (int r = 0; r < SLOT_RULES; r++)
+      if (slot_rules[link][r].enable && !board.rules_checked[link][r])
+        missed++;
+    if (missed > 0)
+      fail($sformatf("link %0d: %0d enabled rules of pattern %0d decided no checked slot", link, missed, pattern));
+  endfunction
+
+  // ==========================================================================
   // bursts: 200 baseband messages to one class, slot rules, back-pressure
   // ==========================================================================
   task automatic test_bursts();
     logic [1:0] rates [4];
-    slot_rule_t rule;
 
     start_up();
     start_pulses(PULSE_SPACING);
@@ -437,34 +588,30 @@
                        xbar_drop[4]));
     end
 
-    // Slot rules on link 3, with classes 1, 2 and 5 kept full.
-    rule = '0;
-    rule.enable = 1'b1;
-    rule.class_index = 3'd2; rule.first = 5'd0; rule.last = 5'd4;
-    write_rule(3, 0, rule);
-    rule.class_index = 3'd5; rule.first = 5'd5; rule.last = 5'd9; rule.mask = 13'd1; rule.match = 13'd0;
-    write_rule(3, 1, rule);
-    rule.enable = 1'b0; rule.class_index = 3'd0; rule.first = 5'd0; rule.last = 5'd20; rule.mask = 13'd0;
-    write_rule(3, 2, rule);
-    rule.enable = 1'b1; rule.class_index = 3'd1; rule.first = 5'd3; rule.last = 5'd12;
-    write_rule(3, 3, rule);
-    rule.class_index = 3'd6; rule.first = 5'd18; rule.last = 5'd20; rule.mask = 13'd3; rule.match = 13'd3;
-    write_rule(3, SLOT_RULES - 1, rule);
-
-    // Link 1 with only rule 19 matching its upper slots
-    rule.class_index = 3'd2; rule.first = 5'd10; rule.last = 5'd20; rule.mask = 13'd0; rule.match = 13'd0;
-    write_rule(1, 19, rule);
-    rule.class_index = 3'd5; rule.first = 5'd0; rule.last = 5'd9;
-    write_rule(1, 18, rule);
-
+    // Slot rules on every link. The baseband keeps entries in every class of
+    // every link, below almost-full, so each slot is checked against its rule.
     bb_gap_percent = 0;
-    board.slot_check[1]  = 1'b1;
-    board.slot_check[3]  = 1'b1;
-    bb_use('{5'b01000, 5'b00010}, '{3'd1, 3'd2, 3'd5});
-    bb_stream = 1'b1;
-    cycles(3 * PULSE_SPACING);
-    board.slot_check[1] = 1'b0;
-    board.slot_check[3] = 1'b0;
+    bb_use('{5'b00001, 5'b00010, 5'b00100, 5'b01000}, '{3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7});
+    bb_balance = 1'b1;
+    bb_stream  = 1'b1;
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int n = 0; n < 4; n++)
+        board.slot_check[n] = 1'b0;
+      for (int n = 0; n < 4; n++)
+        for (int r = 0; r < SLOT_RULES; r++)
+          write_rule(n, r, pattern_rule(pattern, n, r));
+      cycles(400);
+      for (int n = 0; n < 4; n++) begin
+        board.rules_checked[n] = '0;
+        board.slot_check[n]    = 1'b1;
+      end
+      cycles(PULSE_SPACING);
+      for (int n = 0; n < 4; n++)
+        check_rule_coverage(n, pattern);
+    end
+    for (int n = 0; n < 4; n++)
+      board.slot_check[n] = 1'b0;
+    bb_balance = 1'b0;
     rx_quiet(4'b0110);
     drain(12000);
     account("slot rules");
@@ -811,12 +958,14 @@
     end
     for (int e = 0; e < 256; e++)
       expect_register(route_address(link, e), written[e] & 32'h80FF);
+    // Word 1 goes first, so that a write that disturbs the other word of its
+    // rule is not hidden by the later write of that word.
     for (int r = 0; r < SLOT_RULES; r++) begin
       word0[r] = $urandom | 32'd1;
       word1[r] = $urandom;
       slot_rules[link][r] = rule_from_words(word0[r], word1[r]);
-      write_register(rule_address(link, r, 0), word0[r]);
       write_register(rule_address(link, r, 1), word1[r]);
+      write_register(rule_address(link, r, 0), word0[r]);
     end
     for (int r = 0; r < SLOT_RULES; r++) begin
       expect_register(rule_address(link, r, 0), word0[r] & 32'h3FFF);
