@@ -869,7 +869,10 @@ registers again on the ungated clock, so no clock-gate enable path crosses the
 partition boundary. The frame-timing unit, the register port and the reset
 synchronizers are not gated.
 
-Receive data is valid 0.8 to 2.5 ns after ``word_clk`` at the macro pin. The
+Receive data is valid 0.8 to 2.5 ns after ``word_clk`` at the macro pin into
+the smallest load, and both bounds move later with the load (up to 0.16 ns at
+0.2 pF at the slow corner), so that no corner's view is quicker than the slow
+one. The
 capture registers sit within 100 um of the PHY's pins, but with the fanout
 limit of 8 their branch has at least two buffer levels, and its insertion
 delay of about 0.8 ns at the slow corner uses the whole hold window. Delay

@@ -105,3 +105,9 @@ the window inside 0.8 to 2.5 ns up to 0.2 pF. The transmit hold misses at the ty
 corners are real for a launch register two buffers from the pin. They are what the plan expects,
 and the transmit data paths get delay cells from hold repair. No derates or parasitics were
 applied in this check, which only shows that the timer reads the arcs.
+
+The latest bound was later given the same load slope as the earliest one,
+2.5 ns into the smallest load at every corner. With its own slope it fell
+below 2.5 ns at light loads, more at the slow corner than at the fast one,
+and sign-off's corner check found the slow view quicker than the fast one
+(run 21).

@@ -145,8 +145,8 @@ library (serdes_phy_fast_1p32V_m40C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.4353, 2.4383, 2.4415, 2.4512, 2.4675, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.4353, 2.4383, 2.4415, 2.4512, 2.4675, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5003, 2.5033, 2.5065, 2.5163, 2.5325, 2.5650") ; }
+        cell_fall (phy_load) { values ("2.5003, 2.5033, 2.5065, 2.5163, 2.5325, 2.5650") ; }
         rise_transition (phy_load) { values ("0.0157, 0.0215, 0.0280, 0.0475, 0.0800, 0.1450") ; }
         fall_transition (phy_load) { values ("0.0157, 0.0215, 0.0280, 0.0475, 0.0800, 0.1450") ; }
       }
@@ -173,8 +173,8 @@ library (serdes_phy_fast_1p32V_m40C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.4353, 2.4383, 2.4415, 2.4512, 2.4675, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.4353, 2.4383, 2.4415, 2.4512, 2.4675, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5003, 2.5033, 2.5065, 2.5163, 2.5325, 2.5650") ; }
+        cell_fall (phy_load) { values ("2.5003, 2.5033, 2.5065, 2.5163, 2.5325, 2.5650") ; }
         rise_transition (phy_load) { values ("0.0157, 0.0215, 0.0280, 0.0475, 0.0800, 0.1450") ; }
         fall_transition (phy_load) { values ("0.0157, 0.0215, 0.0280, 0.0475, 0.0800, 0.1450") ; }
       }
@@ -201,8 +201,8 @@ library (serdes_phy_fast_1p32V_m40C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.4353, 2.4383, 2.4415, 2.4512, 2.4675, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.4353, 2.4383, 2.4415, 2.4512, 2.4675, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5003, 2.5033, 2.5065, 2.5163, 2.5325, 2.5650") ; }
+        cell_fall (phy_load) { values ("2.5003, 2.5033, 2.5065, 2.5163, 2.5325, 2.5650") ; }
         rise_transition (phy_load) { values ("0.0157, 0.0215, 0.0280, 0.0475, 0.0800, 0.1450") ; }
         fall_transition (phy_load) { values ("0.0157, 0.0215, 0.0280, 0.0475, 0.0800, 0.1450") ; }
       }
@@ -229,8 +229,8 @@ library (serdes_phy_fast_1p32V_m40C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.4353, 2.4383, 2.4415, 2.4512, 2.4675, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.4353, 2.4383, 2.4415, 2.4512, 2.4675, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5003, 2.5033, 2.5065, 2.5163, 2.5325, 2.5650") ; }
+        cell_fall (phy_load) { values ("2.5003, 2.5033, 2.5065, 2.5163, 2.5325, 2.5650") ; }
         rise_transition (phy_load) { values ("0.0157, 0.0215, 0.0280, 0.0475, 0.0800, 0.1450") ; }
         fall_transition (phy_load) { values ("0.0157, 0.0215, 0.0280, 0.0475, 0.0800, 0.1450") ; }
       }
@@ -257,8 +257,8 @@ library (serdes_phy_fast_1p32V_m40C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.4353, 2.4383, 2.4415, 2.4512, 2.4675, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.4353, 2.4383, 2.4415, 2.4512, 2.4675, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5003, 2.5033, 2.5065, 2.5163, 2.5325, 2.5650") ; }
+        cell_fall (phy_load) { values ("2.5003, 2.5033, 2.5065, 2.5163, 2.5325, 2.5650") ; }
         rise_transition (phy_load) { values ("0.0157, 0.0215, 0.0280, 0.0475, 0.0800, 0.1450") ; }
         fall_transition (phy_load) { values ("0.0157, 0.0215, 0.0280, 0.0475, 0.0800, 0.1450") ; }
       }

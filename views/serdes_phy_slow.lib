@@ -145,8 +145,8 @@ library (serdes_phy_slow_1p08V_125C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.3408, 2.3480, 2.3560, 2.3800, 2.4200, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.3408, 2.3480, 2.3560, 2.3800, 2.4200, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5008, 2.5080, 2.5160, 2.5400, 2.5800, 2.6600") ; }
+        cell_fall (phy_load) { values ("2.5008, 2.5080, 2.5160, 2.5400, 2.5800, 2.6600") ; }
         rise_transition (phy_load) { values ("0.0316, 0.0460, 0.0620, 0.1100, 0.1900, 0.3500") ; }
         fall_transition (phy_load) { values ("0.0316, 0.0460, 0.0620, 0.1100, 0.1900, 0.3500") ; }
       }
@@ -173,8 +173,8 @@ library (serdes_phy_slow_1p08V_125C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.3408, 2.3480, 2.3560, 2.3800, 2.4200, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.3408, 2.3480, 2.3560, 2.3800, 2.4200, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5008, 2.5080, 2.5160, 2.5400, 2.5800, 2.6600") ; }
+        cell_fall (phy_load) { values ("2.5008, 2.5080, 2.5160, 2.5400, 2.5800, 2.6600") ; }
         rise_transition (phy_load) { values ("0.0316, 0.0460, 0.0620, 0.1100, 0.1900, 0.3500") ; }
         fall_transition (phy_load) { values ("0.0316, 0.0460, 0.0620, 0.1100, 0.1900, 0.3500") ; }
       }
@@ -201,8 +201,8 @@ library (serdes_phy_slow_1p08V_125C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.3408, 2.3480, 2.3560, 2.3800, 2.4200, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.3408, 2.3480, 2.3560, 2.3800, 2.4200, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5008, 2.5080, 2.5160, 2.5400, 2.5800, 2.6600") ; }
+        cell_fall (phy_load) { values ("2.5008, 2.5080, 2.5160, 2.5400, 2.5800, 2.6600") ; }
         rise_transition (phy_load) { values ("0.0316, 0.0460, 0.0620, 0.1100, 0.1900, 0.3500") ; }
         fall_transition (phy_load) { values ("0.0316, 0.0460, 0.0620, 0.1100, 0.1900, 0.3500") ; }
       }
@@ -229,8 +229,8 @@ library (serdes_phy_slow_1p08V_125C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.3408, 2.3480, 2.3560, 2.3800, 2.4200, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.3408, 2.3480, 2.3560, 2.3800, 2.4200, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5008, 2.5080, 2.5160, 2.5400, 2.5800, 2.6600") ; }
+        cell_fall (phy_load) { values ("2.5008, 2.5080, 2.5160, 2.5400, 2.5800, 2.6600") ; }
         rise_transition (phy_load) { values ("0.0316, 0.0460, 0.0620, 0.1100, 0.1900, 0.3500") ; }
         fall_transition (phy_load) { values ("0.0316, 0.0460, 0.0620, 0.1100, 0.1900, 0.3500") ; }
       }
@@ -257,8 +257,8 @@ library (serdes_phy_slow_1p08V_125C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.3408, 2.3480, 2.3560, 2.3800, 2.4200, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.3408, 2.3480, 2.3560, 2.3800, 2.4200, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5008, 2.5080, 2.5160, 2.5400, 2.5800, 2.6600") ; }
+        cell_fall (phy_load) { values ("2.5008, 2.5080, 2.5160, 2.5400, 2.5800, 2.6600") ; }
         rise_transition (phy_load) { values ("0.0316, 0.0460, 0.0620, 0.1100, 0.1900, 0.3500") ; }
         fall_transition (phy_load) { values ("0.0316, 0.0460, 0.0620, 0.1100, 0.1900, 0.3500") ; }
       }

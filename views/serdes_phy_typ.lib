@@ -145,8 +145,8 @@ library (serdes_phy_typ_1p20V_25C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.4005, 2.4050, 2.4100, 2.4250, 2.4500, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.4005, 2.4050, 2.4100, 2.4250, 2.4500, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5005, 2.5050, 2.5100, 2.5250, 2.5500, 2.6000") ; }
+        cell_fall (phy_load) { values ("2.5005, 2.5050, 2.5100, 2.5250, 2.5500, 2.6000") ; }
         rise_transition (phy_load) { values ("0.0210, 0.0300, 0.0400, 0.0700, 0.1200, 0.2200") ; }
         fall_transition (phy_load) { values ("0.0210, 0.0300, 0.0400, 0.0700, 0.1200, 0.2200") ; }
       }
@@ -173,8 +173,8 @@ library (serdes_phy_typ_1p20V_25C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.4005, 2.4050, 2.4100, 2.4250, 2.4500, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.4005, 2.4050, 2.4100, 2.4250, 2.4500, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5005, 2.5050, 2.5100, 2.5250, 2.5500, 2.6000") ; }
+        cell_fall (phy_load) { values ("2.5005, 2.5050, 2.5100, 2.5250, 2.5500, 2.6000") ; }
         rise_transition (phy_load) { values ("0.0210, 0.0300, 0.0400, 0.0700, 0.1200, 0.2200") ; }
         fall_transition (phy_load) { values ("0.0210, 0.0300, 0.0400, 0.0700, 0.1200, 0.2200") ; }
       }
@@ -201,8 +201,8 @@ library (serdes_phy_typ_1p20V_25C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.4005, 2.4050, 2.4100, 2.4250, 2.4500, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.4005, 2.4050, 2.4100, 2.4250, 2.4500, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5005, 2.5050, 2.5100, 2.5250, 2.5500, 2.6000") ; }
+        cell_fall (phy_load) { values ("2.5005, 2.5050, 2.5100, 2.5250, 2.5500, 2.6000") ; }
         rise_transition (phy_load) { values ("0.0210, 0.0300, 0.0400, 0.0700, 0.1200, 0.2200") ; }
         fall_transition (phy_load) { values ("0.0210, 0.0300, 0.0400, 0.0700, 0.1200, 0.2200") ; }
       }
@@ -229,8 +229,8 @@ library (serdes_phy_typ_1p20V_25C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.4005, 2.4050, 2.4100, 2.4250, 2.4500, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.4005, 2.4050, 2.4100, 2.4250, 2.4500, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5005, 2.5050, 2.5100, 2.5250, 2.5500, 2.6000") ; }
+        cell_fall (phy_load) { values ("2.5005, 2.5050, 2.5100, 2.5250, 2.5500, 2.6000") ; }
         rise_transition (phy_load) { values ("0.0210, 0.0300, 0.0400, 0.0700, 0.1200, 0.2200") ; }
         fall_transition (phy_load) { values ("0.0210, 0.0300, 0.0400, 0.0700, 0.1200, 0.2200") ; }
       }
@@ -257,8 +257,8 @@ library (serdes_phy_typ_1p20V_25C) {
         timing_type  : rising_edge ;
         timing_sense : non_unate ;
         mode (receive_window, latest) ;
-        cell_rise (phy_load) { values ("2.4005, 2.4050, 2.4100, 2.4250, 2.4500, 2.5000") ; }
-        cell_fall (phy_load) { values ("2.4005, 2.4050, 2.4100, 2.4250, 2.4500, 2.5000") ; }
+        cell_rise (phy_load) { values ("2.5005, 2.5050, 2.5100, 2.5250, 2.5500, 2.6000") ; }
+        cell_fall (phy_load) { values ("2.5005, 2.5050, 2.5100, 2.5250, 2.5500, 2.6000") ; }
         rise_transition (phy_load) { values ("0.0210, 0.0300, 0.0400, 0.0700, 0.1200, 0.2200") ; }
         fall_transition (phy_load) { values ("0.0210, 0.0300, 0.0400, 0.0700, 0.1200, 0.2200") ; }
       }
