@@ -9,12 +9,13 @@ from pathlib import Path
 
 from floorplan import write_plan
 
-HORIZONTAL_PITCH = 0.42       # Metal1, Metal3, Metal5 tracks
-VERTICAL_PITCH   = 0.48       # Metal2, Metal4 tracks
-PIN_LENGTH       = 1.0
-PIN_WIDTH        = 0.2
-CORNER_CLEARANCE = 6.0
-PARTITION_STEP   = 3          # tracks between pins of one layer on the partition edge
+HORIZONTAL_PITCH  = 0.42       # Metal1, Metal3, Metal5 tracks
+VERTICAL_PITCH    = 0.48       # Metal2, Metal4 tracks
+PIN_LENGTH        = 1.0
+PIN_WIDTH         = 0.2
+CORNER_CLEARANCE  = 6.0
+SERIAL_PIN_HEIGHT = 6.0
+PARTITION_STEP    = 3          # tracks between pins of one layer on the partition edge
 
 # ------------------------------------------------------------------------------
 # Sides by port name, in order from the port corner
@@ -179,12 +180,14 @@ def top_pins(plan, ports, phy_lef):
         if not boxes:
             raise SystemExit(f"serdes_phy has no {layer} shape for {pin}")
         box = min(boxes, key=lambda b: b[1])
+        # The pin stands at the die edge below the PHY's pin, and the router
+        # draws the TopMetal2 wire up to it, so that the GDS and the
+        # extraction both see the line.
         x0 = phy["location"][0] + box[0]
         x1 = phy["location"][0] + box[2]
-        top = phy["location"][1] + box[1] + min(box[3] - box[1], 2.0)
         pins.append({"name": bit, "side": "south", "layer": layer,
-                     "x": round((x0 + x1) / 2, 3), "y": round(top / 2, 3),
-                     "w": round(x1 - x0, 3), "h": round(top, 3)})
+                     "x": round((x0 + x1) / 2, 3), "y": round(SERIAL_PIN_HEIGHT / 2, 3),
+                     "w": round(x1 - x0, 3), "h": SERIAL_PIN_HEIGHT})
     return pins
 
 # ------------------------------------------------------------------------------

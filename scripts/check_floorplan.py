@@ -47,7 +47,8 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "wire_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "wire_layers": set(),
+              "net_layers": {}}
     section = None
     text = Path(path).read_text(errors="replace")
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -93,7 +94,9 @@ def read_def(path):
             name = re.match(r"- (\S+)", item).group(1).replace("\\", "")
             connections = re.findall(r"\( (\S+) (\S+) \)", item.split("+")[0])
             design["nets"][name] = [(inst.replace("\\", ""), pin) for inst, pin in connections]
-            design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", item))
+            layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", item))
+            design["wire_layers"].update(layers)
+            design["net_layers"][name] = layers
         elif section == "SPECIALNETS":
             design["special_layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", item))
     return design
@@ -318,9 +321,12 @@ def check_layers(report, plan, design):
         limit = "TopMetal2" if level == "rp3a_top" and PHY_SERIAL_PORT.fullmatch(name) else highest
         if layer_rank(pin["layer"]) > layer_rank(limit):
             misses.append(f"pin {name} on {pin['layer']}")
-    for layer in design["wire_layers"]:
-        if layer_rank(layer) > layer_rank(highest):
-            misses.append(f"signal wire on {layer}")
+    # The PHY's serial lines alone may run on TopMetal2 at the top
+    for net, layers in design["net_layers"].items():
+        limit = "TopMetal2" if level == "rp3a_top" and PHY_SERIAL_PORT.fullmatch(net) else highest
+        for layer in layers:
+            if layer_rank(layer) > layer_rank(limit):
+                misses.append(f"signal wire of {net} on {layer}")
     for layer in design["special_layers"]:
         if layer_rank(layer) > layer_rank(HIGHEST_SUPPLY[level]):
             misses.append(f"supply wire on {layer}")

@@ -20,6 +20,17 @@ dict for {layer share} [dict get $plan routing_adjustment] {
     set_global_routing_layer_adjustment $layer $share
 }
 
+# The PHY's serial lines run on TopMetal2, which the route stage alone opens.
+# They are held as special nets here, so that repair and the estimate leave
+# them out.
+set serial_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^phy_(rxp|rxn|txp|txn)} [$bterm getName]]} {
+        lappend serial_nets [$bterm getNet]
+        [$bterm getNet] setSpecial
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Placement, buffering, legalization
 # ------------------------------------------------------------------------------

@@ -36,13 +36,19 @@ report_worst_slack -min
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 
 # ------------------------------------------------------------------------------
-# Hold repair
+# Setup and hold repair
 # ------------------------------------------------------------------------------
-# The margin covers the spread between the flow's extraction and sign-off's
-# fast corner, which read 0.02 to 0.06 ns apart on the shift paths between
-# neighbouring scan flops.
+# Signals stay at or below TopMetal1. The PHY's serial lines, routed on
+# TopMetal2 already, are held as special nets so that the router leaves them.
 set layers [dict get $plan layers signal]
 set_routing_layers -signal [join $layers -]
+set serial_nets {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^phy_(rxp|rxn|txp|txn)} [$bterm getName]]} {
+        lappend serial_nets [$bterm getNet]
+        [$bterm getNet] setSpecial
+    }
+}
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
@@ -50,6 +56,15 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Setup first, with a margin for the slow corner's maximum capacitance, which
+# sign-off takes at 1.12 times the extracted value; flat timing missed a
+# crossbar path by 0.027 ns without it.
+repair_timing -setup -setup_margin 0.1
+
+# The hold margin covers the spread between the flow's extraction and
+# sign-off's fast corner, which read 0.02 to 0.06 ns apart on the shift paths
+# between neighbouring scan flops.
 repair_timing -hold -hold_margin 0.06 -setup_margin 0.0
 
 # In shift the PHY and AXI registers take core_clk, so their synchronizers
@@ -93,12 +108,20 @@ global_route -end_incremental -congestion_report_file $::env(LAYOUT_OUT)/congest
 # Fill and detailed route
 # ------------------------------------------------------------------------------
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+# The clock-tree stage read the layout from DEF, which keeps no connection
+# rules, so new cells are joined to the supplies by rules given again here.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 detailed_route -output_drc $::env(LAYOUT_OUT)/route_drc.rpt \
                -droute_end_iter 64 \
                -verbose 1
 check_antennas -report_file $::env(LAYOUT_OUT)/antenna.rpt
 drt::check_drc -output_file $::env(LAYOUT_OUT)/drc.rpt
+
+foreach net $serial_nets {
+    $net clearSpecial
+}
 
 write_db  $::env(LAYOUT_OUT)/eco.odb
 write_def $::env(LAYOUT_OUT)/eco.def

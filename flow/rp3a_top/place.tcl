@@ -20,6 +20,17 @@ dict for {layer share} [dict get $plan routing_adjustment] {
     set_global_routing_layer_adjustment $layer $share
 }
 
+# The PHY's serial lines run on TopMetal2, which the route stage alone opens.
+# They are held as special nets here, so that repair and the estimate leave
+# them out.
+set serial_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^phy_(rxp|rxn|txp|txn)} [$bterm getName]]} {
+        lappend serial_nets [$bterm getNet]
+        [$bterm getNet] setSpecial
+    }
+}
+
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
@@ -66,6 +77,10 @@ report_tns
 file delete -force $::env(LAYOUT_OUT)/congestion.rpt
 global_route -skip_large_fanout_nets 1000 -allow_congestion -verbose \
              -congestion_report_file $::env(LAYOUT_OUT)/congestion.rpt
+
+foreach net $serial_nets {
+    $net clearSpecial
+}
 
 write_db      $::env(LAYOUT_OUT)/place.odb
 write_def     $::env(LAYOUT_OUT)/place.def

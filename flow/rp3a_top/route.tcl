@@ -30,32 +30,26 @@ set db    [ord::get_db]
 # ------------------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------------------
-# Signals stay at or below TopMetal1; the PHY's serial lines alone run on
-# TopMetal2, from its pins straight to the south pads. The router takes net
-# layers only inside its own range, so that range reaches TopMetal2 and every
-# other net is held below it.
+# Signals stay at or below TopMetal1. The PHY's serial lines alone run on
+# TopMetal2, from its pins straight to the south pins; they are held as
+# special nets until every other net is routed, and are routed last with
+# TopMetal2 open, since with TopMetal2 in the range from the start the
+# detailed router also took it for 22 other nets.
 set layers [dict get $plan layers signal]
 set serial [dict get $plan layers phy_serial]
-set_routing_layers -signal [lindex $layers 0]-$serial
+set_routing_layers -signal [join $layers -]
 dict for {layer share} [dict get $plan routing_adjustment] {
     set_global_routing_layer_adjustment $layer $share
 }
-set signal_nets {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        lappend signal_nets [$net getName]
-    }
-}
-set_net_routing -layers [join $layers -] [get_nets $signal_nets]
 
 set serial_nets {}
 foreach iterm [[$block findInst u_phy] getITerms] {
     if {[regexp {^(rxp|rxn|txp|txn)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        lappend serial_nets [[$iterm getNet] getName]
+        lappend serial_nets [$iterm getNet]
+        [$iterm getNet] setSpecial
     }
 }
-set_net_routing -layers $serial [get_nets $serial_nets]
-puts "serial nets on $serial: [llength $serial_nets]"
+puts "serial nets held for $serial: [llength $serial_nets]"
 
 # The grid stage's TopMetal2 obstruction over the PHY's pin band kept the
 # straps out; the serial lines run through that band, so it goes now.
@@ -102,6 +96,10 @@ foreach partition {u_link0 u_link1 u_link2 u_link3} {
     }
 }
 puts "partition antenna diodes: $::diode_count"
+# The clock-tree stage read the layout from DEF, which keeps no connection
+# rules, so new cells are joined to the supplies by rules given again here.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 detailed_placement
 check_placement
@@ -155,6 +153,21 @@ global_connect
 detailed_route -output_drc $::env(LAYOUT_OUT)/route_drc.rpt \
                -droute_end_iter 64 \
                -verbose 1
+
+# ------------------------------------------------------------------------------
+# Serial lines
+# ------------------------------------------------------------------------------
+foreach net $serial_nets {
+    $net clearSpecial
+}
+set_routing_layers -signal [lindex $layers 0]-$serial
+set_net_routing -layers $serial [get_nets [lmap net $serial_nets {$net getName}]]
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -output_drc $::env(LAYOUT_OUT)/serial_drc.rpt \
+               -droute_end_iter 64 \
+               -verbose 1
+
 check_antennas -report_file $::env(LAYOUT_OUT)/antenna.rpt
 drt::check_drc -output_file $::env(LAYOUT_OUT)/drc.rpt
 

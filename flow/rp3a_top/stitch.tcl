@@ -282,10 +282,12 @@ set phy_count  [weight_of $phy_units]
 set phy_chains [expr {($phy_count + $per_chain - 1) / $per_chain}]
 set phy_bands  [cut_bands $phy_units [expr {($phy_count + $phy_chains - 1) / $phy_chains}] $phy_chains]
 
+# A core_clk flop also ends each of these chains, so that scan_out never
+# takes a phy_clk register, which in function would be a crossing.
 set bands {}
 set taken 0
 foreach band $phy_bands {
-    set room [expr {$per_chain - [weight_of $band]}]
+    set room [expr {$per_chain - [weight_of $band] - 1}]
     set head {}
     while {$room > 0 && $taken < [llength $core_units]} {
         set unit [lindex $core_units $taken]
@@ -293,7 +295,17 @@ foreach band $phy_bands {
         incr room -[lindex $unit 3]
         incr taken
     }
-    lappend bands [concat $head $band]
+    set tail {}
+    while {$taken < [llength $core_units] && [llength $tail] == 0} {
+        set unit [lindex $core_units $taken]
+        incr taken
+        if {[lindex $unit 3] == 1} {
+            lappend tail $unit
+        } else {
+            lappend head $unit
+        }
+    }
+    lappend bands [concat $head $band $tail]
 }
 lappend bands {*}[cut_bands [lrange $core_units $taken end] $per_chain [expr {$chains - $phy_chains}]]
 
