@@ -97,12 +97,6 @@ modes  = ["shift"]
 from   = ["core_rst_n", "axi_rst_n", "phy_rst_n"]
 reason = "scan mode bypasses the reset synchronizers and the tester holds the resets inactive while shifting"
 
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["phy_rx_data", "phy_rx_k", "phy_rx_valid", "phy_rx_sync", "phy_tx_load", "u_phy_adapter.g_lane*.phy_tx_*", "u_phy_adapter.phy_rate", "u_phy_adapter.phy_power_down"]
-reason = "the PHY keeps its word clock while the adapter's PHY-side registers shift on core_clk; scan_en selects the scan input there, so no PHY data is taken"
-
 # ==============================================================================
 # Crossings, functional mode
 # ==============================================================================
@@ -125,8 +119,8 @@ reason = "toggles and levels that announce the lane-control word, its acknowledg
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.second_stage", "u_phy_reset.second_stage", "phy_rx_sync"]
-reason = "the other domain's reset state clears the crossing FIFOs on both sides; lane lock status from the PHY"
+from   = ["u_core_reset.second_stage", "u_phy_reset.second_stage"]
+reason = "the other domain's reset state clears the crossing FIFOs on both sides"
 
 [[crossing]]
 scheme = "qualified"
