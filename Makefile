@@ -47,7 +47,7 @@ define check-rules
 .PHONY: synth-$(1) eq-$(1) bench-$(1) early-$(1)
 
 bench-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,mutants -j 8
+	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,mutants,coverage -j 8
 
 early-$(1): $$(EARLY_INPUT_$(1))
 	$(SIGNOFF) run signoff/$(1).toml --early $$(EARLY_INPUT_$(1))
@@ -70,7 +70,7 @@ CI_STEPS := tool-versions \
             eq-rp3a_link eq-rp3a_top \
             check-floorplan check-placed \
             gds-link gds-top check-final \
-            scan flat-timing reset-x
+            scan flat-timing reset-x idle-power
 
 # Placed slack and overflow, each miss either met or listed in signoff/pending
 .PHONY: check-placed
