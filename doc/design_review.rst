@@ -72,8 +72,8 @@ The design review of the architecture showed the eight faults below.
 |     | word clock in about 3% of      |          |                          |                    |                          |
 |     | changes                        |          |                          |                    |                          |
 +-----+--------------------------------+----------+--------------------------+--------------------+--------------------------+
-| 6   | A cross-shaped top region put  | High     | Two partition columns    | Floorplan run 04   | Open: 41 tracks after    |
-|     | the partitions 150 um and 810  |          | with a 40 um west        | with gap and fill  | placement, 28 at the     |
+| 6   | A cross-shaped top region put  | High     | Two partition columns    | Floorplan run 04   | Open: 142 tracks after   |
+|     | the partitions 150 um and 810  |          | with a 40 um west        | with gap and fill  | placement, 73 at the     |
 |     | um apart, beyond the 40 um     |          | channel, an east         | report and global  | floorplan-stage route of |
 |     | channel limit, and left about  |          | corridor and a spine of  | route, latencies   | the top (run 21). Gap,   |
 |     | 1.4 mm2 empty                  |          | top logic (section 5)    | in workload        | fill and latencies (10   |

@@ -49,6 +49,29 @@ Each miss was read in sign-off's reports and traced in the layout.
 * The partition's views were rebuilt from extracted wires (run 13), and the
   top's tree was built again against them.
 
+The first whole run of this layout found four more misses, each mended:
+
+* Parasitics: the south pins of the 16 serial lines spanned the whole way
+  from the die edge to the PHY's pins, so the lines had no wire. The pins
+  now stand 6 um high at the edge. The route stage routes every other net
+  at or below TopMetal1 with the serial lines held as special nets, and then
+  routes the serial lines alone with TopMetal2 open; with TopMetal2 in the
+  range from the start, the detailed router also took it for 22 other nets.
+* IR drop could not be computed: the antenna diodes of the route stage had
+  no supply connection, since the clock-tree stage reads the layout from
+  DEF, which keeps no connection rules. The route and ECO stages give the
+  rules again.
+* Crossings: the last flop of three chains was a phy_clk register, which
+  drives ``scan_out`` in function. Each chain that holds phy_clk flops now
+  ends on a core_clk flop. Two crossing entries named nothing that sign-off
+  searches and went.
+* Corners: the PHY's slow view was quicker than its fast one at light loads
+  on the receive window's latest bound (runs/phy_views.rst).
+
+The ECO stage also repairs setup with a margin of 0.1 ns before hold, since
+flat timing had missed a crossbar path by 0.027 ns on the capacitance that
+sign-off takes at the slow corner.
+
 Stage figures
 -------------
 
@@ -66,62 +89,61 @@ partitions and the PHY among them.
      - Router DRC
      - Area (um2)
    * - placement
-     - +0.80
+     - +0.83
      - not repaired
-     - 41
+     - 142
      - not run
-     - 7,182,636
+     - 7,182,511
    * - stitch
-     - +0.43
+     - +0.83
      - -0.20
      - not run
      - not run
-     - 7,183,514
+     - 7,183,362
    * - cts
-     - +0.45
-     - +0.07
+     - +0.48
+     - +0.06
      - not run
      - not run
-     - 7,228,829
+     - 7,231,342
    * - global route, after repair
-     - +0.15
+     - +0.18
      - 0.00
-     - 154
+     - 175
      - not run
      - not recorded
    * - detailed route
-     - +0.40
-     - -0.01
+     - +0.37
+     - -0.08
      - not run
      - 0
-     - 7,240,690
-   * - hold ECO, detailed route
-     - +0.39
+     - 7,242,992
+   * - ECO, detailed route
+     - +0.37
      - +0.12
      - not run
      - 0
-     - 7,260,385
+     - 7,259,777
 
-The ECO added 1,523 hold buffers (1,301 for function, 222 for shift). The
-top's own cells take 44.7% of the top-logic regions (spine 49.5%, corridor 43.0%, north-west 37.4%; target
-60%), and every gap of over 40 um between partitions holds top logic
-(``make check-final``).
-
-Before the shift pass of the ECO, sign-off's slack, electrical, routing,
-antenna and clock checks passed on the layout with the routed partition's
-views (``--only``, setup +0.210 ns, hold +0.010 ns). On the final layout,
-flat timing of both levels meets setup and hold in both modes at both
-corners (setup +0.236 ns, hold +0.098 ns).
+The ECO added 1,068 hold buffers for function and 214 for shift. The top's
+own cells take 44.7% of the top-logic regions (spine 49.5%, corridor 43.0%,
+north-west 37.4%; target 60%), and every gap of over 40 um between
+partitions holds top logic (``make check-final``). Flat timing of both
+levels meets setup and hold in both modes at both corners (setup +0.036 ns,
+hold +0.098 ns), the scan flush passes through all 48 chains, and idle power
+is 6.45% of full load.
 
 Overflow
 --------
 
-Global routing ends with 154 tracks of overflow on 108 gcell edges, and
-placement with 41 (28 at the floorplan-stage route). Nearly all of it lies in
-the spine at the corridor's north and south edges, beside u_link2's and
+Global routing ends with 175 tracks of overflow, and placement with 142
+(73 at the floorplan-stage route). Before the serial pins and chain ends
+changed, the same flow gave 154, 41 and 28. Nearly all of it lies in the
+spine at the corridor's north and south edges, beside u_link2's and
 u_link3's lowest and highest pins, where the wires to the partitions' pins
 turn between the corridor and the spine. The partitions' 525 pins lie within
-330 um of one end of their edge. Two ideas were judged at placement:
+330 um of one end of their edge. Two ideas were judged at placement, on the
+layout with 41 tracks:
 
 * Soft blockages 40 um high and 260 um wide at both corners moved the
   overflow to their edges and raised it to 112 tracks.
@@ -129,14 +151,16 @@ turn between the corridor and the spine. The partitions' 525 pins lie within
   straps at the top, gave 28 tracks after placement and 26 at the
   floorplan-stage route.
 
-Three more were judged on a copy of the project, each from the same
-netlists, since the count moves by tens of tracks with small changes:
+Three more were judged on copies of the project:
 
 * The partition's pins 5 tracks apart in place of 3 (the band over half the
-  edge) raised the top to 226 tracks after placement and 590 at global
-  route; 2 tracks apart gave 243 after placement.
+  edge) gave the top 226 tracks after placement and 590 at global route, and
+  2 tracks apart 243 after placement. That copy's top netlist differed from
+  this run's and gave 186 at 3 tracks, so these figures compare only with
+  each other.
 * A placement density of 0.47 in place of 0.55 gave 125 tracks after
-  placement and 80 at the floorplan-stage route; 0.62 gave 17 and 850.
+  placement and 80 at the floorplan-stage route, and 0.62 gave 17 and 850,
+  on this run's netlists.
 
 None was kept. The cause lies in the arrangement around the corridor's
 mouths, where the crossbar's buses to the baseband port and to the eastern

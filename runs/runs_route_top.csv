@@ -17,8 +17,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 20_top_route_flow.before_repair,rp3a_top,global_route,-0.55,-3.15,-0.03,33,n/a,n/r
 20_top_route_flow,rp3a_top,global_route,0.26,n/r,0.02,31,n/a,n/r
 20_top_route_flow,rp3a_top,route,0.59,0,0.03,n/r,86,1233176
-21_top_closure,rp3a_top,stitch,0.43,0,-0.20,n/r,n/a,7183514
-21_top_closure,rp3a_top,cts,0.45,0,0.07,n/r,n/a,7228829
-21_top_closure,rp3a_top,global_route,0.15,n/r,0.00,154,n/a,n/r
-21_top_closure,rp3a_top,route,0.40,0,-0.01,n/r,0,7240690
-21_top_closure,rp3a_top,eco,0.39,0,0.12,n/r,0,7260385
+21_top_closure,rp3a_top,stitch,0.83,0,-0.20,n/r,n/a,7183362
+21_top_closure,rp3a_top,cts,0.48,0,0.06,n/r,n/a,7231342
+21_top_closure,rp3a_top,global_route,0.18,n/r,0.00,175,n/a,n/r
+21_top_closure,rp3a_top,route,0.37,0,-0.08,n/r,0,7242992
+21_top_closure,rp3a_top,eco,0.37,0,0.12,n/r,0,7259777
