@@ -76,6 +76,32 @@ foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
 }
 
+# ------------------------------------------------------------------------------
+# PHY analog supply to the south edge
+# ------------------------------------------------------------------------------
+# Each AVDD and AVSS pin of the PHY runs straight down on TopMetal2 to a pin
+# of the die on its south edge, outside the core grid.
+set phy       [$block findInst u_phy]
+set transform [$phy getTransform]
+set edge_pin  [expr {round(6.0 * $dbu)}]
+foreach name {AVDD AVSS} type {POWER GROUND} {
+    set net  [$block findNet $name]
+    set wire [odb::dbSWire_create $net ROUTED]
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType INOUT
+    $bterm setSigType $type
+    foreach mpin [[[$phy getMaster] findMTerm $name] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            $transform apply $rect
+            odb::dbSBox_create $wire $top2 [$rect xMin] 0 [$rect xMax] [$rect yMax] STRIPE
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $top2 [$rect xMin] 0 [$rect xMax] $edge_pin
+            $bpin setPlacementStatus FIRM
+        }
+    }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
