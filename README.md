@@ -21,16 +21,18 @@ The datasheet is `doc/specification.rst`, the port and register reference
 
 The RTL is frozen at commit a2050d7 (specification, section on RTL freeze).
 Both levels are routed to GDS and have each had a whole run of the sign-off
-command. LINK_STATUS TOP_STATUS Every known miss is listed in
-`signoff/pending`.
+command. The partition is signed off (`SIGNOFF PASS`, run 14). The top is
+not: its whole run (run 22) fails the gate-level simulation from a random
+start, and its DRC deck's extra rules had not finished when this README was
+written. Every known miss is listed in `signoff/pending`.
 
 The table gives where each level stands. Figures are from the whole runs
-named in the last column, made from commit FIGURE_COMMIT.
+named in the last column, made from commit 28e2aa5 (partition, run 14) and 91dfd33 (top, run 22).
 
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
-| `rp3a_link` | 19,893 cells | routed, 0 overflow at global route, 0 router DRC (run 13) | LINK_ROW |
-| `rp3a_top` | 49,890 cells of its own logic | routed, 175 tracks of overflow at global route, 0 router DRC (run 21) | TOP_ROW |
+| `rp3a_link` | 19,893 cells | routed, 0 overflow at global route, 0 router DRC (run 13) | SIGNOFF PASS, 28 checks passed (run 14) |
+| `rp3a_top` | 49,890 cells of its own logic | routed, 175 tracks of overflow at global route, 0 router DRC (run 21) | gatesim fails from a random start (listed); every other check that reported passes; DRC still running (run 22) |
 
 ## Targets against measured results
 
@@ -39,8 +41,8 @@ and the run that measured it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner | 150 MHz (6.667 ns) | setup LINK_SETUP ns (partition), TOP_SETUP ns (top, with the partition's views), +0.036 ns flat across both levels | 13, 21, flat timing |
-| Hold, every mode and corner | 0 ns | LINK_HOLD ns (partition), TOP_HOLD ns (top), +0.098 ns flat | 13, 21, flat timing |
+| Core clock at the slow corner | 150 MHz (6.667 ns) | setup +0.385 ns (partition), +0.009 ns (top, with the partition's views), +0.046 ns flat across both levels | 14, 22, flat timing |
+| Hold, every mode and corner | 0 ns | +0.074 ns (partition), +0.118 ns (top), +0.098 ns flat | 14, 22, flat timing |
 | PHY receive and transmit pins | setup and hold met | receive hold +0.289 ns, transmit hold +0.520 ns, setup 2.25 ns or more, flat | flat timing |
 | Sustained throughput, four links at 4x | 9.31 cycles a message | 9.3006 | bench workload |
 | Frame-timing latency | 12 core cycles | 10 | bench workload |
@@ -53,13 +55,13 @@ and the run that measured it.
 | Outline | about 1.3:1, PHY centred south | 3,467.52 x 2,570.40 um, 8.913 mm2, 1.349:1 | 21 |
 | Global route | no overflow | partition 0 (1 at the floorplan stage); top 175 (73 at the floorplan stage) | 13, 21 |
 | Scan chains | 1,000 registers | partition 8 chains of at most 461, top 16 of at most 771, every chain flushed | scan flush |
-| Static IR drop | 1.0% (partition), 2.0% (top) | LINK_IR (partition), TOP_IR (top) | whole runs |
+| Static IR drop | 1.0% (partition), 2.0% (top) | 0.079% VDD, 0.155% VSS (partition), 0.23% VDD, 0.23% VSS (top) | 14, 22 |
 | Idle power | 15% of full load | 6.45% (12.5 mW against 193.9 mW, standard cells) | idle power |
 | Control outputs after reset | none unknown | 12 of 12 known (RTL) | four-state reset check |
-| DRC and LVS | no marker | LINK_DECKS (partition), TOP_DECKS (top) | whole runs |
-| Coverage | 90% of lines and branches | LINK_COVERAGE | whole runs |
-| Mutants | 85% of 30, 70% of 20 | partition 28 of 30, top 26 of 30 | whole runs |
-| Sign-off | SIGNOFF PASS | LINK_VERDICT (partition), TOP_VERDICT (top) | whole runs |
+| DRC and LVS | no marker | 0 markers, LVS clean (partition), LVS clean, DRC main decks 0 markers, two extra-rule groups unfinished (top) | 14, 22 |
+| Coverage | 90% of lines and branches | 98.1% of lines and 96.0% of branches (partition run), 3 of 3 items (top run) | 14, 22 |
+| Mutants | 85% of 30, 70% of 20 | partition 28 of 30 and 17 of 20, top 26 of 30 and 16 of 20 | 14, 22 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (partition), not reached (top) | 14, 22 |
 
 Flat timing, the scan flush, idle power and the reset check are the
 project's own checks (`make flat-timing`, `make scan`, `make idle-power`,
@@ -76,7 +78,14 @@ figure. The main open items are listed below.
   violation, but the target of no overflow is not met. Pin spacing, placement
   density, blockages and layer adjustments were tried and not kept (run 21).
   The partition keeps 6 tracks after placement and 1 at the floorplan stage.
-- OPEN_SIGNOFF
+- The top's gate-level simulation fails from a random start: an AXI write
+  to link 3's route table never completes, because the deframer's
+  `lookup_valid` keeps its start value behind link 3's closed root gate,
+  where no clock edge meets a reset that is already low at time zero. A
+  bench start that releases the resets first did not cure it in a trial;
+  holding the root gate open during reset is the next step to try.
+- Two groups of the top's DRC extra rules ran for over an hour without a
+  result, so the top's whole run has no verdict or record yet.
 - The four-state reset check on the final netlists finds `scan_out`
   unknown after reset, since each chain ends on a data register without a
   reset; the other 11 control outputs are known (`make reset-x-netlist`).
