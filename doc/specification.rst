@@ -851,7 +851,8 @@ enable is driven by ``scan_en``.
 | Gate                   | Place                  | Open while                       |
 +========================+========================+==================================+
 | Partition root gate    | At the partition's     | The link is enabled, restarting  |
-|                        | ``core_clk`` pin       | or draining                      |
+|                        | ``core_clk`` pin       | or draining, or while            |
+|                        |                        | ``core_rst_n`` is asserted       |
 +------------------------+------------------------+----------------------------------+
 | ``link_regs`` gate     | Partition              | The link is enabled, a register  |
 |                        |                        | access is pending, or the route  |
@@ -1179,6 +1180,14 @@ The RTL is frozen at commit a2050d7, which gave the top 16 chains of its own
 (``scan_in`` and ``scan_out`` [47:0]). From that commit on, an RTL change
 needs a reason from a report, a review finding or a failing test, and the
 change, its reason and the runs it repeats are recorded in ``runs/``.
+
+One change was made after freeze (run 23 names its commit), in
+``rtl/rp3a_link.sv``: the partition's root gate is open while ``core_rst_n``
+is asserted (its enable register resets to 1), so that the registers behind it
+see clock edges during reset. Reason: the top's gate-level simulation from a
+random start failed in every run (run 22), because those registers kept their
+start value when the reset was already low at time zero. Both levels were laid
+out again and signed off from the changed RTL (run 23).
 
 The outline below is the one that the layouts of runs 13 and 21 were built
 and measured on. It is offered for the limits.

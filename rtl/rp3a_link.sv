@@ -100,13 +100,15 @@ module rp3a_link #(
   end
 
   // The units stay in restart while draining, so that every event pulse is
-  // cleared before the root gate closes and cannot be counted twice.
+  // cleared before the root gate closes and cannot be counted twice. The root
+  // gate is open while core_rst_n is asserted, so that the gated registers see
+  // clock edges during reset; it closes on the first edge after the release.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       enable_held    <= 1'b0;
       state          <= OFF;
       sequence_count <= 4'd0;
-      root_enable    <= 1'b0;
+      root_enable    <= 1'b1;
       restart        <= 1'b0;
       running        <= 1'b0;
       regs_enable    <= 1'b1;
