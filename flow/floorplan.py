@@ -32,6 +32,11 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 PARTITION_MARGIN = (4.8, 3.78)    # x, y between die and core
 
+# The outline is fixed at RTL freeze (specification, section on RTL freeze):
+# the partition keeps the core width that the frozen RTL sized, and a netlist
+# that would need a wider core stops the floorplan.
+FROZEN_PARTITION_CORE_WIDTH = 1295.04
+
 QUEUE_MEMORY = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 ROUTE_MEMORY = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 PARTITION    = "rp3a_link"
@@ -198,7 +203,13 @@ def partition_plan(args, areas, macros):
             + queue_width * (core_height - column_height - route_height)
             + (queue_width - route_width) * route_height)
     logic_width = (logic["cells"] * GROWTH / LOGIC_UTILIZATION + macro_area + kept) / core_height
-    core_width = snap_up(max(logic_width, queue_width + MIN_LOGIC_WIDTH), 2 * SITE_WIDTH)
+    sized_width = snap_up(max(logic_width, queue_width + MIN_LOGIC_WIDTH), 2 * SITE_WIDTH)
+    if sized_width > FROZEN_PARTITION_CORE_WIDTH:
+        raise SystemExit(f"{PARTITION}: the netlist needs a core {sized_width:.2f} um wide, "
+                         f"more than the frozen {FROZEN_PARTITION_CORE_WIDTH:.2f} um")
+    print(f"{PARTITION}: the netlist sizes a core {sized_width:.2f} um wide; "
+          f"the frozen outline keeps {FROZEN_PARTITION_CORE_WIDTH:.2f} um")
+    core_width = FROZEN_PARTITION_CORE_WIDTH
     die = [0.0, 0.0, round(core_width + 2 * margin_x, 4), round(core_height + 2 * margin_y, 4)]
     core = [margin_x, margin_y, round(margin_x + core_width, 4), round(margin_y + core_height, 4)]
 

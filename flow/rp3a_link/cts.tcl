@@ -30,7 +30,7 @@ set pin_y     [$clock_pin yMin]
 set step      [expr {20 * [$block getDbUnitsPerMicron]}]
 set at_pin {
     u_root_gate.u_cell
-    root_enable$_DFF_PN0_
+    root_enable$_DFF_PN1_
     u_regs_gate.u_cell
     u_regs_gate._02_
     regs_enable$_DFF_PN1_
