@@ -356,7 +356,7 @@ def top_plan(args, areas, macros):
                    "pins": {"west": ["Metal3", "Metal5"], "east": ["Metal3", "Metal5"],
                             "north": ["Metal2", "Metal4"], "south": ["TopMetal2"]},
                    "supply": ["Metal1", "TopMetal1", "TopMetal2"]},
-        "routing_adjustment": {"Metal2": 0.5, "Metal3": 0.3, "Metal4": 0.05, "Metal5": 0.05,
+        "routing_adjustment": {"Metal2": 0.3, "Metal3": 0.3, "Metal4": 0.05, "Metal5": 0.05,
                                "TopMetal1": 0.05},
         "routing_regions": ["channel"],
         "grid": {
