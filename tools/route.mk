@@ -93,3 +93,14 @@ view-libs-fast = $(ROUTE_FAST_LIBS)
 $(LINK_FINISH)/rp3a_link_%.lib: $(LINK_FINISH)/views.sha
 	$(call route-run,$(finish-env) LAYOUT_CORNER=$* LAYOUT_LIBS="$(view-libs-$*)",views_$*,flow/rp3a_link/views.tcl) \
 	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+# ==============================================================================
+# Picture
+# ==============================================================================
+
+# The routed partition, cut to 32 colours like the top's picture.
+runs/rp3a_link_route.png: $(LINK_FINISH)/rp3a_link.def
+	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LINK_LEFS)" \
+	  LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+	  $(LAYOUT_OPENROAD) -no_splash -exit flow/rp3a_link/route_image.tcl > $(LINK_FINISH)/image.log
+	convert $@ -colors 32 $@
