@@ -12,3 +12,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 13_link_views_from_extraction,rp3a_link,cts,0.35,0,0.10,n/r,n/a,933117
 13_link_views_from_extraction,rp3a_link,global_route,0.33,0,0.10,0,n/a,n/r
 13_link_views_from_extraction,rp3a_link,route,0.40,0,0.09,n/r,0,935055
+23_root_gate_and_overflow,rp3a_link,place,0.11,0,-0.41,1,n/a,917858
+23_root_gate_and_overflow,rp3a_link,cts,0.36,0,0.10,n/r,n/a,933012
+23_root_gate_and_overflow,rp3a_link,route,0.45,0,0.06,1,0,934683

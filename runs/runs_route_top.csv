@@ -22,3 +22,18 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 21_top_closure,rp3a_top,global_route,0.18,n/r,0.00,175,n/a,n/r
 21_top_closure,rp3a_top,route,0.37,0,-0.08,n/r,0,7242992
 21_top_closure,rp3a_top,eco,0.37,0,0.12,n/r,0,7259777
+23_root_gate_and_overflow.m4_m5_tm1_0.05,rp3a_top,place,n/r,n/r,n/r,10,n/a,n/r
+23_root_gate_and_overflow.m4_m5_tm1_0.05,rp3a_top,global_route,n/r,n/r,n/r,26,n/a,n/r
+23_root_gate_and_overflow.m4_m5_tm1_0.05,rp3a_top,eco,0.58,0,0.13,n/r,0,n/r
+23_root_gate_and_overflow.region_adjustment,rp3a_top,place,n/r,n/r,n/r,840,n/a,n/r
+23_root_gate_and_overflow.region_adjustment,rp3a_top,global_route,n/r,n/r,n/r,2765,n/a,n/r
+23_root_gate_and_overflow.m2_0.4,rp3a_top,place,n/r,n/r,n/r,5,n/a,n/r
+23_root_gate_and_overflow.m2_0.4,rp3a_top,global_route,n/r,n/r,n/r,10,n/a,n/r
+23_root_gate_and_overflow.m3_0.2,rp3a_top,place,n/r,n/r,n/r,14,n/a,n/r
+23_root_gate_and_overflow.m3_0.2,rp3a_top,global_route,n/r,n/r,n/r,28,n/a,n/r
+23_root_gate_and_overflow,rp3a_top,early_route,n/a,n/a,n/a,6,n/a,n/a
+23_root_gate_and_overflow,rp3a_top,place,0.82,0,-0.10,3,n/a,7181676
+23_root_gate_and_overflow,rp3a_top,cts,0.57,0,0.05,n/r,n/a,7230393
+23_root_gate_and_overflow,rp3a_top,global_route,n/r,n/r,n/r,7,n/a,n/r
+23_root_gate_and_overflow,rp3a_top,route,0.71,0,0.04,n/r,0,7244003
+23_root_gate_and_overflow,rp3a_top,eco,0.72,0,0.12,n/r,0,7260813

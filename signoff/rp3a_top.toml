@@ -16,6 +16,17 @@ def   = "build/rp3a_top/finish/rp3a_top.def"
 gds   = "build/rp3a_top/finish/rp3a_top.gds"
 
 # ==============================================================================
+# Decks
+# ==============================================================================
+
+# The kit's extra DRC rules are left out of the top's whole run, as a release
+# of over 10,000 cells leaves them out: on the merged 8.9 mm2 die two of their
+# groups had run for over an hour without a result (run 22). They are run on
+# the same GDS in a drc-only run of their own (run 23).
+[decks]
+extra_rules = false
+
+# ==============================================================================
 # Modes
 # ==============================================================================
 
