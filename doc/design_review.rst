@@ -72,17 +72,17 @@ The design review of the architecture showed the eight faults below.
 |     | word clock in about 3% of      |          |                          |                    |                          |
 |     | changes                        |          |                          |                    |                          |
 +-----+--------------------------------+----------+--------------------------+--------------------+--------------------------+
-| 6   | A cross-shaped top region put  | High     | Two partition columns    | Floorplan run 04   | Open: 142 tracks after   |
-|     | the partitions 150 um and 810  |          | with a 40 um west        | with gap and fill  | placement, 73 at the     |
+| 6   | A cross-shaped top region put  | High     | Two partition columns    | Floorplan run 04   | Open: 3 tracks after     |
+|     | the partitions 150 um and 810  |          | with a 40 um west        | with gap and fill  | placement, 6 at the      |
 |     | um apart, beyond the 40 um     |          | channel, an east         | report and global  | floorplan-stage route of |
-|     | channel limit, and left about  |          | corridor and a spine of  | route, latencies   | the top (run 21). Gap,   |
+|     | channel limit, and left about  |          | corridor and a spine of  | route, latencies   | the top (run 23). Gap,   |
 |     | 1.4 mm2 empty                  |          | top logic (section 5)    | in workload        | fill and latencies (10   |
 |     |                                |          |                          |                    | and 8 cycles) are met    |
 +-----+--------------------------------+----------+--------------------------+--------------------+--------------------------+
 | 7   | PHY receive capture hold fails | High     | Capture registers on an  | Flat timing at the | Closed (flat timing, run |
-|     | at the slow corner. The        |          | ungated branch after the | slow and fast      | 21): receive hold        |
-|     | capture clock arrives at about |          | test multiplexer, delay  | corners through    | +0.295 ns, transmit hold |
-|     | 1.1 ns against data at 0.8 ns, |          | cells on receive and     | every ``u_phy``    | +0.520 ns, setup met at  |
+|     | at the slow corner. The        |          | ungated branch after the | slow and fast      | 23): receive hold        |
+|     | capture clock arrives at about |          | test multiplexer, delay  | corners through    | +0.353 ns, transmit hold |
+|     | 1.1 ns against data at 0.8 ns, |          | cells on receive and     | every ``u_phy``    | +0.526 ns, setup met at  |
 |     | a slack of about -0.19 ns.     |          | transmit data paths      | pin                | every pin                |
 |     | Transmit hold at the fast      |          | (section 7)              |                    |                          |
 |     | corner is also short           |          |                          |                    |                          |

@@ -1181,7 +1181,7 @@ The RTL is frozen at commit a2050d7, which gave the top 16 chains of its own
 needs a reason from a report, a review finding or a failing test, and the
 change, its reason and the runs it repeats are recorded in ``runs/``.
 
-One change was made after freeze (run 23 names its commit), in
+One change was made after freeze, at commit b5d0418, in
 ``rtl/rp3a_link.sv``: the partition's root gate is open while ``core_rst_n``
 is asserted (its enable register resets to 1), so that the registers behind it
 see clock edges during reset. Reason: the top's gate-level simulation from a
@@ -1189,8 +1189,9 @@ random start failed in every run (run 22), because those registers kept their
 start value when the reset was already low at time zero. Both levels were laid
 out again and signed off from the changed RTL (run 23).
 
-The outline below is the one that the layouts of runs 13 and 21 were built
-and measured on. It is offered for the limits.
+The outline below is the one that the layouts of runs 13, 21 and 23 were
+built and measured on; the floorplan holds the partition at its frozen width.
+It is offered for the limits.
 
 +------------------------------+--------------------------+-------------------------------+
 | Figure                       | Value                    | Measured by                   |
@@ -1203,10 +1204,10 @@ and measured on. It is offered for the limits.
 +------------------------------+--------------------------+-------------------------------+
 | Partition size               | 1,304.64 x 1,058.40 um   | floorplan, run 13             |
 +------------------------------+--------------------------+-------------------------------+
-| Partition utilization        | 50.0% of the free core   | final layout, run 13          |
+| Partition utilization        | 49.9% of the free core   | final layout, run 23          |
 |                              | (target 62%)             |                               |
 +------------------------------+--------------------------+-------------------------------+
-| Top-logic utilization        | 44.7% overall, 49.5% in  | final layout, run 21          |
+| Top-logic utilization        | 44.7% overall, 49.0% in  | final layout, run 23          |
 |                              | the spine (target 60%)   |                               |
 +------------------------------+--------------------------+-------------------------------+
 | West channel                 | 39.9 um (limit 40 um)    | floorplan, run 21             |

@@ -2,15 +2,31 @@ name,figure,value
 rp3a_link,bench_crossbar_latency_cycles,8
 rp3a_link,bench_cycles_per_message,9.3006
 rp3a_link,bench_frame_latency_cycles,10
-rp3a_link,cell_area_um2,425595
+rp3a_link,cell_area_um2,425223
 rp3a_link,core_area_um2,1.36088e+06
 rp3a_link,die_area_um2,1.38083e+06
 rp3a_link,excepted_endpoints,0
 rp3a_link,exceptions,2
-rp3a_link,hold_slack_ns,0.073775
+rp3a_link,hold_slack_ns,0.055652
 rp3a_link,period_ns,6.6665
-rp3a_link,power_mw,34.3376
-rp3a_link,setup_slack_ns,0.385101
-rp3a_link,synth_cells,19887
+rp3a_link,power_mw,35.2951
+rp3a_link,setup_slack_ns,0.436397
+rp3a_link,synth_cells,19774
 rp3a_link,timed_endpoints,21354
-rp3a_link,wire_length_um,1.51687e+06
+rp3a_link,wire_length_um,1.51671e+06
+rp3a_top,bench_crossbar_latency_cycles,8
+rp3a_top,bench_cycles_per_message,9.3006
+rp3a_top,bench_frame_latency_cycles,10
+rp3a_top,cell_area_um2,1.28749e+06
+rp3a_top,core_area_um2,8.91291e+06
+rp3a_top,die_area_um2,8.91291e+06
+rp3a_top,excepted_endpoints,3860
+rp3a_top,exceptions,16
+rp3a_top,hold_slack_ns,0.112934
+rp3a_top,max_delays_ns,26
+rp3a_top,period_ns,6.6665
+rp3a_top,power_mw,348.674
+rp3a_top,setup_slack_ns,0.301018
+rp3a_top,synth_cells,49701
+rp3a_top,timed_endpoints,54247
+rp3a_top,wire_length_um,6.42745e+06

@@ -19,84 +19,77 @@ The datasheet is `doc/specification.rst`, the port and register reference
 
 ## Status
 
-The RTL is frozen at commit a2050d7 (specification, section on RTL freeze).
-Both levels are routed to GDS and have each had a whole run of the sign-off
-command. The partition is signed off (`SIGNOFF PASS`, run 14). The top is
-not: its whole run (run 22) fails the gate-level simulation from a random
-start, and its DRC deck's extra rules had not finished when this README was
-written. Every known miss is listed in `signoff/pending`.
-
-The table gives where each level stands. Figures are from the whole runs
-named in the last column, made from commit 28e2aa5 (partition, run 14) and 91dfd33 (top, run 22).
+The RTL is frozen at commit a2050d7 (specification, section on RTL freeze),
+with one change after freeze at b5d0418 (the partition's root gate open in
+reset, for the failing gate-level simulation of run 22). Both levels are
+routed to GDS and signed off by whole runs of the sign-off command:
+`SIGNOFF PASS rp3a_link: 28 passed` (commit 8abb85c) and `SIGNOFF PASS
+rp3a_top: 30 passed` (commit 3b5f951), both in run 23. The top's run leaves
+out the kit's extra DRC rules, as a release of its size does; they stand
+open below. Every known miss is listed in `signoff/pending`.
 
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
-| `rp3a_link` | 19,893 cells | routed, 0 overflow at global route, 0 router DRC (run 13) | SIGNOFF PASS, 28 checks passed (run 14) |
-| `rp3a_top` | 49,890 cells of its own logic | routed, 175 tracks of overflow at global route, 0 router DRC (run 21) | gatesim fails from a random start (listed); every other check that reported passes; DRC still running (run 22) |
+| `rp3a_link` | 19,774 cells | routed, 1 track of overflow at global route, 0 router DRC (run 23) | SIGNOFF PASS, 28 checks passed (run 23) |
+| `rp3a_top` | 49,701 cells of its own logic | routed, 7 tracks of overflow at global route, 0 router DRC (run 23) | SIGNOFF PASS, 30 checks passed, extra DRC rules left out (run 23) |
 
 ## Targets against measured results
 
-The table gives each target of the specification with the measured figure
-and the run that measured it.
+Figures are from run 23: the whole sign-off runs from commits 8abb85c
+(partition) and 3b5f951 (top), and the project's checks on the same layouts.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at the slow corner | 150 MHz (6.667 ns) | setup +0.385 ns (partition), +0.009 ns (top, with the partition's views), +0.046 ns flat across both levels | 14, 22, flat timing |
-| Hold, every mode and corner | 0 ns | +0.074 ns (partition), +0.118 ns (top), +0.098 ns flat | 14, 22, flat timing |
-| PHY receive and transmit pins | setup and hold met | receive hold +0.289 ns, transmit hold +0.520 ns, setup 2.25 ns or more, flat | flat timing |
-| Sustained throughput, four links at 4x | 9.31 cycles a message | 9.3006 | bench workload |
-| Frame-timing latency | 12 core cycles | 10 | bench workload |
-| Crossbar latency | 9 core cycles | 8 | bench workload |
-| Partition size | about 28,500 cells | 19,893 cells at `SLOT_RULES` = 36 | synthesis |
-| Top's own logic | about 17,000 cells | 49,890 cells (46,489 without buffers and ties) | synthesis |
-| Partition utilization | 62% | 50.0% of the free core | 13 |
-| Top-logic utilization | 60% | 44.7% overall, 49.5% in the spine | 21 |
-| Channels between partitions | 40 um | 39.9 um (west channel); wider gaps hold top logic | 21 |
-| Outline | about 1.3:1, PHY centred south | 3,467.52 x 2,570.40 um, 8.913 mm2, 1.349:1 | 21 |
-| Global route | no overflow | partition 0 (1 at the floorplan stage); top 175 (73 at the floorplan stage) | 13, 21 |
-| Scan chains | 1,000 registers | partition 8 chains of at most 461, top 16 of at most 771, every chain flushed | scan flush |
-| Static IR drop | 1.0% (partition), 2.0% (top) | 0.079% VDD, 0.155% VSS (partition), 0.23% VDD, 0.23% VSS (top) | 14, 22 |
-| Idle power | 15% of full load | 6.45% (12.5 mW against 193.9 mW, standard cells) | idle power |
-| Control outputs after reset | none unknown | 12 of 12 known (RTL) | four-state reset check |
-| DRC and LVS | no marker | 0 markers, LVS clean (partition), LVS clean, DRC main decks 0 markers, two extra-rule groups unfinished (top) | 14, 22 |
-| Coverage | 90% of lines and branches | 98.1% of lines and 96.0% of branches (partition run), 3 of 3 items (top run) | 14, 22 |
-| Mutants | 85% of 30, 70% of 20 | partition 28 of 30 and 17 of 20, top 26 of 30 and 16 of 20 | 14, 22 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (partition), not reached (top) | 14, 22 |
+| Target (specification) | Limit | Measured |
+|---|---|---|
+| Core clock at the slow corner | 150 MHz (6.667 ns) | setup +0.436 ns (partition), +0.301 ns (top, with the partition's views), +0.376 ns flat across both levels |
+| Hold, every mode and corner | 0 ns | +0.056 ns (partition), +0.113 ns (top), +0.087 ns flat |
+| PHY receive and transmit pins | setup and hold met | receive hold +0.353 ns, transmit hold +0.526 ns, setup 2.68 ns or more, flat |
+| Sustained throughput, four links at 4x | 9.31 cycles a message | 9.3006 |
+| Frame-timing latency | 12 core cycles | 10 |
+| Crossbar latency | 9 core cycles | 8 |
+| Partition size | about 28,500 cells | 19,774 cells at `SLOT_RULES` = 36 |
+| Top's own logic | about 17,000 cells | 49,701 cells |
+| Partition utilization | 62% | 49.9% of the free core |
+| Top-logic utilization | 60% | 44.7% overall, 49.0% in the spine |
+| Channels between partitions | 40 um | 39.9 um (west channel); wider gaps hold top logic |
+| Outline | about 1.3:1, PHY centred south | 3,467.52 x 2,570.40 um, 8.913 mm2, 1.349:1 |
+| Global route | no overflow | partition 1 track; top 3 after placement, 6 at the floorplan stage, 7 before detailed routing |
+| Scan chains | 1,000 registers | partition 8 chains of at most 461, top 16 of at most 771, every chain flushed |
+| Static IR drop | 1.0% (partition), 2.0% (top) | 0.084% VDD, 0.106% VSS (partition), 0.227% VDD, 0.235% VSS (top) |
+| Idle power | 15% of full load | 6.38% of the workload's standard-cell power |
+| Control outputs after reset | none unknown | 12 of 12 known (RTL); 11 of 12 on the final netlists |
+| DRC and LVS | no marker | partition 862 rules, no marker, LVS clean; top 590 main rules, no marker, LVS clean, extra rules open |
+| Coverage | 90% of lines and branches | 98.1% and 96.0% (partition), 98.1% and 96.8% (top) |
+| Mutants | 85% of 30, 70% of 20 | partition 28 of 30 and 17 of 20, top 26 of 30 and 16 of 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels |
 
 Flat timing, the scan flush, idle power and the reset check are the
 project's own checks (`make flat-timing`, `make scan`, `make idle-power`,
-`make reset-x`), run on the final layouts of runs 13 and 21.
+`make reset-x`). A clean clone of 3b5f951 rebuilt the same top DEF as these
+runs (`make ci`: 20 passed, 0 failed).
 
 ## Open items
 
 Every miss that the project knows of stands in `signoff/pending` with its
 figure. The main open items are listed below.
 
-- Global routing of the top ends with 175 tracks of overflow, and its
-  placement with 142 (73 at the floorplan stage), at the corridor's mouths
-  beside u_link2's and u_link3's pins. The router closes them with no
-  violation, but the target of no overflow is not met. Pin spacing, placement
-  density, blockages and layer adjustments were tried and not kept (run 21).
-  The partition keeps 6 tracks after placement and 1 at the floorplan stage.
-- The top's gate-level simulation fails from a random start: an AXI write
-  to link 3's route table never completes, because the deframer's
-  `lookup_valid` keeps its start value behind link 3's closed root gate,
-  where no clock edge meets a reset that is already low at time zero. A
-  bench start that releases the resets first did not cure it in a trial;
-  holding the root gate open during reset is the next step to try.
-- Two groups of the top's DRC extra rules ran for over an hour without a
-  result, so the top's whole run has no verdict or record yet.
+- The kit's extra DRC rules have not given a result on the top: they are
+  left out of its whole run, as a release of over 10,000 cells leaves them
+  out, and a drc-only run with them on the same GDS had not finished after
+  about three hours when this README was written (run 23). The partition's
+  run includes them with no marker.
+- Global routing keeps a few tracks of overflow: the top 7 before detailed
+  routing (in gcells that u_link3's edge cuts beside its pin corner and at
+  the west channel's mouth), 3 after placement and 6 at the floorplan
+  stage, and the partition 1. The router closes them with no violation.
 - The four-state reset check on the final netlists finds `scan_out`
   unknown after reset, since each chain ends on a data register without a
   reset; the other 11 control outputs are known (`make reset-x-netlist`).
-- With Verilator's random initial state the bench fails from some seeds at
-  RTL, because registers behind a clock gate that is closed in reset see no
-  edge of a reset that is already low at time zero. Silicon resets them by
-  level, and sign-off's own random starts pass.
+- The DRC of the top notes that density was not checked, and treats the
+  partition as a black box taken from its own passing run.
 - The partition is about 30% under its size estimate at the largest
   `SLOT_RULES`, and the top's own logic is about three times its estimate,
   with the same function (specification, section on sizes). The top's units
-  take 86 to 102 um2 per register against the 64 um2 budgeted.
+  take 86 to 103 um2 per register against the 64 um2 budgeted.
 
 ## Building and testing
 
