@@ -189,40 +189,14 @@ The kit's extra DRC rules on the top
 ------------------------------------
 
 A drc-only run with the extra rules (``--only drc``, the same
-configuration with ``extra_rules`` left at its default, two jobs) was
-started on the same GDS at 09:01. Its front-end and back-end decks were
-written; the extra rules' deck (one KLayout session) had run for about three
-hours with no result when this record was written, so the extra rules have
-no verdict at the top. A first try with six jobs ran out of memory (five
-KLayout sessions at 5 to 9 GB each) and was stopped.
+configuration with ``extra_rules`` left at its default, two jobs) was run on
+the same GDS. Its front-end, back-end and well decks found no marker; the
+extra rules' deck (one KLayout session) wrote nothing and was stopped by the
+command's time-out after 180 minutes::
 
-The project's checks
---------------------
+   ERROR drc          2 of 3 items passed, 11095 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
 
-Run on the final layouts of this run (``make scan flat-timing reset-x
-reset-x-netlist idle-power``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - Scan flush
-     - pass: 8 partition chains (at most 461 registers) and 48 at the top
-       (16 own, at most 771 registers)
-   * - Flat timing, both levels, slow and fast, func and shift
-     - setup +0.376 ns, hold +0.087 ns; PHY receive hold +0.353 ns,
-       transmit hold +0.526 ns; every pin and boundary met
-   * - Four-state reset, RTL
-     - pass: 12 of 12 control outputs known
-   * - Four-state reset, final netlists
-     - fail (known): ``scan_out`` unknown after reset, since each chain ends
-       on a data register without a reset; the other 11 known
-   * - Idle power
-     - 6.38% of the workload's standard-cell power (limit 15%)
-   * - Final layout check
-     - pass, 0 missed
-
-A stricter copy of the kit's antenna deck (one that counts no diode reached
-only through a higher metal) was run on the top's GDS, partitions included,
-as a probe: 0 markers in 22 minutes. It is not part of sign-off.
+So the extra rules have no verdict at the top; they stay open. A first try
+with six jobs ran out of memory (five KLayout sessions at 5 to 9 GB each)
+and was stopped.

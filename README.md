@@ -74,9 +74,9 @@ figure. The main open items are listed below.
 
 - The kit's extra DRC rules have not given a result on the top: they are
   left out of its whole run, as a release of over 10,000 cells leaves them
-  out, and a drc-only run with them on the same GDS had not finished after
-  about three hours when this README was written (run 23). The partition's
-  run includes them with no marker.
+  out, and a drc-only run with them on the same GDS was stopped by the
+  command's time-out after 180 minutes without a result (run 23). The
+  partition's run includes them with no marker.
 - Global routing keeps a few tracks of overflow: the top 7 before detailed
   routing (in gcells that u_link3's edge cuts beside its pin corner and at
   the west channel's mouth), 3 after placement and 6 at the floorplan
