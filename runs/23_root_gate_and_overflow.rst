@@ -35,7 +35,7 @@ Fix
   u_link3's and u_link2's pin corners, where the wires to the corridor turn
   along the partition's edge; Metal2's share went from 50% to 30%. Each step
   was judged on a copy of the project through routing, with the router's
-  congestion report read after each:
+  congestion report read after each.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +69,10 @@ Fix
      - 7
      - yes
 
-  The router ends with no violation in each. The 7 tracks left lie in two
-  gcells that u_link3's edge cuts to 2.9 um beside its pin corner and at
-  the west channel's mouth.
+The router ends with no violation in each. The 7 tracks left lie in two
+gcells that u_link3's edge cuts to 2.9 um beside its pin corner and at the
+west channel's mouth.
+
 * The top's whole run leaves out the kit's extra DRC rules, as a release of
   over 10,000 cells does (``[decks] extra_rules = false``, printed by every
   run). They run on the same GDS in a drc-only run of their own (below).
