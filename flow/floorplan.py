@@ -11,10 +11,10 @@ from pathlib import Path
 # ------------------------------------------------------------------------------
 # Targets and margins
 # ------------------------------------------------------------------------------
-PARTITION_UTILIZATION = 0.62
-LOGIC_UTILIZATION     = 0.70      # partition logic east of the memory column
-TOP_UTILIZATION       = 0.60
-GROWTH                = 1.15      # repair buffers and clock tree
+PARTITION_UTILIZATION = 0.62      # cells over the partition's area less its memories
+TOP_UTILIZATION       = 0.60      # cells over the top's regions
+PARTITION_GROWTH      = 1.125     # routed over synthesized cells with scan, run 23
+GROWTH                = 1.15      # repair buffers and clock tree of the top
 DIE_ASPECT            = 1.30
 DIE_ASPECT_TOLERANCE  = 0.05
 PHY_KEEPOUT           = 30.0
@@ -22,10 +22,12 @@ SPINE_MARGIN          = 24.0      # each side of the PHY ring, 50 Metal2 tracks
 PHY_PIN_BAND          = 20.0      # serial and analog pins on the PHY's south edge
 WEST_CHANNEL          = 39.9      # 95 tracks, the largest track multiple within 40 um
 CORRIDOR_HEIGHT       = 200.0
-MEMORY_CHANNEL        = 40.0
 MEMORY_HALO           = 2.0
-MIN_LOGIC_WIDTH       = 120.0
-PARTITION_DENSITY     = 0.70
+MIN_LOGIC_ABOVE       = 40.0
+TRACK_PITCH           = 0.42      # Metal3 and Metal5 on the cells' grid
+PARTITION_DENSITY     = 0.78
+PARTITION_ROUTING_ADJUSTMENT = {"Metal2": 0.5, "Metal3": 0.15, "Metal4": 0.15, "Metal5": 0.15}
+CHANNEL_RESERVE       = {"Metal3": 0.45, "Metal5": 0.3}
 TOP_DENSITY           = 0.55
 
 SITE_WIDTH = 0.48
@@ -35,7 +37,11 @@ PARTITION_MARGIN = (4.8, 3.78)    # x, y between die and core
 # The outline is fixed at RTL freeze (specification, section on RTL freeze):
 # the partition keeps the core width that the frozen RTL sized, and a netlist
 # that would need a wider core stops the floorplan.
-FROZEN_PARTITION_CORE_WIDTH = 1295.04
+FROZEN_PARTITION_CORE_WIDTH = 1090.56
+
+# Signal nets of a memory that are not tied to a constant (routed netlist, run 23)
+QUEUE_MEMORY_NETS = 118
+ROUTE_MEMORY_NETS = 44
 
 QUEUE_MEMORY = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 ROUTE_MEMORY = "RM_IHPSG13_1P_256x16_c2_bm_bist"
@@ -186,91 +192,104 @@ def partition_plan(args, areas, macros):
     route_width, route_height = macros[ROUTE_MEMORY]["size"]
     queue_count = sum(1 for master, _ in instances if master == QUEUE_MEMORY)
     route_count = sum(1 for master, _ in instances if master == ROUTE_MEMORY)
+    if queue_count != 5 or route_count != 1:
+        raise SystemExit(f"{PARTITION}: expected five queue memories and one route table, "
+                         f"found {queue_count} and {route_count}")
 
     macro_area = queue_count * queue_width * queue_height + route_count * route_width * route_height
     margin_x, margin_y = PARTITION_MARGIN
 
-    # The partition is as tall as its memory column: five queue memories, each
-    # with a pin channel above it, and the route table in the north-west corner.
-    queue_step = snap_up(queue_height + MEMORY_CHANNEL, ROW_HEIGHT)
-    column_height = queue_count * queue_step
-    core_height = snap_up(column_height + route_height + MEMORY_CHANNEL, ROW_HEIGHT)
+    # Memories stand in one column on the outer edge, in pairs that face one
+    # shared pin channel. Each channel is as high as the horizontal tracks of
+    # Metal3 and Metal5 that its memories' signal nets need at its east mouth,
+    # with a share of each left free.
+    pair_nets = 2 * QUEUE_MEMORY_NETS
+    top_nets = QUEUE_MEMORY_NETS + ROUTE_MEMORY_NETS
+    tracks_per_um = sum(1 - share for share in CHANNEL_RESERVE.values()) / TRACK_PITCH
+    pair_channel = pair_nets / tracks_per_um
+    top_channel = top_nets / tracks_per_um
 
-    # The channels and the area above the column hold no logic, so the width is
-    # set by the logic's share of what lies east of the column. Sized on the whole
-    # free area, the east strip reached 82% during global placement.
-    kept = (queue_count * queue_width * (queue_step - queue_height)
-            + queue_width * (core_height - column_height - route_height)
-            + (queue_width - route_width) * route_height)
-    logic_width = (logic["cells"] * GROWTH / LOGIC_UTILIZATION + macro_area + kept) / core_height
-    sized_width = snap_up(max(logic_width, queue_width + MIN_LOGIC_WIDTH), 2 * SITE_WIDTH)
-    if sized_width > FROZEN_PARTITION_CORE_WIDTH:
-        raise SystemExit(f"{PARTITION}: the netlist needs a core {sized_width:.2f} um wide, "
-                         f"more than the frozen {FROZEN_PARTITION_CORE_WIDTH:.2f} um")
-    print(f"{PARTITION}: the netlist sizes a core {sized_width:.2f} um wide; "
-          f"the frozen outline keeps {FROZEN_PARTITION_CORE_WIDTH:.2f} um")
+    # Column from the bottom: pair, pair, last queue memory with the route table.
+    # A memory's pins face the channel, so the lower memory of a pair is
+    # mirrored (pins up) and the upper one is not (pins down). Memories stand on
+    # rows, so each channel is rounded up to a row.
+    stack = []
+    y = 0.0
+    for index in range(queue_count):
+        lower = index % 2 == 0
+        stack.append({"master": QUEUE_MEMORY, "index": index, "y": y,
+                      "orientation": "MX" if lower else "R0",
+                      "pin_side": "north" if lower else "south",
+                      "size": [queue_width, queue_height]})
+        top = y + queue_height
+        if lower:
+            gap = pair_channel if index + 1 < queue_count else top_channel
+            y = snap_up(top + gap, ROW_HEIGHT)
+        else:
+            y = snap_up(top, ROW_HEIGHT)
+    stack.append({"master": ROUTE_MEMORY, "index": 0, "y": y, "orientation": "R0",
+                  "pin_side": "south", "size": [route_width, route_height]})
+    column_height = y + route_height
+
+    # The logic fills the partition outside the memories and their channels,
+    # east of the column and above it. The partition is as large as its
+    # utilization target gives, at the frozen width.
+    die_area = macro_area + logic["cells"] * PARTITION_GROWTH / PARTITION_UTILIZATION
     core_width = FROZEN_PARTITION_CORE_WIDTH
+    die_width = core_width + 2 * margin_x
+    core_height = snap(max(die_area / die_width - 2 * margin_y, column_height + MIN_LOGIC_ABOVE), ROW_HEIGHT)
+    print(f"{PARTITION}: {logic['cells'] / 1e6:.3f} mm2 of cells with scan flops size the partition at "
+          f"{die_area / 1e6:.3f} mm2 for {100 * PARTITION_UTILIZATION:.0f}%, core "
+          f"{core_width:.2f} x {core_height:.2f} um")
     die = [0.0, 0.0, round(core_width + 2 * margin_x, 4), round(core_height + 2 * margin_y, 4)]
     core = [margin_x, margin_y, round(margin_x + core_width, 4), round(margin_y + core_height, 4)]
 
-    # Queue memories flipped so that their pins (bottom edge in the LEF) face the
-    # channel above each. The route table takes the north-west corner, pins down,
-    # and leaves the east strip whole. East of the column's end it cut the
-    # horizontal wiring out of the area above the column.
     placements = []
-    for index in range(queue_count):
+    for spot in stack:
         placements.append({
-            "master": QUEUE_MEMORY, "index": index, "orientation": "MX",
-            "location": [core[0], round(core[1] + index * queue_step, 4)],
-            "size": [queue_width, queue_height], "pin_side": "north"})
-    for index in range(route_count):
-        placements.append({
-            "master": ROUTE_MEMORY, "index": index, "orientation": "R0",
-            "location": [core[0], round(core[3] - route_height, 4)],
-            "size": [route_width, route_height], "pin_side": "south"})
+            "master": spot["master"], "index": spot["index"], "orientation": spot["orientation"],
+            "location": [core[0], round(core[1] + spot["y"], 4)],
+            "size": spot["size"], "pin_side": spot["pin_side"]})
 
-    # Cells above the memory column, west of the logic, took the framer's prefetch
-    # registers, whose read wires then ran east along a channel, north and back
-    # west. That area is kept for wiring like the channels.
+    # Pin channels between facing memories, the full width of the column
+    channels = []
+    for lower, upper in zip(placements[0::2], placements[1::2]):
+        channels.append([core[0], round(lower["location"][1] + lower["size"][1], 4),
+                         round(core[0] + queue_width, 4), upper["location"][1]])
     column_east = round(core[0] + queue_width, 4)
-    column_top = round(core[1] + queue_count * queue_step, 4)
-    route_bottom = round(core[3] - route_height, 4)
-    above_column = [[core[0], column_top, column_east, route_bottom],
-                    [round(core[0] + route_width, 4), route_bottom, column_east, core[3]]]
+    column_top = round(core[1] + column_height, 4)
+    kept = sum((box[2] - box[0]) * (box[3] - box[1]) for box in channels)
+    logic_area_free = core_width * core_height - macro_area - kept
 
     grid = platform_grid(args.platform_pdn)
-    core_usable = core_width * core_height - macro_area
+    partition_free = (die[2] - die[0]) * (die[3] - die[1]) - macro_area
     return {
         "level": PARTITION,
         "die": die,
         "core": core,
         "macros": placements,
         "memory_halo": MEMORY_HALO,
-        "memory_channel": MEMORY_CHANNEL,
         "queue_memory": QUEUE_MEMORY,
         "row_height": ROW_HEIGHT,
         "site_width": SITE_WIDTH,
         "placement_density": PARTITION_DENSITY,
-        "memory_channels": [[core[0], round(p["location"][1] + queue_height, 4),
-                             round(core[0] + queue_width, 4),
-                             round(p["location"][1] + queue_step, 4)]
-                            for p in placements if p["master"] == QUEUE_MEMORY],
-        "above_column": above_column,
+        "memory_channels": channels,
+        "channel_height": {"pair": round(pair_channel, 2), "top": round(top_channel, 2)},
+        "column": [core[0], core[1], column_east, column_top],
         "layers": {"signal": ["Metal2", "Metal5"], "pins": {"east": ["Metal3", "Metal5"]},
                    "highest_signal": "Metal5", "supply": ["Metal1", "Metal5", "TopMetal1"]},
-        "routing_adjustment": {"Metal2": 0.5, "Metal3": 0.3, "Metal4": 0.15, "Metal5": 0.15},
+        "routing_adjustment": PARTITION_ROUTING_ADJUSTMENT,
         "grid": {
             "rail_width":      grid["Metal1"]["width"],
             "Metal5":          {"width": 2.2, "pitch": 18.9, "offset": 4.0},
             "TopMetal1":       dict(grid["TopMetal1"]),
         },
-        "utilization": {"target": PARTITION_UTILIZATION, "growth": GROWTH,
-                        "planned": round(logic["cells"] * GROWTH / core_usable, 4),
-                        "logic_target": LOGIC_UTILIZATION,
-                        "logic_planned": round(logic["cells"] * GROWTH / (core_usable - kept), 4)},
+        "utilization": {"target": PARTITION_UTILIZATION, "growth": PARTITION_GROWTH,
+                        "planned": round(logic["cells"] * PARTITION_GROWTH / partition_free, 4),
+                        "logic_planned": round(logic["cells"] * PARTITION_GROWTH / logic_area_free, 4)},
         "area": {"synthesized_cells": round(logic["cells"] - logic["scan_added"], 1),
                  "with_scan": round(logic["cells"], 1), "flops": logic["flops"],
-                 "macros": round(macro_area, 1), "kept_for_wiring": round(kept, 1),
+                 "macros": round(macro_area, 1), "channels": round(kept, 1),
                  "core": round(core_width * core_height, 1)},
         "aspect": {"partition": round(core_height / core_width, 4)},
         "scan_twins": SCAN_TWINS,

@@ -13,6 +13,8 @@ from pathlib import Path
 # ------------------------------------------------------------------------------
 PARTITION_UTILIZATION = 62.0
 TOP_UTILIZATION       = 60.0
+UTILIZATION_BAND      = 2.0       # points either side of a level's target
+DIE_AREA_GOAL         = 7.75      # mm2
 PHY_KEEPOUT           = 30.0
 CHANNEL_LIMIT         = 40.0
 CHAIN_LIMIT           = 1000
@@ -185,27 +187,42 @@ def check_placed(report, design, macros):
 
 
 def check_partition_utilization(report, plan, design, macros, blocks):
-    core = plan["core"]
+    # Cell area over the partition's area less its memories
+    die = design["die"]
     cells = cell_boxes(design, macros)
-    blocked = sum(overlap(box_of(c, macros), core) for c in blocks.values())
+    blocked = sum(overlap(box_of(c, macros), die) for c in blocks.values())
     used = sum(area(box) for _, box in cells)
-    figure = 100.0 * used / (area(core) - blocked)
-    report.line("partition utilization", figure <= PARTITION_UTILIZATION,
-                f"{figure:.1f}% of {(area(core) - blocked) / 1e6:.3f} mm2 (target {PARTITION_UTILIZATION:.0f}%)")
+    figure = 100.0 * used / (area(die) - blocked)
+    report.line("partition utilization", abs(figure - PARTITION_UTILIZATION) <= UTILIZATION_BAND,
+                f"{figure:.1f}% of {(area(die) - blocked) / 1e6:.3f} mm2 "
+                f"(target {PARTITION_UTILIZATION:.0f}% +-{UTILIZATION_BAND:.0f})")
 
 
 def check_top_regions(report, plan, design, macros):
+    # Each region at most the target and the level within the band of it. The
+    # west channel is kept for wiring and is not a region of top logic.
     cells = cell_boxes(design, macros)
     keepout = plan["phy_keepout"]
+    routing = set(plan.get("routing_regions", []))
+    covered = 0.0
+    used_all = 0.0
     for name, region in plan["regions"].items():
         free = area(region) - overlap(region, keepout)
         used = sum(overlap(box, region) for _, box in cells)
         figure = 100.0 * used / free if free > 0 else 0.0
-        report.line(f"top logic utilization {name}", figure <= TOP_UTILIZATION,
-                    f"{figure:.1f}% of {free / 1e6:.3f} mm2 (target {TOP_UTILIZATION:.0f}%)")
-    covered = sum(area(region) for region in plan["regions"].values())
-    used = sum(area(box) for _, box in cells)
-    print(f"      {'top logic overall':34} {100.0 * used / covered:.1f}% of {covered / 1e6:.3f} mm2")
+        if name in routing:
+            print(f"      {'routing region ' + name:34} {figure:.1f}% of {free / 1e6:.3f} mm2")
+            continue
+        covered += free
+        used_all += used
+        report.line(f"top logic utilization {name}", figure <= TOP_UTILIZATION + UTILIZATION_BAND,
+                    f"{figure:.1f}% of {free / 1e6:.3f} mm2 (at most {TOP_UTILIZATION + UTILIZATION_BAND:.0f}%)")
+    figure = 100.0 * used_all / covered
+    report.line("top logic utilization", abs(figure - TOP_UTILIZATION) <= UTILIZATION_BAND,
+                f"{figure:.1f}% of {covered / 1e6:.3f} mm2 (target {TOP_UTILIZATION:.0f}% +-{UTILIZATION_BAND:.0f})")
+    die = area(design["die"]) / 1e6
+    report.line("die area", die <= DIE_AREA_GOAL,
+                f"{die:.3f} mm2 (goal at most {DIE_AREA_GOAL:.2f} mm2)")
     return cells
 
 

@@ -83,59 +83,112 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Memory nets shared between memories
+# Memory nets buffered at the channel mouths
 # ------------------------------------------------------------------------------
-# Address and enables reach all five queue memories. A net that joins two
-# channels has no vertical path over the memory between them, so each memory
-# gets its own buffer at the east mouth of its channel. Clock pins are left to
-# the clock tree.
-set shared {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne [dict get $plan queue_memory]} {
-        continue
+# Every signal pin of a memory gets a buffer at the east mouth of the channel
+# that its pins face. The placer then sees the memories' nets at the mouths,
+# where the logic is, rather than spread along the column. Read logic drawn to
+# the column's middle had been placed above it, and its wires then ran up the
+# column's west edge. The two memories of a pair share one buffer on each net
+# that reaches both, since their pins stand face to face across the channel,
+# and the channel then carries that net once. Clock pins are left to the clock
+# tree and tied pins to their own tie cells.
+proc tie_driven {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
     }
+    return 0
+}
+
+proc facing_channel {inst channels} {
+    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+    set box    [$inst getBBox]
+    set bottom [expr {[$box yMin] / double($dbu)}]
+    set top    [expr {[$box yMax] / double($dbu)}]
+    foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        if {abs($y0 - $top) < 0.01 || abs($y1 - $bottom) < 0.01} {
+            return $channel
+        }
+    }
+    error "[$inst getName] faces no channel"
+}
+
+set channels [dict get $plan memory_channels]
+set memories {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        lappend memories $inst
+    }
+}
+
+# Per channel: output nets and, by input net, the pins that it reaches there
+set outputs {}
+set inputs  {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $memories] {
+    set channel [facing_channel $inst $channels]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin_name [[$iterm getMTerm] getName]
-        if {$net ne "NULL" && [$iterm isInputSignal] && ![string match *_CLK $pin_name]} {
-            dict lappend shared [$net getName] [$inst getName]/$pin_name
+        if {$net eq "NULL" || [string match *_CLK $pin_name] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[tie_driven $net]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            dict lappend outputs $channel [$net getName]
+        } elseif {[$iterm isInputSignal]} {
+            dict set inputs $channel [$net getName] \
+                [concat [expr {[dict exists $inputs $channel [$net getName]] ? [dict get $inputs $channel [$net getName]] : {}}] \
+                        [list [$inst getName]/$pin_name]]
         }
     }
 }
 
 set mouths {}
-dict for {name pins} $shared {
-    set owners {}
-    foreach pin $pins {
-        dict lappend owners [lindex [split $pin /] 0] $pin
+foreach channel $channels {
+    if {[dict exists $outputs $channel]} {
+        foreach name [dict get $outputs $channel] {
+            dict lappend mouths $channel [list net $name]
+        }
     }
-    if {[dict size $owners] < 2} {
-        continue
-    }
-    dict for {owner owner_pins} $owners {
-        dict lappend mouths $owner $owner_pins
+    if {[dict exists $inputs $channel]} {
+        dict for {name pins} [dict get $inputs $channel] {
+            dict lappend mouths $channel [list load_pins $pins]
+        }
     }
 }
 
-# Buffers stand in columns of nine sites, one a row, from the first free row
-# above each memory. Rows alternate R0 and MX from the bottom of the core.
+# Buffers stand in columns of nine sites, one a row, east of the column and
+# level with their channel. Rows alternate R0 and MX from the bottom of the core.
 lassign [dict get $plan core] core_x core_y
-set dbu            [$block getDbUnitsPerMicron]
-set row_height     [dict get $plan row_height]
-set site_width     [dict get $plan site_width]
-set rows_per_mouth [expr {int(([dict get $plan memory_channel] - 2 * $halo) / $row_height)}]
-set mouth_count    0
-dict for {owner groups} $mouths {
-    set box [[$block findInst $owner] getBBox]
-    set first_site [expr {int(ceil(([$box xMax] / double($dbu) + $halo - $core_x) / $site_width))}]
-    set first_row  [expr {int(ceil(([$box yMax] / double($dbu) + $halo - $core_y) / $row_height))}]
+set row_height  [dict get $plan row_height]
+set site_width  [dict get $plan site_width]
+set column_east [lindex [dict get $plan column] 2]
+set first_site  [expr {int(ceil(($column_east + $halo - $core_x) / $site_width))}]
+
+set mouth_count 0
+dict for {channel items} $mouths {
+    lassign $channel x0 y0 x1 y1
+    set first_row [expr {int(ceil(($y0 - $core_y) / $row_height))}]
+    set rows      [expr {int(floor(($y1 - $core_y) / $row_height)) - $first_row}]
     set slot 0
-    foreach pins $groups {
-        set row [expr {$first_row + $slot % $rows_per_mouth}]
-        set x   [expr {$core_x + ($first_site + ($slot / $rows_per_mouth) * 9) * $site_width}]
-        set y   [expr {$core_y + $row * $row_height}]
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] \
-                                  -buffer_name mouth_buffer -net_name mouth_net]
+    foreach item $items {
+        lassign $item kind value
+        set column [expr {$slot / $rows}]
+        set row    [expr {$first_row + $slot % $rows}]
+        set x      [expr {$core_x + ($first_site + $column * 9) * $site_width}]
+        set y      [expr {$core_y + $row * $row_height}]
+        if {$kind eq "net"} {
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $value] \
+                                      -buffer_name mouth_buffer -net_name mouth_net]
+        } else {
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $value] \
+                                      -buffer_name mouth_buffer -net_name mouth_net]
+        }
         place_inst -name [get_full_name $buffer] -location [list $x $y] \
                    -orientation [expr {$row % 2 ? "MX" : "R0"}] -status FIRM
         set_dont_touch $buffer
@@ -146,11 +199,11 @@ dict for {owner groups} $mouths {
 puts "mouth buffers: $mouth_count"
 
 # ------------------------------------------------------------------------------
-# Channels and the area above the column kept for wiring
+# Channels kept for wiring
 # ------------------------------------------------------------------------------
 # Logic placed in the channels joined them to one another across the memories,
 # where only Metal5 passes. Soft blockages keep the global placer out.
-foreach box [concat [dict get $plan memory_channels] [dict get $plan above_column]] {
+foreach box [dict get $plan memory_channels] {
     create_blockage -region $box -soft
 }
 
