@@ -28,7 +28,7 @@ TRACK_PITCH           = 0.42      # Metal3 and Metal5 on the cells' grid
 PARTITION_DENSITY     = 0.78
 PARTITION_ROUTING_ADJUSTMENT = {"Metal2": 0.5, "Metal3": 0.15, "Metal4": 0.15, "Metal5": 0.15}
 CHANNEL_RESERVE       = {"Metal3": 0.45, "Metal5": 0.3}
-TOP_DENSITY           = 0.55
+TOP_DENSITY           = 0.64
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
