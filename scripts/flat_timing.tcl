@@ -105,6 +105,29 @@ dict for {name pins} $buses {
 }
 
 # ------------------------------------------------------------------------------
+# Top ports
+# ------------------------------------------------------------------------------
+# One row per port, with the loads on its net, so that an unread input can be
+# told from an unconstrained one. An output's budget counts from a register
+# inside, whose clock path shares the tree with the launching register, so its
+# slack holds a reconvergence credit that the block's pins cannot pass on. The
+# slack is given again without that credit.
+set ports {}
+set port_rows {}
+foreach port [get_ports *] {
+    if {[get_full_name $port] in $clock_sources} continue
+    set loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]]
+    lappend ports $port
+    lappend port_rows [list port [get_full_name $port] [get_property $port direction] \
+        [slack_text [get_property $port slack_max]] [slack_text [get_property $port slack_min]] $loads]
+}
+set sta_crpr_enabled 0
+foreach port $ports row $port_rows {
+    puts $results [join [list {*}$row [slack_text [get_property $port slack_max]] [slack_text [get_property $port slack_min]]] \t]
+}
+set sta_crpr_enabled 1
+
+# ------------------------------------------------------------------------------
 # Partition boundaries
 # ------------------------------------------------------------------------------
 set boundary_report $out/boundary.rpt
@@ -168,8 +191,10 @@ foreach clock {core_clk axi_clk} {
     if {[get_clocks -quiet $clock] eq ""} continue
     set words [at_mean_arrival $clock]
     if {[llength $words] == 4} {
+        set pin  [lindex $words 3]
         set mean [format %.3f [mean_clock_arrival $clock]]
-        puts $results [join [list reference $clock [get_full_name [lindex $words 3]] $mean] \t]
+        puts $results [join [list reference $clock [get_full_name $pin] $mean \
+            [format %.4f [get_property $pin arrival_min_rise]] [format %.4f [get_property $pin arrival_max_rise]]] \t]
     }
 }
 

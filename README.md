@@ -119,12 +119,15 @@ the four-state reset check and the idle power check. It ends with a line
 | `make idle-power` | idle against full-load standard-cell power of the routed netlists |
 | `make check-floorplan`, `make check-final` | utilization, keep-outs, pin sides, macro orientation, layers, gaps, chains, area per top unit |
 | `make check-placed` | placed setup slack and overflow, each met or listed as open |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF per corner, netlist and SDC of both levels, the top's budgets at its pins, PHY views and a manifest |
+| `make handoff-readback` | the top's slow and fast views in a bare wrapper against flat timing, per port |
 
 A stage runs again only when the content of its inputs changes. `build/` may
 be a link to a cache folder; a clean checkout rebuilds everything from the
-committed files. The hand-off views are under `build/rp3a_link/finish/` and
-`build/rp3a_top/finish/` (GDS, LEF, Liberty per corner, netlist, SPEF), with
-the SDC by mode in `constraints/`.
+committed files. `make handoff` collects the views of both levels for chip
+integration under `build/handoff/` with a manifest, and `make
+handoff-readback` checks the top's views against flat timing. The
+integration datasheet is `doc/integration.rst`.
 
 ## Required tools
 
@@ -149,5 +152,5 @@ the SDC by mode in `constraints/`.
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions of both levels |
 | `runs/` | table of runs, run records, sign-off record and layout pictures |
-| `doc/` | specification, interface and review table |
+| `doc/` | specification, interface, review table and integration datasheet |
 | `tools/` | tool-specific make includes and scripts |
