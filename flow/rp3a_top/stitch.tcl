@@ -390,6 +390,36 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts "scan flops stitched: $stitched of [llength $flops], chains over the limit: $over_limit"
 
+# Every scan_out port takes its chain through an AND gate with scan_mode, ahead
+# of its port buffer. Chains end on data registers, which hold unknown or lane
+# data after reset, and in function the gate holds the port low.
+set and_gate [$db findMaster sg13g2_and2_1]
+set mode_net [port_net $block scan_mode]
+set gated 0
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} {
+        continue
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+        error "[$bterm getName] is not driven by a port buffer"
+    }
+    set input [[$buffer findITerm A] getNet]
+    set name  [regsub -all {[\[\]]} [$bterm getName] _]
+    set net   [odb::dbNet_create $block "${name}gated"]
+    set gate  [odb::dbInst_create $block $and_gate "${name}gate"]
+    [$gate findITerm A] connect $input
+    [$gate findITerm B] connect $mode_net
+    [$gate findITerm X] connect $net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    $gate setLocation {*}[$buffer getLocation]
+    $gate setPlacementStatus PLACED
+    incr gated
+}
+puts "scan_out ports gated with scan_mode: $gated"
+
 # Tie cells that no longer drive anything go.
 foreach inst [$block getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
