@@ -258,6 +258,13 @@ corner so that they lie nearest the PHY in the northern partitions too.
 | ``ft_frame_start``    | in   | 1      | ``core_clk`` | east    | With the tick of word 0 of      |
 |                       |      |        |              |         | group 0                         |
 +-----------------------+------+--------+--------------+---------+---------------------------------+
+| ``ft_group_last``     | in   | 1      | ``core_clk`` | east    | With ``ft_group``, high when    |
+|                       |      |        |              |         | the group is the last of the    |
+|                       |      |        |              |         | frame                           |
++-----------------------+------+--------+--------------+---------+---------------------------------+
+| ``ft_group_load``     | in   | 13     | ``core_clk`` | east    | Group of the first word 0 after |
+|                       |      |        |              |         | a load of the link's preset     |
++-----------------------+------+--------+--------------+---------+---------------------------------+
 | ``egress_data``       | out  | 160    | ``core_clk`` | east    | Received message as crossbar    |
 |                       |      |        |              |         | word, field = destination mask  |
 +-----------------------+------+--------+--------------+---------+---------------------------------+
@@ -510,12 +517,18 @@ The top's registers are listed below. Offsets are from 0x0000.
 |            |                      |        |              | baseband), for a disabled link |
 |            |                      |        |              | or a full baseband output FIFO |
 +------------+----------------------+--------+--------------+--------------------------------+
-| 0x050      | ``TX_FIFO_STATUS``   | RW1C   | 0x00000000   | [n] overflow of lane n, [4+n]  |
-|            |                      |        |              | underflow of lane n            |
+| 0x050      | ``TX_FIFO_STATUS``   | RW1C   | 0x00000000   | Transmit crossing FIFO of lane |
+|            |                      |        |              | n: [n] overflow, [4+n]         |
+|            |                      |        |              | underflow while link n runs    |
 +------------+----------------------+--------+--------------+--------------------------------+
-| 0x060 + 4n | ``FRAME_LATENCY`` n  | RO     | 0x00000000   | Core cycles from the latest    |
-|            |                      |        |              | sampled frame pulse to the     |
-|            |                      |        |              | write of link n's frame-start  |
+| 0x054      | ``RX_FIFO_STATUS``   | RW1C   | 0x00000000   | Receive crossing FIFO of lane  |
+|            |                      |        |              | n: [n] overflow (a word lost   |
+|            |                      |        |              | on full) while link n runs     |
++------------+----------------------+--------+--------------+--------------------------------+
+| 0x060 + 4n | ``FRAME_LATENCY`` n  | RO     | 0x00000000   | Core cycles from the edge that |
+|            |                      |        |              | samples the latest frame pulse |
+|            |                      |        |              | at the port to the edge that   |
+|            |                      |        |              | writes link n's frame-start    |
 |            |                      |        |              | word into its transmit         |
 |            |                      |        |              | crossing FIFO, 0 until         |
 |            |                      |        |              | measured                       |
@@ -641,14 +654,20 @@ is given below.
 | of a hardware update               |                                            |
 +------------------------------------+--------------------------------------------+
 | RW1C write that clears a           | The set wins and the flag stays 1          |
-| ``TX_FIFO_STATUS`` flag in the     |                                            |
+| ``TX_FIFO_STATUS`` or              |                                            |
+| ``RX_FIFO_STATUS`` flag in the     |                                            |
 | cycle the hardware sets it         |                                            |
 +------------------------------------+--------------------------------------------+
 | AXI write (address and data valid) | The write goes first. A write address      |
 | and read offered in one cycle      | without data does not hold off a read      |
 +------------------------------------+--------------------------------------------+
 | ``FRAME_PRESET`` write close to a  | Free. The new preset applies at that pulse |
-| frame pulse                        | or the next                                |
+| frame pulse                        | or the next. A write that takes effect     |
+|                                    | after word 95 of the group before the load |
+|                                    | leaves the first slot 0 after the load     |
+|                                    | free between the class of its own group    |
+|                                    | and that of the group the count would have |
+|                                    | reached                                    |
 +------------------------------------+--------------------------------------------+
 | Frame pulse in the cycle the frame | The pulse wins and the counters load the   |
 | counters wrap                      | preset                                     |

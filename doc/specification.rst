@@ -146,7 +146,7 @@ columns except the baseband port, which lies in the east corridor.
 | Unit                 | Function                                                 |
 +======================+==========================================================+
 | ``phy_adapter``      | Per lane, receive capture registers and an 8-word        |
-|                      | receive crossing FIFO, and an 8-word transmit crossing   |
+|                      | receive crossing FIFO, and a 16-word transmit crossing   |
 |                      | FIFO with launch registers on ``phy_clk``. Sends rate    |
 |                      | and power-down to the PHY as one lane-control word and   |
 |                      | returns lane status through bit synchronizers            |
@@ -159,8 +159,10 @@ columns except the baseband port, which lies in the east corridor.
 | ``frame_timing``     | Registers ``frame_pulse`` and keeps a frame counter per  |
 |                      | link (word accumulator, word in group, group in frame)   |
 |                      | at the link's rate. Loads each link's preset at every    |
-|                      | pulse and sends word ticks, word and group numbers and a |
-|                      | frame-start flag. It runs while everything else is gated |
+|                      | pulse and sends word ticks, word and group numbers, a    |
+|                      | frame-start flag, a last-group flag and the group that a |
+|                      | preset load brings. It runs while everything else is     |
+|                      | gated                                                    |
 +----------------------+----------------------------------------------------------+
 | ``register_port``    | AXI4-Lite slave on ``axi_clk`` with a synchronous        |
 |                      | hand-over to the core-domain register bus, which reaches |
@@ -195,6 +197,19 @@ first <= m <= last and (g AND mask) = match. If no rule matches, or that class
 is empty, the slot takes the highest-numbered non-empty class, and an empty
 message is sent only when every class is empty. The rule count therefore
 changes the scheduling of streams but not the throughput.
+
+The framer looks up the rule and reads the queue for each slot while the slot
+before it is sent. For slot 0 the count alone does not tell which group comes
+next, since a frame pulse can load a preset at any word. Slot 0 is therefore
+prepared twice, for the group that follows by counting (group 0 after the last
+group of the frame) and for the group of the first word 0 after a preset load.
+That group is the preset's own for preset word 0 and the one after it for any
+other word. ``frame_timing`` sends both to the partition, so the first slot 0
+after a load takes the class that its rule gives for its group, whatever the
+preset. A pulse that comes early or late against the counters also moves the
+word count and cuts the message in flight. The slots of the group in which
+such a load lands are then not defined, slot 0 included when it lands on word
+0.
 
 Conventions
 ~~~~~~~~~~~
@@ -318,6 +333,26 @@ the baseband output FIFO in cycle 5, against the limit of 9.
 | 7       | Queue write                                                           |
 +---------+-----------------------------------------------------------------------+
 
+A register of stage k is loaded at edge k, and a write in cycle k takes
+effect at edge k. The path crosses two partitions and the top, and each
+partition's share is fixed by its registers, as listed below. Only the top's
+share can wait, in the input buffer while other inputs are granted.
+
++-----------------------+------------------------------+------------------------------+--------------+
+| Segment               | From                         | To                           | Cycles       |
++=======================+==============================+==============================+==============+
+| Source partition      | Deframer output register     | ``egress_valid`` high at the | 1            |
+|                       | valid (edge 0)               | partition port (edge 1)      |              |
++-----------------------+------------------------------+------------------------------+--------------+
+| Top                   | ``egress_valid`` high at the | ``ingress_valid`` high at    | 4 without    |
+|                       | source partition port        | the destination partition    | contention   |
+|                       |                              | port, or the baseband output |              |
+|                       |                              | FIFO write (edge 5)          |              |
++-----------------------+------------------------------+------------------------------+--------------+
+| Destination partition | ``ingress_valid`` high at    | Queue write (edge 7)         | 2            |
+|                       | the partition port (edge 5)  |                              |              |
++-----------------------+------------------------------+------------------------------+--------------+
+
 Frame-timing path
 ~~~~~~~~~~~~~~~~~
 
@@ -355,27 +390,38 @@ Latency monitors
 ~~~~~~~~~~~~~~~~
 
 A testbench that sees only the ports cannot find the cycle in which a message
-left the deframer. The design therefore measures both latencies itself. The
-results are read over the register port (interface specification, section 5)
-and checked against what the testbench observes at the ports.
+left the deframer. The design therefore measures both latencies itself, at the
+strobes that define them. The results are read over the register port
+(interface specification, section 5) and checked against what the testbench
+observes at the ports.
 
-For each copy from a link input the crossbar keeps an age. The age is 1 in the
-cycle in which ``egress_valid`` is high at the partition port (cycle 1) and
-rises by one each cycle. A copy for the baseband records its age in the cycle
-of its baseband FIFO write. A copy for a link records its age in the cycle of
-``ingress_valid`` plus 2, since the partition writes the queue exactly two
-cycles later. The age therefore equals the cycle number of the table in
-section 3.1, and ``XBAR_LATENCY_MAX`` holds the largest value recorded since
-it was last cleared. Without contention it reads 7 after link-to-link traffic
-and 5 after link-to-baseband traffic. Copies from the baseband input and
-dropped copies are not measured.
+``FRAME_LATENCY`` n holds the core cycles from the edge that samples
+``frame_pulse`` high at the port (edge 0) to the edge at which the transmit
+crossing FIFO's own write strobe writes link n's frame-start word. Its counter
+samples the port directly, so a register added anywhere between the port and
+that write adds one to the count. It is updated at the first such write after
+each pulse and reads 0 until the first. With the preset at word 0 of group 0
+it reads 10. With any other preset the frame-start word comes later and the
+register holds that longer count (at most 255), which is not subject to the
+limit.
 
-``FRAME_LATENCY`` n holds the core cycles from the latest sampled frame pulse
-to the edge that wrote link n's frame-start word into its transmit crossing
-FIFO. It is updated at each such write and reads 0 until the first. With the
-preset at word 0 of group 0 it reads 10. With any other preset the frame-start
-word comes later and the register holds that longer count, which is not
-subject to the limit.
+The crossbar stamps each message from a link input in the cycle in which its
+``egress_valid`` is high at the partition port, and the stamp travels with
+every copy. A copy for a link is measured in the cycle in which its
+``ingress_valid`` is high at the destination partition port, and a copy for
+the baseband at the edge that writes it into the baseband output FIFO. The
+measured top segment and the fixed partition segments of section 3.1 (1 cycle
+at the source, and 2 cycles at the destination for a link copy) are added, so
+the result equals the cycle number of the table there. ``XBAR_LATENCY_MAX``
+holds the largest result recorded since it was last cleared. Without
+contention it reads 7 after link-to-link traffic and 5 after link-to-baseband
+traffic. Copies from the baseband input and dropped copies are not measured.
+
+Both monitors see every register that the top adds between their strobes. A
+register added inside a partition, between the deframer output and the egress
+port or between the ingress port and the queue write, lies outside the top's
+view, and the fixed segments of section 3.1 are bounds that the testbench
+checks at the partition itself.
 
 ------------------
 Buffers and queues
@@ -404,8 +450,9 @@ subsections.
 | Receive crossing FIFO    | 8 words                  | Pointer round trip of 5.05   |
 |                          |                          | word times                   |
 +--------------------------+--------------------------+------------------------------+
-| Transmit crossing FIFO   | 8 words, start level 4   | Write-pointer synchronizer   |
-|                          |                          | and tick cadence             |
+| Transmit crossing FIFO   | 16 words, start level 6  | Level at 4x as each side     |
+|                          |                          | sees it, margins of 5 and 3  |
+|                          |                          | words                        |
 +--------------------------+--------------------------+------------------------------+
 
 Crossbar inputs
@@ -493,7 +540,7 @@ to the baseband wait at the input instead.
 Crossing FIFOs
 ~~~~~~~~~~~~~~
 
-Each lane has an 8-word receive FIFO and an 8-word transmit FIFO between
+Each lane has an 8-word receive FIFO and a 16-word transmit FIFO between
 ``phy_clk`` and ``core_clk``, with Gray-coded pointers through two-stage
 synchronizers. A two-stage synchronizer shows a change after at most three
 edges of its clock, two for the stages and one for the sampling phase.
@@ -520,26 +567,94 @@ arrives each ``phy_clk`` cycle, is listed below.
 +----------------------------------------------------+----------------------------+
 
 At most 6 words are in use as the writer sees them, two below the depth. At 2x
-and 1x fewer words arrive in the same time.
+and 1x fewer words arrive in the same time. A word that arrives while the
+writer sees the FIFO full is dropped, and the next word written carries a mark
+that sets the lane's bit in ``RX_FIFO_STATUS`` when the core side reads it.
+The mark crosses with the word, so it needs no synchronizer of its own.
 
 The transmit FIFO is written from the framer on each word tick and read on
-``tx_load``. Because both clocks come from one reference, both sides move one
-word per word time on average and the level does not drift. The phy side
-discards words until a frame-start word is at its head and starts sending once
-it sees 4 words. At 4x up to 3 more words are written while the write pointer
-crosses its synchronizer, so the level starts between 5 and 7 words. Ticks
-fall one or two core cycles apart while loads fall on each ``phy_clk`` cycle,
-which moves the level by one word either way. The level therefore stays
-between 4 and 8 words at 4x, and in a narrower band at 2x and 1x. The worst
-case at 4x uses all eight entries. The write side sees the level through the
-read pointer's synchronizer, up to two words high, so in that worst case a
-write can find the FIFO full. The workload run at 4x shows whether any flag is
-raised.
+``tx_load``. Both clocks come from one reference, 125 core cycles to 64
+``phy_clk`` cycles, so both sides move one word per word time on average and
+the level does not drift. No frequency offset between the two clocks is
+allowed. An offset of 1 ppm would walk the level by 76.8 words per second at
+4x, and the margin below would last about 26 ms.
+
+The phy side discards words until a frame-start word is at its head, and
+sends that word on the first ``tx_load`` at which it sees 6 words (the start
+level), including the frame-start word. From then on it sends one word on
+every ``tx_load``. The timing facts that set the level are listed below, with
+T the word time and P the ``phy_clk`` period.
+
++----------------------------------------------+---------------------------------------+
+| Fact                                         | Value                                 |
++==============================================+=======================================+
+| Word time T at 4x, 2x and 1x                 | 1, 2 and 4 P, or 1.953, 3.906 and     |
+|                                              | 7.813 core cycles                     |
++----------------------------------------------+---------------------------------------+
+| Tick placement                               | On a core edge, less than one core    |
+|                                              | cycle from its ideal time             |
++----------------------------------------------+---------------------------------------+
+| Write seen by the phy side                   | A read can follow a write after more  |
+|                                              | than 2 P and at most 3 P              |
++----------------------------------------------+---------------------------------------+
+| Read seen by the core side                   | A write sees a read after more than 2 |
+|                                              | and at most 3 core cycles             |
++----------------------------------------------+---------------------------------------+
+| Wait for ``tx_load``                         | 0 to T - P                            |
++----------------------------------------------+---------------------------------------+
+
+Word 5 after the frame-start word is written 5T after it, within one core
+cycle, and becomes visible to the phy side 2P to 3P later. The frame-start
+word is then read at the next ``tx_load``. Every later word is read exactly
+one word time after its predecessor, so every word stays in the FIFO for a
+time D between 5T + 2P - 1 cycle and 5T + T + 2P + 1 cycle. The phy side
+counts a word at a load once it was written at least 2P to 3P before. The
+core side counts a word at a write until 2 to 3 cycles after its read. With
+D this gives the levels below, each counting the word being written or sent.
+
++------+------------------+------------------+------------------+------------------+
+| Rate | D (core cycles)  | Core side sees   | Phy side sees    | Margin to full,  |
+|      |                  | at a write       | at a load        | to empty (words) |
++======+==================+==================+==================+==================+
+| 4x   | 12.67 to 16.63   | 8 to 11          | 4 to 7           | 5, 3             |
++------+------------------+------------------+------------------+------------------+
+| 2x   | 22.44 to 28.34   | 7 to 9           | 5 to 7           | 7, 4             |
++------+------------------+------------------+------------------+------------------+
+| 1x   | 41.97 to 51.78   | 6 to 8           | 5 to 7           | 8, 4             |
++------+------------------+------------------+------------------+------------------+
+
+The core side refuses a write only when it sees 16 words, and the phy side
+finds the FIFO empty only when it sees none at a load. The start level of 6
+leaves at least 3 words at the low end and 5 at the high end. The high end is
+kept wider because a frame pulse that moves the tick phase (an early or late
+pulse) can raise the level by up to one word, but lowers it by at most one
+core cycle. The same bounds for the earlier 8-word FIFO with a start level of
+4 reach 9 words as the core side sees them at 4x, so a write could find it
+full and the lane lost words up to the next frame-start word.
+
+The PHY takes a word at the ``tx_load`` after the one that launched it, one
+word time after its read. The frame-start word therefore reaches the PHY
+between 6T + 2P - 1 cycle and 6T + T + 2P + 1 cycle after the edge that wrote
+it into the FIFO, as listed below. The frame start at the PHY follows the
+frame pulse by ``FRAME_LATENCY`` plus this time.
+
++------+-------------------+--------------------+
+| Rate | Word times        | Core cycles        |
++======+===================+====================+
+| 4x   | 7.49 to 9.51      | 14.63 to 18.58     |
++------+-------------------+--------------------+
+| 2x   | 6.74 to 8.26      | 26.34 to 32.25     |
++------+-------------------+--------------------+
+| 1x   | 6.37 to 7.63      | 49.78 to 59.59     |
++------+-------------------+--------------------+
 
 The core side writes on each tick, since the framer cannot wait. An overflow
 or underflow sets its flag in ``TX_FIFO_STATUS``, and the FIFO recentres at
 the next frame-start word by starting again from its start level. No flag is
-raised before the FIFO has first reached its start level after a clear.
+raised before the FIFO has first reached its start level after a clear. An
+underflow is flagged only while the link runs. A disabled link whose lane
+stays powered keeps loading, so its FIFO runs empty after the disable, which
+is not a fault. The same holds for the receive flag.
 
 ---------
 Floorplan
@@ -1188,6 +1303,41 @@ see clock edges during reset. Reason: the top's gate-level simulation from a
 random start failed in every run (run 22), because those registers kept their
 start value when the reset was already low at time zero. Both levels were laid
 out again and signed off from the changed RTL (run 23).
+
+Three further changes were made after freeze, and run 24 records their runs.
+
++------------------------------+-------------------------------------+----------------------------------------+
+| Change                       | Files                               | Reason                                 |
++==============================+=====================================+========================================+
+| Transmit crossing FIFO of 16 | ``rtl/phy_adapter.sv``,             | At 4x the 8-word FIFO ran between 4    |
+| words with a start level of  | ``rtl/register_port.sv``,           | and 8 words and the core side saw it   |
+| 6 (section 4.5). Receive     | ``rtl/rp3a_top.sv``                 | up to two words high, so a write could |
+| FIFO losses marked in the    |                                     | find it full and the lane lost words   |
+| stored word and flagged in   |                                     | up to the next frame-start word. The   |
+| ``RX_FIFO_STATUS``. FIFO     |                                     | receive FIFO dropped words with no     |
+| flags raised only while the  |                                     | flag, and a disabled link whose lane   |
+| link runs                    |                                     | stayed powered raised an underflow     |
++------------------------------+-------------------------------------+----------------------------------------+
+| Slot 0 prepared for the      | ``rtl/link_framer.sv``,             | After a preset load to a group other   |
+| group that a preset load     | ``rtl/frame_timing.sv``,            | than 0 and other than the one the      |
+| brings (section 1.3), with   | ``rtl/rp3a_link.sv``,               | count reached, the first slot 0 took   |
+| the partition inputs         | ``rtl/rp3a_top.sv``                 | the class of the rule for the counted  |
+| ``ft_group_last`` and        |                                     | group, because the framer had prepared |
+| ``ft_group_load``            |                                     | slot 0 only for that group and for     |
+|                              |                                     | group 0                                |
++------------------------------+-------------------------------------+----------------------------------------+
+| Latency monitors measured at | ``rtl/frame_timing.sv``,            | Both monitors added fixed offsets to   |
+| their defining strobes       | ``rtl/message_crossbar.sv``,        | an inner register (the pulse port      |
+| (section 3.3)                | ``rtl/phy_adapter.sv``              | register, the crossbar grant), so a    |
+|                              |                                     | register added before or after it went |
+|                              |                                     | unseen in the figures the limits read  |
++------------------------------+-------------------------------------+----------------------------------------+
+
+The transmit FIFOs add 4 x 8 x 37 = 1,184 registers to the top and the other
+changes about 200 more, mostly the two pipeline stages of ``ft_group_load``.
+The partition gains 14 input pins and about 30 registers. The cell counts, sizes
+and layout figures of this section and section 5 were measured before these
+changes, and both levels must be laid out again from the changed RTL.
 
 The outline below is the one that the layouts of runs 13, 21 and 23 were
 built and measured on; the floorplan holds the partition at its frozen width.

@@ -16,6 +16,8 @@ module frame_timing (
   output logic [3:0][6:0] ft_word,
   output logic [3:0][12:0] ft_group,
   output logic [3:0]      ft_frame_start,
+  output logic [3:0]      ft_group_last,
+  output logic [3:0][12:0] ft_group_load,
 
   output logic [31:0]     frame_count,
   output logic [3:0][7:0] frame_latency
@@ -50,6 +52,8 @@ module frame_timing (
   logic [3:0][6:0]  word;
   logic [3:0][12:0] group;
   logic [3:0]       frame_start;
+  logic [3:0]       group_last;
+  logic [3:0][12:0] group_load;
 
   for (genvar n = 0; n < 4; n++) begin : g_link
     logic [1:0]  rate;
@@ -73,6 +77,20 @@ module frame_timing (
 
     assign sum = {1'b0, accumulator} + {1'b0, increment};
     assign due = sum >= 8'd125;
+
+    // Group of the first word 0 after a load of the preset, and the frame end,
+    // so that the framer can prefetch slot 0 for either way the count goes
+    assign group_last[n] = group[n] >= last_group;
+
+    always_comb begin
+      if (preset_word[n] == 7'd0) begin
+        group_load[n] = preset_group[n];
+      end else if (preset_group[n] >= last_group) begin
+        group_load[n] = 13'd0;
+      end else begin
+        group_load[n] = preset_group[n] + 13'd1;
+      end
+    end
 
     // next_word and next_group name the word that the coming tick is for
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -125,6 +143,8 @@ module frame_timing (
   logic [3:0][6:0]  pipe_word;
   logic [3:0][12:0] pipe_group;
   logic [3:0]       pipe_frame_start;
+  logic [3:0]       pipe_group_last;
+  logic [3:0][12:0] pipe_group_load;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -141,10 +161,14 @@ module frame_timing (
   end
 
   always_ff @(posedge core_clk) begin
-    pipe_word  <= word;
-    pipe_group <= group;
-    ft_word    <= pipe_word;
-    ft_group   <= pipe_group;
+    pipe_word       <= word;
+    pipe_group      <= group;
+    pipe_group_last <= group_last;
+    pipe_group_load <= group_load;
+    ft_word         <= pipe_word;
+    ft_group        <= pipe_group;
+    ft_group_last   <= pipe_group_last;
+    ft_group_load   <= pipe_group_load;
   end
 
   // ==========================================================================
@@ -154,20 +178,22 @@ module frame_timing (
   logic [7:0] since_pulse;
   logic [3:0] armed;
 
-  // The count reads k in the cycle before the k-th edge after the sampling edge
+  // The count samples the port itself, so any stage between the port and the
+  // FIFO write is counted. It reads k in the cycle before the k-th edge after
+  // the sampling edge, and frame_start_write is high in the cycle before the write.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       since_pulse   <= '0;
       armed         <= '0;
       frame_latency <= '0;
     end else begin
-      if (pulse_port) begin
-        since_pulse <= 8'd2;
+      if (frame_pulse) begin
+        since_pulse <= 8'd1;
       end else if (since_pulse != 8'hFF && since_pulse != 8'd0) begin
         since_pulse <= since_pulse + 1'b1;
       end
       for (int n = 0; n < 4; n++) begin
-        if (pulse_port) begin
+        if (frame_pulse) begin
           armed[n] <= 1'b1;
         end else if (armed[n] && frame_start_write[n]) begin
           armed[n]         <= 1'b0;

@@ -12,6 +12,8 @@ module link_framer (
   input  logic [6:0]   ft_word,
   input  logic [12:0]  ft_group,
   input  logic         ft_frame_start,
+  input  logic         ft_group_last,
+  input  logic [12:0]  ft_group_load,
 
   output logic [31:0]  tx_data,
   output logic [3:0]   tx_k,
@@ -86,32 +88,42 @@ module link_framer (
   // leave the framer in the cycle after its tick.
   logic        tick;
   logic [12:0] group;
+  logic [12:0] group_following;
+  logic [12:0] group_load;
   logic        frame_start;
   logic [4:0]  position;
   logic [4:0]  started_slot;
   logic        word_zero;
   logic        group_zero;
+  logic        group_loaded;
   logic        last_slot;
+  logic [12:0] next_b_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tick         <= 1'b0;
-      group        <= 13'd0;
-      frame_start  <= 1'b0;
-      position     <= 5'd0;
-      started_slot <= 5'd0;
-      word_zero    <= 1'b0;
-      group_zero   <= 1'b0;
-      last_slot    <= 1'b0;
+      tick            <= 1'b0;
+      group           <= 13'd0;
+      group_following <= 13'd1;
+      group_load      <= 13'd0;
+      frame_start     <= 1'b0;
+      position        <= 5'd0;
+      started_slot    <= 5'd0;
+      word_zero       <= 1'b0;
+      group_zero      <= 1'b0;
+      group_loaded    <= 1'b0;
+      last_slot       <= 1'b0;
     end else begin
-      tick         <= ft_tick & ~restart;
-      group        <= ft_group;
-      frame_start  <= ft_frame_start;
-      position     <= word_position(ft_word);
-      started_slot <= word_slot(ft_word);
-      word_zero    <= (ft_word == 7'd0);
-      group_zero   <= (ft_group == 13'd0);
-      last_slot    <= (word_slot(ft_word) == 5'(LAST_SLOT));
+      tick            <= ft_tick & ~restart;
+      group           <= ft_group;
+      group_following <= ft_group_last ? 13'd0 : ft_group + 13'd1;
+      group_load      <= ft_group_load;
+      frame_start     <= ft_frame_start;
+      position        <= word_position(ft_word);
+      started_slot    <= word_slot(ft_word);
+      word_zero       <= (ft_word == 7'd0);
+      group_zero      <= (ft_group == 13'd0);
+      group_loaded    <= (ft_group == next_b_group);
+      last_slot       <= (word_slot(ft_word) == 5'(LAST_SLOT));
     end
   end
 
@@ -137,9 +149,9 @@ module link_framer (
   // Message registers
   // ==========================================================================
 
-  // Slot 0 of a group is prefetched twice: candidate a for the group after
-  // the current one, candidate b for group 0, since a frame start can only
-  // be told apart at the tick of word 0 itself.
+  // Slot 0 of a group is prefetched twice: candidate a for the group that
+  // follows by counting, candidate b for the group that a load of the preset
+  // brings, since a load can only be told apart at the tick of word 0 itself.
   logic [151:0] next_a;
   logic [151:0] next_b;
   logic         next_a_ready;
@@ -161,7 +173,7 @@ module link_framer (
   logic [7:0]   next_byte    [4];
   logic [7:0]   out_byte     [4];
 
-  assign use_b        = word_zero & group_zero;
+  assign use_b        = word_zero & group_loaded;
   assign chosen       = use_b ? next_b : next_a;
   assign chosen_ready = use_b ? next_b_ready : next_a_ready;
   assign chosen_empty = use_b ? next_b_empty : next_a_empty;
@@ -264,9 +276,7 @@ module link_framer (
   // ==========================================================================
 
   // A new prefetch starts at every message start and flushes older requests
-  // by changing the generation bit carried through the pipeline. The group
-  // after the current one lags the input register by a cycle, which is safe
-  // because slot 0 is prefetched from word 95 on, long after the group changed.
+  // by changing the generation bit carried through the pipeline.
   logic        generation;
   logic        kick;
   logic        prefetch;
@@ -279,7 +289,6 @@ module link_framer (
   logic        load_a;
   logic        load_b;
   logic [2:0]  read_class_held;
-  logic [12:0] group_following;
 
   assign prefetch      = commit | rehearse | (kick & ~restart);
   assign prefetch_slot = commit ? next_slot : 5'd0;
@@ -305,13 +314,12 @@ module link_framer (
       query_tag       <= 2'd0;
       query_slot      <= 5'd0;
       query_group     <= 13'd0;
-      group_following <= 13'd1;
+      next_b_group    <= 13'd0;
     end else if (restart) begin
       kick            <= 1'b1;
       second_query    <= 1'b0;
       query_valid     <= 1'b0;
     end else begin
-      group_following <= group + 13'd1;
       kick            <= 1'b0;
       second_query    <= 1'b0;
       query_valid     <= 1'b0;
@@ -323,10 +331,11 @@ module link_framer (
         query_group  <= (prefetch_slot == 5'd0) ? group_following : group;
         second_query <= (prefetch_slot == 5'd0);
       end else if (second_query) begin
-        query_valid <= 1'b1;
-        query_tag   <= {generation, 1'b1};
-        query_slot  <= 5'd0;
-        query_group <= 13'd0;
+        query_valid  <= 1'b1;
+        query_tag    <= {generation, 1'b1};
+        query_slot   <= 5'd0;
+        query_group  <= group_load;
+        next_b_group <= group_load;
       end
     end
   end

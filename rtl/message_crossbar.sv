@@ -77,11 +77,15 @@ module message_crossbar #(
   end
 
   // ==========================================================================
-  // Message age
+  // Arrival stamps
   // ==========================================================================
 
-  logic [4:0] cycle_count;
-  logic [4:0] arrival_stamp;
+  // Each link message is stamped in the cycle its egress_valid is high at the
+  // partition port, and the stamp travels with its copies up to the port or
+  // FIFO they are written to. No link message waits 30 cycles, so the stamp's
+  // distance to the count needs no wrap.
+  logic [4:0]      cycle_count;
+  logic [3:0][4:0] egress_stamp;
 
   always_ff @(posedge xbar_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -91,9 +95,13 @@ module message_crossbar #(
     end
   end
 
-  // A buffer entry is written as its message turns 2, and no link message waits
-  // 29 cycles, so the age is the stamp's distance to the count without wrapping
-  assign arrival_stamp = cycle_count - 5'd2;
+  for (genvar n = 0; n < 4; n++) begin : g_egress_stamp
+    always_ff @(posedge xbar_clk) begin
+      if (egress_valid[n]) begin
+        egress_stamp[n] <= cycle_count;
+      end
+    end
+  end
 
   // ==========================================================================
   // Input buffers
@@ -103,7 +111,7 @@ module message_crossbar #(
   logic [PORTS-1:0][159:0]     in_data;
   logic [PORTS-1:0]            head_valid;
   logic [PORTS-1:0][154:0]     head_message;
-  logic [3:0][4:0]             head_age;
+  logic [3:0][4:0]             head_stamp;
   logic [PORTS-1:0][PORTS-1:0] pending;
   logic [PORTS-1:0][PORTS-1:0] pending_next;
   logic [PORTS-1:0][PORTS-1:0] taken;
@@ -204,28 +212,25 @@ module message_crossbar #(
     assign pop[i]          = head_valid[i] & ~|pending_next[i];
 
     // Arrival stamps for the latency monitor
-    if (i < 4) begin : g_age
+    if (i < 4) begin : g_stamp
       logic [DEPTH-1:0][4:0] entry_stamp;
-      logic [4:0]            head_stamp;
 
       for (genvar k = 0; k < DEPTH; k++) begin : g_entry_stamp
         always_ff @(posedge xbar_clk) begin
           if (accept && write_entry[k]) begin
-            entry_stamp[k] <= arrival_stamp;
+            entry_stamp[k] <= egress_stamp[i];
           end
         end
       end
 
       always_comb begin
-        head_stamp = '0;
+        head_stamp[i] = '0;
         for (int k = 0; k < DEPTH; k++) begin
           if (read_entry[k]) begin
-            head_stamp = head_stamp | entry_stamp[k];
+            head_stamp[i] = head_stamp[i] | entry_stamp[k];
           end
         end
       end
-
-      assign head_age[i] = cycle_count - head_stamp;
     end
   end
 
@@ -287,16 +292,15 @@ module message_crossbar #(
 
   logic [PORTS-1:0]            out_valid;
   logic [PORTS-1:0][159:0]     out_data;
-  logic [PORTS-1:0]            age_valid;
-  logic [PORTS-1:0][4:0]       out_age;
+  logic [PORTS-1:0][4:0]       out_stamp;
 
   for (genvar o = 0; o < PORTS; o++) begin : g_output
     logic [154:0] selected_message;
-    logic [4:0]   selected_age;
+    logic [4:0]   selected_stamp;
 
     always_comb begin
       selected_message = '0;
-      selected_age     = '0;
+      selected_stamp   = '0;
       for (int i = 0; i < PORTS; i++) begin
         if (grant[o][i]) begin
           selected_message = selected_message | head_message[i];
@@ -304,7 +308,7 @@ module message_crossbar #(
       end
       for (int i = 0; i < 4; i++) begin
         if (grant[o][i]) begin
-          selected_age = selected_age | head_age[i];
+          selected_stamp = selected_stamp | head_stamp[i];
         end
       end
     end
@@ -312,17 +316,20 @@ module message_crossbar #(
     always_ff @(posedge xbar_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         out_valid[o] <= 1'b0;
-        age_valid[o] <= 1'b0;
       end else begin
         out_valid[o] <= |grant[o];
-        age_valid[o] <= |grant[o][3:0];
       end
     end
 
     // Without a grant the selection is zero and out_valid low
     always_ff @(posedge xbar_clk) begin
       out_data[o] <= {grant[o], selected_message};
-      out_age[o]  <= selected_age;
+    end
+
+    always_ff @(posedge xbar_clk) begin
+      if (|grant[o]) begin
+        out_stamp[o] <= selected_stamp;
+      end
     end
   end
 
@@ -338,10 +345,13 @@ module message_crossbar #(
     end
   end
 
+  logic [3:0][4:0] ingress_stamp;
+
   for (genvar n = 0; n < 4; n++) begin : g_ingress
     always_ff @(posedge xbar_clk) begin
       if (out_valid[n]) begin
-        ingress_data[n] <= out_data[n];
+        ingress_data[n]  <= out_data[n];
+        ingress_stamp[n] <= out_stamp[n];
       end
     end
   end
@@ -423,14 +433,27 @@ module message_crossbar #(
     return (a > b) ? a : b;
   endfunction
 
-  // A link copy reaches its queue 4 cycles after the grant, a baseband copy its FIFO 2 cycles after
+  logic [PORTS-1:0]      measured;
+  logic [PORTS-1:0][4:0] distance;
+
+  // Copies from link inputs are measured at the strobes that write them: ingress_valid at the
+  // destination port, whose partition writes the queue two cycles later, and the baseband FIFO
+  // write, which takes effect at the next edge. The source partition's egress register adds one.
+  for (genvar n = 0; n < 4; n++) begin : g_link_measure
+    assign measured[n] = ingress_valid[n] & !ingress_data[n][159];
+    assign distance[n] = cycle_count - ingress_stamp[n];
+  end
+
+  assign measured[BB] = out_valid[BB] & !out_data[BB][159];
+  assign distance[BB] = cycle_count - out_stamp[BB];
+
   always_ff @(posedge xbar_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       candidate_valid <= '0;
       pair_valid      <= 1'b0;
       latency_valid   <= 1'b0;
     end else begin
-      candidate_valid <= age_valid;
+      candidate_valid <= measured;
       pair_valid      <= |candidate_valid;
       latency_valid   <= pair_valid;
     end
@@ -438,7 +461,7 @@ module message_crossbar #(
 
   for (genvar o = 0; o < PORTS; o++) begin : g_candidate
     always_ff @(posedge xbar_clk) begin
-      candidate[o] <= age_valid[o] ? {1'b0, out_age[o]} + ((o == BB) ? 6'd2 : 6'd4) : 6'd0;
+      candidate[o] <= measured[o] ? {1'b0, distance[o]} + ((o == BB) ? 6'd2 : 6'd3) : 6'd0;
     end
   end
 

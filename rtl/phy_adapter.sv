@@ -34,10 +34,12 @@ module phy_adapter (
   output logic [3:0]       lane_sync,
   output logic [3:0]       frame_start_write,
   output logic [3:0]       tx_overflow,
-  output logic [3:0]       tx_underflow
+  output logic [3:0]       tx_underflow,
+  output logic [3:0]       rx_overflow
 );
 
-  localparam int START_LEVEL = 4;
+  localparam int TX_DEPTH    = 16;
+  localparam int START_LEVEL = 6;
 
   function automatic logic [3:0] to_gray(input logic [3:0] binary);
     return binary ^ (binary >> 1);
@@ -47,6 +49,19 @@ module phy_adapter (
     logic [3:0] binary;
     binary[3] = gray[3];
     for (int i = 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [4:0] to_gray5(input logic [4:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [4:0] from_gray5(input logic [4:0] gray);
+    logic [4:0] binary;
+    binary[4] = gray[4];
+    for (int i = 3; i >= 0; i--) begin
       binary[i] = binary[i+1] ^ gray[i];
     end
     return binary;
@@ -177,7 +192,7 @@ module phy_adapter (
 
     logic [35:0] capture_word;
     logic [3:0]  rx_read_gray;
-    logic [3:0]  tx_read_gray;
+    logic [4:0]  tx_read_gray;
 
     always_ff @(posedge phy_clk or negedge phy_rst_n) begin
       if (!phy_rst_n) begin
@@ -195,11 +210,13 @@ module phy_adapter (
     // Receive FIFO, write side
     // ------------------------------------------------------------------------
 
-    logic [7:0][35:0] rx_storage;
+    logic [7:0][36:0] rx_storage;
     logic [3:0]       rx_write_pointer;
     logic [3:0]       rx_write_gray;
     logic [3:0]       rx_read_gray_sync;
     logic [3:0]       rx_write_level;
+    logic             rx_full;
+    logic             rx_dropped;
 
     for (genvar b = 0; b < 4; b++) begin : g_rx_read_sync
       sync_bit #(.RESET_VALUE(1'b0)) u_sync (
@@ -211,20 +228,29 @@ module phy_adapter (
     end
 
     assign rx_write_level = rx_write_pointer - from_gray(rx_read_gray_sync);
+    assign rx_full        = rx_write_level == 4'd8;
 
+    // A word lost on full is marked on the next word written (bit 36), so the
+    // loss reaches the core side through the storage and needs no synchronizer
     always_ff @(posedge fifo_phy_clk) begin
       if (phy_lane_clear[n]) begin
         rx_write_pointer <= '0;
         rx_write_gray    <= '0;
-      end else if (capture_valid[n] && rx_write_level != 4'd8) begin
-        rx_write_pointer <= rx_write_pointer + 1'b1;
-        rx_write_gray    <= to_gray(rx_write_pointer + 1'b1);
+        rx_dropped       <= 1'b0;
+      end else if (capture_valid[n]) begin
+        if (rx_full) begin
+          rx_dropped <= 1'b1;
+        end else begin
+          rx_write_pointer <= rx_write_pointer + 1'b1;
+          rx_write_gray    <= to_gray(rx_write_pointer + 1'b1);
+          rx_dropped       <= 1'b0;
+        end
       end
     end
 
     always_ff @(posedge fifo_phy_clk) begin
-      if (capture_valid[n] && rx_write_level != 4'd8) begin
-        rx_storage[rx_write_pointer[2:0]] <= capture_word;
+      if (capture_valid[n] && !rx_full) begin
+        rx_storage[rx_write_pointer[2:0]] <= {rx_dropped, capture_word};
       end
     end
 
@@ -247,13 +273,17 @@ module phy_adapter (
 
     assign rx_empty = from_gray(rx_write_gray_sync) == rx_read_pointer;
 
+    // Losses count only for a running link, since a disabled link's FIFO is
+    // not read while the block is idle and is cleared at its restart
     always_ff @(posedge fifo_core_clk) begin
       if (core_lane_clear[n]) begin
         rx_read_pointer <= '0;
         rx_read_gray    <= '0;
         rx_valid[n]     <= 1'b0;
+        rx_overflow[n]  <= 1'b0;
       end else begin
-        rx_valid[n] <= !rx_empty;
+        rx_valid[n]    <= !rx_empty;
+        rx_overflow[n] <= !rx_empty && rx_storage[rx_read_pointer[2:0]][36] && link_running[n];
         if (!rx_empty) begin
           rx_read_pointer <= rx_read_pointer + 1'b1;
           rx_read_gray    <= to_gray(rx_read_pointer + 1'b1);
@@ -263,7 +293,7 @@ module phy_adapter (
 
     always_ff @(posedge fifo_core_clk) begin
       if (!rx_empty) begin
-        {rx_k[n], rx_data[n]} <= rx_storage[rx_read_pointer[2:0]];
+        {rx_k[n], rx_data[n]} <= rx_storage[rx_read_pointer[2:0]][35:0];
       end
     end
 
@@ -296,24 +326,23 @@ module phy_adapter (
       end
     end
 
-    assign frame_start_write[n] = tx_last_valid & tx_last_word[36];
-    assign core_busy[n]         = tx_pipe_valid | tx_last_valid | rx_valid[n];
+    assign core_busy[n] = tx_pipe_valid | tx_last_valid | rx_valid[n];
 
     // ------------------------------------------------------------------------
     // Transmit FIFO, write side
     // ------------------------------------------------------------------------
 
-    logic [7:0][36:0] tx_storage;
-    logic [3:0]       tx_write_pointer;
-    logic [3:0]       tx_write_gray;
-    logic [3:0]       tx_read_gray_sync;
-    logic [3:0]       tx_write_level;
-    logic             tx_full;
-    logic             tx_skipping;
-    logic             tx_write;
-    logic             tx_resync;
+    logic [TX_DEPTH-1:0][36:0] tx_storage;
+    logic [4:0]                tx_write_pointer;
+    logic [4:0]                tx_write_gray;
+    logic [4:0]                tx_read_gray_sync;
+    logic [4:0]                tx_write_level;
+    logic                      tx_full;
+    logic                      tx_skipping;
+    logic                      tx_write;
+    logic                      tx_resync;
 
-    for (genvar b = 0; b < 4; b++) begin : g_tx_read_sync
+    for (genvar b = 0; b < 5; b++) begin : g_tx_read_sync
       sync_bit #(.RESET_VALUE(1'b0)) u_sync (
         .clk   (core_clk),
         .rst_n (core_rst_n),
@@ -322,9 +351,12 @@ module phy_adapter (
       );
     end
 
-    assign tx_write_level = tx_write_pointer - from_gray(tx_read_gray_sync);
-    assign tx_full        = tx_write_level == 4'd8;
+    assign tx_write_level = tx_write_pointer - from_gray5(tx_read_gray_sync);
+    assign tx_full        = tx_write_level == 5'(TX_DEPTH);
     assign tx_write       = tx_last_valid & !tx_full & (!tx_skipping | tx_last_word[36]);
+
+    // The frame latency monitor stops on the write itself
+    assign frame_start_write[n] = tx_write & tx_last_word[36];
 
     // After an overflow, words are dropped up to the next frame-start word, where the read side restarts
     always_ff @(posedge fifo_core_clk) begin
@@ -338,7 +370,7 @@ module phy_adapter (
         tx_overflow[n] <= tx_last_valid & tx_full & !tx_skipping;
         if (tx_write) begin
           tx_write_pointer <= tx_write_pointer + 1'b1;
-          tx_write_gray    <= to_gray(tx_write_pointer + 1'b1);
+          tx_write_gray    <= to_gray5(tx_write_pointer + 1'b1);
         end
         if (tx_last_valid && tx_full && !tx_skipping) begin
           tx_skipping <= 1'b1;
@@ -351,7 +383,7 @@ module phy_adapter (
 
     always_ff @(posedge fifo_core_clk) begin
       if (tx_write) begin
-        tx_storage[tx_write_pointer[2:0]] <= tx_last_word;
+        tx_storage[tx_write_pointer[3:0]] <= tx_last_word;
       end
     end
 
@@ -359,9 +391,9 @@ module phy_adapter (
     // Transmit FIFO, read side and launch registers
     // ------------------------------------------------------------------------
 
-    logic [3:0]  tx_read_pointer;
-    logic [3:0]  tx_write_gray_sync;
-    logic [3:0]  tx_read_level;
+    logic [4:0]  tx_read_pointer;
+    logic [4:0]  tx_write_gray_sync;
+    logic [4:0]  tx_read_level;
     logic        tx_empty;
     logic [36:0] tx_head;
     logic        tx_running;
@@ -370,7 +402,7 @@ module phy_adapter (
     logic        tx_underflow_toggle;
     logic        tx_pop;
 
-    for (genvar b = 0; b < 4; b++) begin : g_tx_write_sync
+    for (genvar b = 0; b < 5; b++) begin : g_tx_write_sync
       sync_bit #(.RESET_VALUE(1'b0)) u_sync (
         .clk   (phy_clk),
         .rst_n (phy_rst_n),
@@ -386,9 +418,9 @@ module phy_adapter (
       .q     (tx_resync_sync)
     );
 
-    assign tx_read_level = from_gray(tx_write_gray_sync) - tx_read_pointer;
-    assign tx_empty      = tx_read_level == 4'd0;
-    assign tx_head       = tx_storage[tx_read_pointer[2:0]];
+    assign tx_read_level = from_gray5(tx_write_gray_sync) - tx_read_pointer;
+    assign tx_empty      = tx_read_level == 5'd0;
+    assign tx_head       = tx_storage[tx_read_pointer[3:0]];
 
     // Waiting: words ahead of a frame-start word are discarded, which then waits for the start level
     always_comb begin
@@ -399,7 +431,7 @@ module phy_adapter (
       end else if (!tx_head[36]) begin
         tx_pop = 1'b1;
       end else begin
-        tx_pop = phy_tx_load[n] && tx_read_level >= 4'(START_LEVEL);
+        tx_pop = phy_tx_load[n] && tx_read_level >= 5'(START_LEVEL);
       end
     end
 
@@ -415,7 +447,7 @@ module phy_adapter (
         tx_resync_seen <= tx_resync_sync;
         if (tx_pop) begin
           tx_read_pointer <= tx_read_pointer + 1'b1;
-          tx_read_gray    <= to_gray(tx_read_pointer + 1'b1);
+          tx_read_gray    <= to_gray5(tx_read_pointer + 1'b1);
         end
         if (tx_resync_sync != tx_resync_seen) begin
           tx_running <= 1'b0;
@@ -449,13 +481,14 @@ module phy_adapter (
       .q     (underflow_sync)
     );
 
+    // A disabled link whose lane stays powered runs its FIFO empty, which is not a fault
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         underflow_seen  <= 1'b0;
         tx_underflow[n] <= 1'b0;
       end else begin
         underflow_seen  <= underflow_sync;
-        tx_underflow[n] <= underflow_sync != underflow_seen && !core_clear;
+        tx_underflow[n] <= underflow_sync != underflow_seen && !core_clear && link_running[n];
       end
     end
 

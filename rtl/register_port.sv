@@ -47,7 +47,8 @@ module register_port (
   input  logic [5:0]       latency_sample,
   input  logic             latency_valid,
   input  logic [3:0]       tx_overflow,
-  input  logic [3:0]       tx_underflow
+  input  logic [3:0]       tx_underflow,
+  input  logic [3:0]       rx_overflow
 );
 
   localparam logic [1:0]  OKAY   = 2'b00;
@@ -330,6 +331,7 @@ module register_port (
   logic [4:0][31:0] drop_counter;
   logic [5:0]       latency_maximum;
   logic [7:0]       tx_status;
+  logic [3:0]       rx_status;
 
   assign offset    = {reg_addr, 2'b00};
   assign top_write = top_access & reg_write;
@@ -353,6 +355,7 @@ module register_port (
       12'h03C: top_rdata = drop_counter[3];
       12'h040: top_rdata = drop_counter[4];
       12'h050: top_rdata = {24'd0, tx_status};
+      12'h054: top_rdata = {28'd0, rx_status};
       12'h060: top_rdata = {24'd0, frame_latency[0]};
       12'h064: top_rdata = {24'd0, frame_latency[1]};
       12'h068: top_rdata = {24'd0, frame_latency[2]};
@@ -392,6 +395,7 @@ module register_port (
       drop_counter    <= '0;
       latency_maximum <= '0;
       tx_status       <= '0;
+      rx_status       <= '0;
     end else begin
       for (int p = 0; p < 5; p++) begin
         if (top_write && offset == 12'h030 + 12'(4 * p)) begin
@@ -411,6 +415,12 @@ module register_port (
         tx_status <= (tx_status & ~reg_wdata[7:0]) | {tx_underflow, tx_overflow};
       end else begin
         tx_status <= tx_status | {tx_underflow, tx_overflow};
+      end
+
+      if (top_write && offset == 12'h054) begin
+        rx_status <= (rx_status & ~reg_wdata[3:0]) | rx_overflow;
+      end else begin
+        rx_status <= rx_status | rx_overflow;
       end
     end
   end

@@ -22,6 +22,8 @@ module rp3a_link #(
   input  logic [6:0]   ft_word,
   input  logic [12:0]  ft_group,
   input  logic         ft_frame_start,
+  input  logic         ft_group_last,
+  input  logic [12:0]  ft_group_load,
 
   output logic [159:0] egress_data,
   output logic         egress_valid,
@@ -290,6 +292,8 @@ module rp3a_link #(
     .ft_word        (ft_word),
     .ft_group       (ft_group),
     .ft_frame_start (ft_frame_start),
+    .ft_group_last  (ft_group_last),
+    .ft_group_load  (ft_group_load),
     .tx_data        (tx_data),
     .tx_k           (tx_k),
     .tx_valid       (tx_valid),

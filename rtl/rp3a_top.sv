@@ -120,6 +120,7 @@ module rp3a_top (
   logic [3:0]        frame_start_write;
   logic [3:0]        tx_overflow;
   logic [3:0]        tx_underflow;
+  logic [3:0]        rx_overflow;
 
   logic [3:0]        reg_valid;
   logic              reg_write;
@@ -133,6 +134,8 @@ module rp3a_top (
   logic [3:0][6:0]   ft_word;
   logic [3:0][12:0]  ft_group;
   logic [3:0]        ft_frame_start;
+  logic [3:0]        ft_group_last;
+  logic [3:0][12:0]  ft_group_load;
 
   logic [3:0][31:0]  link_rx_data;
   logic [3:0][3:0]   link_rx_k;
@@ -217,7 +220,8 @@ module rp3a_top (
     .latency_sample  (latency_sample),
     .latency_valid   (latency_valid),
     .tx_overflow     (tx_overflow),
-    .tx_underflow    (tx_underflow)
+    .tx_underflow    (tx_underflow),
+    .rx_overflow     (rx_overflow)
   );
 
   // ==========================================================================
@@ -236,6 +240,8 @@ module rp3a_top (
     .ft_word           (ft_word),
     .ft_group          (ft_group),
     .ft_frame_start    (ft_frame_start),
+    .ft_group_last     (ft_group_last),
+    .ft_group_load     (ft_group_load),
     .frame_count       (frame_count),
     .frame_latency     (frame_latency)
   );
@@ -320,7 +326,8 @@ module rp3a_top (
     .lane_sync         (lane_sync),
     .frame_start_write (frame_start_write),
     .tx_overflow       (tx_overflow),
-    .tx_underflow      (tx_underflow)
+    .tx_underflow      (tx_underflow),
+    .rx_overflow       (rx_overflow)
   );
 
   serdes_phy u_phy (
@@ -359,6 +366,8 @@ module rp3a_top (
     .ft_word           (ft_word[0]),
     .ft_group          (ft_group[0]),
     .ft_frame_start    (ft_frame_start[0]),
+    .ft_group_last     (ft_group_last[0]),
+    .ft_group_load     (ft_group_load[0]),
     .egress_data       (egress_data[0]),
     .egress_valid      (egress_valid[0]),
     .ingress_data      (ingress_data[0]),
@@ -391,6 +400,8 @@ module rp3a_top (
     .ft_word           (ft_word[1]),
     .ft_group          (ft_group[1]),
     .ft_frame_start    (ft_frame_start[1]),
+    .ft_group_last     (ft_group_last[1]),
+    .ft_group_load     (ft_group_load[1]),
     .egress_data       (egress_data[1]),
     .egress_valid      (egress_valid[1]),
     .ingress_data      (ingress_data[1]),
@@ -423,6 +434,8 @@ module rp3a_top (
     .ft_word           (ft_word[2]),
     .ft_group          (ft_group[2]),
     .ft_frame_start    (ft_frame_start[2]),
+    .ft_group_last     (ft_group_last[2]),
+    .ft_group_load     (ft_group_load[2]),
     .egress_data       (egress_data[2]),
     .egress_valid      (egress_valid[2]),
     .ingress_data      (ingress_data[2]),
@@ -455,6 +468,8 @@ module rp3a_top (
     .ft_word           (ft_word[3]),
     .ft_group          (ft_group[3]),
     .ft_frame_start    (ft_frame_start[3]),
+    .ft_group_last     (ft_group_last[3]),
+    .ft_group_load     (ft_group_load[3]),
     .egress_data       (egress_data[3]),
     .egress_valid      (egress_valid[3]),
     .ingress_data      (ingress_data[3]),
