@@ -15,7 +15,7 @@ PIN_LENGTH        = 1.0
 PIN_WIDTH         = 0.2
 CORNER_CLEARANCE  = 6.0
 SERIAL_PIN_HEIGHT = 6.0
-PARTITION_STEP    = 3          # tracks between pins of one layer on the partition edge
+PARTITION_STEP    = 4          # tracks between pins of one layer on the partition edge
 
 # ------------------------------------------------------------------------------
 # Sides by port name, in order from the port corner
@@ -129,7 +129,7 @@ def partition_pins(plan, ports):
     pins = []
 
     east = groups["east"]
-    # A third track keeps the band at a third of the edge and lets the top's wires
+    # A fourth track keeps the band at about 440 um and lets the top's wires
     # fan into it from the spine over a wider front.
     slots = spread(len(east), 0.0, die[3] - die[1] - 2 * CORNER_CLEARANCE, HORIZONTAL_PITCH, layers["east"],
                    PARTITION_STEP)
