@@ -27,7 +27,7 @@ MEMORY_HALO           = 2.0
 MIN_LOGIC_ABOVE       = 40.0
 TRACK_PITCH           = 0.42      # Metal3 and Metal5 on the cells' grid
 PARTITION_DENSITY     = 0.78
-PARTITION_ROUTING_ADJUSTMENT = {"Metal2": 0.5, "Metal3": 0.15, "Metal4": 0.15, "Metal5": 0.15}
+PARTITION_ROUTING_ADJUSTMENT = {"Metal2": 0.3, "Metal3": 0.15, "Metal4": 0.05, "Metal5": 0.05}
 CHANNEL_RESERVE       = {"Metal3": 0.45, "Metal5": 0.3}
 TOP_DENSITY           = 0.64
 

@@ -271,8 +271,10 @@ dict for {name taps} $memory_clocks {
 }
 set_clock_uncertainty -hold 0.150 $memory_clock_pins
 
+# Sign-off's extracted setup slack came out 0.3 ns below the router's
+# estimate at the denser outline, so repair keeps a wide margin.
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.60
 repair_timing -hold  -hold_margin 0.10
 detailed_placement
 check_placement

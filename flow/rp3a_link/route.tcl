@@ -47,7 +47,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-repair_timing -setup -setup_margin 0.02
+repair_timing -setup -setup_margin 0.55
 repair_timing -hold  -hold_margin 0.10
 
 # Hold repair puts delay cells on the long nets into the memories, whose

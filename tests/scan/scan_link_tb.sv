@@ -23,6 +23,8 @@ module scan_link_tb #(
   logic              ft_tick           = 'x;
   logic [12:0]       ft_group          = 'x;
   logic [6:0]        ft_word           = 'x;
+  logic [12:0]       ft_group_load     = 'x;
+  logic              ft_group_last     = 'x;
   logic              link_enable       = 'x;
   logic              link_running;
   logic              rx_valid          = 'x;
