@@ -710,16 +710,18 @@ at global route.
   tracks to the west-edge signals, and its port registers stand at the
   channel's east end rather than near the pins.
 
-Inside a partition the five queue memories stack along the outer edge with
-their pins, all on the bottom edge, facing channels of 40 um. The channels and
-the area above the column are kept free of logic, and each memory gets its own
-buffer at the east mouth of its channel on every net that it shares with the
-other memories. Logic in the channels had joined one channel to the next across
-the memories, which no vertical layer crosses. The read-data registers
-therefore stand at the channels' east mouths, not inside them. The route table
-sits in the north-west corner rather than beside the deframer near the port
-corner. East of the column's end it cut the only horizontal path out of the
-logic above the column.
+Inside a partition the five queue memories stand in one column on the outer
+edge, in pairs that face one shared pin channel. The lower memory of each pair
+is mirrored so that its pins, all on the memory's bottom edge in its own
+frame, face the upper one's across the channel. The fifth memory shares its
+channel with the route table, which stands at the column's west end. No
+vertical layer crosses a memory, so a wire in a channel can leave it only at
+the column's ends. Every live memory net therefore has a buffer at the east
+mouth of its channel, one buffer for a net that reaches both memories of a
+pair, and the placer sees the memories' nets there. Read logic drawn to the
+middle of the pins had otherwise been placed above the column, and its wires
+ran up the column's west edge. The channels hold only tie cells and repair
+buffers. Logic fills the partition east of the column and above it.
 
 Slot rules and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -755,86 +757,77 @@ the RTL of the first complete partition. The current RTL gives 19,893 cells at
 Sizes
 ~~~~~
 
-The figures below were measured in run 05_spine_margin_and_top_density, on
-the netlists of that run, except for the memories, which are the kit's, and the
-PHY. Top-logic utilization is that of the placed top before the clock tree.
+The outline is set by the utilization targets: 62% of the partition's area
+less its memories, and 60% of the top's regions (the die less the partitions,
+the PHY with its ring and the west channel). The figures below were measured
+in run 26 on the netlists with the changes after freeze, except for the
+memories, which are the kit's, and the PHY.
 
 +----------------------------+------------------------------+------------------------+
 | Item                       | Figure                       | Basis                  |
 +============================+==============================+========================+
 | Two-port memory 256x32     | 702.83 x 136.97 um, 0.0963   | Kit                    |
-|                            | mm2                          |                        |
+|                            | mm2, 118 live signal nets    |                        |
 +----------------------------+------------------------------+------------------------+
 | Single-port memory 256x16  | 236.8 x 118.78 um, 0.0281    | Kit                    |
+|                            | mm2, 44 live signal nets     |                        |
++----------------------------+------------------------------+------------------------+
+| Partition memories         | 5 x 0.0963 + 0.0281 = 0.509  | Kit                    |
 |                            | mm2                          |                        |
 +----------------------------+------------------------------+------------------------+
-| Partition memories         | 5 x 0.0963 + 0.0281 = 0.510  | Kit                    |
-|                            | mm2                          |                        |
+| Partition logic            | 0.382 mm2 with scan flops,   | Synthesis, final       |
+|                            | 0.441 mm2 routed             | layout                 |
 +----------------------------+------------------------------+------------------------+
-| Partition logic            | 0.378 mm2 with scan flops    | Synthesis, 19,893      |
-|                            | (0.325 mm2 synthesized)      | cells                  |
+| Pin channels               | 2 x 82.3 um for a pair (236  | Floorplan              |
+|                            | nets), 55.8 um for the last  |                        |
+|                            | (162 nets), 0.155 mm2        |                        |
 +----------------------------+------------------------------+------------------------+
-| Memory channels and area   | 0.229 mm2                    | Floorplan              |
-| above the column           |                              |                        |
+| Partition                  | 1,100.16 x 1,092.42 um,      | Floorplan              |
+|                            | 1.202 mm2                    |                        |
 +----------------------------+------------------------------+------------------------+
-| Partition                  | 1,304.64 x 1,058.40 um,      | Floorplan              |
-|                            | 1.381 mm2                    |                        |
+| Partition utilization      | 63.7% of its area less the   | Final layout           |
+|                            | memories                     |                        |
 +----------------------------+------------------------------+------------------------+
-| Partition utilization      | 48.0% of the core outside    | Placement              |
-|                            | the memories, 69.9% planned  |                        |
-|                            | east of the column with 15%  |                        |
-|                            | growth                       |                        |
-+----------------------------+------------------------------+------------------------+
-| Top logic                  | 1.108 mm2 with scan flops,   | Synthesis              |
-|                            | 2.125 mm2 of regions at 60%  |                        |
-|                            | with 15% growth              |                        |
+| Top logic                  | 1.242 mm2 with scan flops,   | Synthesis, final       |
+|                            | 1.426 mm2 routed             | layout                 |
 +----------------------------+------------------------------+------------------------+
 | PHY with keep-out ring     | 0.81 x 0.66 mm               | Fixed                  |
 +----------------------------+------------------------------+------------------------+
-| Die width                  | 1.305 + 0.858 + 1.305 =      | Floorplan              |
-|                            | 3.468 mm                     |                        |
+| Die width                  | 1.100 + 0.965 + 1.100 =      | Floorplan              |
+|                            | 3.165 mm                     |                        |
 +----------------------------+------------------------------+------------------------+
-| Die height                 | 1.058 + 0.454 + 1.058 =      | Floorplan, set by the  |
-|                            | 2.570 mm                     | aspect                 |
+| Die height                 | 1.092 + 0.250 + 1.092 =      | Floorplan, set by the  |
+|                            | 2.434 mm                     | aspect                 |
 +----------------------------+------------------------------+------------------------+
-| Die                        | 3,467.52 x 2,570.40 um, 8.91 | Floorplan              |
-|                            | mm2, aspect 1.35             |                        |
+| Die                        | 3,165.12 x 2,434.32 um,      | Floorplan              |
+|                            | 7.705 mm2, aspect 1.300      |                        |
 +----------------------------+------------------------------+------------------------+
-| Top regions                | Spine 1.640, corridor 0.592, | Floorplan              |
-|                            | channel 0.052, north-west    |                        |
-|                            | 0.540, beside the PHY 0.032, |                        |
-|                            | total 2.855 mm2              |                        |
+| Top regions                | 2.319 mm2 (spine, corridor,  | Floorplan              |
+|                            | north-west, beside the PHY)  |                        |
 +----------------------------+------------------------------+------------------------+
-| Top-logic utilization      | Spine 49.4%, corridor 38.8%, | Placement              |
-|                            | channel 7.6%, north-west     |                        |
-|                            | 28.3%, beside the PHY 0% and |                        |
-|                            | 4.4%, 41.9% overall          |                        |
+| Top-logic utilization      | 61.5% overall, 62.4% in the  | Final layout           |
+|                            | spine                        |                        |
 +----------------------------+------------------------------+------------------------+
-| Top region without logic   | 0.730 mm2 at 60% after       | Floorplan              |
-|                            | growth                       |                        |
-+----------------------------+------------------------------+------------------------+
-| Largest gap between        | 858.2 um (spine, filled with | Placement              |
+| Largest gap between        | 964.8 um (spine, filled with | Final layout           |
 | partitions                 | top logic), channel 39.9 um  |                        |
 +----------------------------+------------------------------+------------------------+
 
-The partition is as tall as its memory column. Its width is set so that the
-logic with 15% growth for repair and the clock tree fills 70% of the area east
-of the column, since the channels and the area above the column hold no logic.
-Sized on its whole free area, the partition was 144 um narrower, and the logic
-filled 82% of its strip during global placement, before the clock tree and the
-repairs. The spine is as wide as the PHY with its ring and 24 um each side; at
-the ring's width alone, the line where it passes u_link2's south edge
-overflowed along its length. The top's corridor then grows a row at a time
-until the regions hold the top logic at 60% and the die is no wider than
-1.35:1. The top places at a density of 55%, below the 60% target.
+A pin channel is as high as the horizontal tracks of Metal3 and Metal5 (0.42
+um pitch on the cells' grid) that its memories' live nets need at its east
+mouth, with 45% of Metal3 and 30% of Metal5 left free: 236 / (1.25 / 0.42) =
+79.3 um for a pair, rounded up to rows. Smaller channels overflowed at their
+east ends (run 26). The partition is sized from its synthesized cells with a
+growth of 1.125 for repair and the clock tree, measured in run 23, at 62%, with
+the core width held at 1,090.56 um. Its logic fills about 83% of the area
+outside the memories and channels. The top is sized with a growth of 1.14 at
+61.5%, inside the band of two points around its target, so that the die meets
+its goal of at most 7.75 mm2. Sized at 60%, the die came out at 7.80 mm2 and
+the routed top logic at 58.8%. The corridor grows a row at a time, and the
+spine follows the 1.3:1 aspect, until the regions hold the top logic.
 
-The die is larger than the 6.3 mm2 estimated in the requirements for three
-reasons. The kit's two-port memory is 0.0963 mm2 rather than 0.06 mm2, which
-adds 0.73 mm2 over the twenty memories. The memory channels and the area above
-each column hold no logic, 0.92 mm2 over the four partitions. The spine's
-width is set by the PHY and the die's height by the aspect, which leaves
-0.730 mm2 of the top regions without logic, against about 0.8 mm2 estimated
-before synthesis. The outline is fixed at RTL freeze.
+The die is larger than the 6.3 mm2 estimated in the requirements, because the
+kit's two-port memory is 0.0963 mm2 rather than 0.06 mm2 (0.73 mm2 over the
+twenty memories) and the top's own logic is about three times its estimate.
 
 Pins and channels
 ~~~~~~~~~~~~~~~~~
@@ -861,9 +854,9 @@ pins on the top's tracks. At 37.8 um the first 50 um of the channel overflowed
 by about one track in each gcell row. The 324 baseband signals would not fit
 there and cross in the corridor instead.
 
-A partition has 525 signal pins, all on its east edge, which faces the spine in
+A partition has 539 signal pins, all on its east edge, which faces the spine in
 all four placements. They alternate between Metal3 and Metal5, one pin on
-every third track of a layer, in a band of 331 um from the port corner. From
+every fourth track of a layer, in a band of about 450 um from the port corner. From
 the corner, the clock, reset and enable pins come first, then the lane words,
 the scan ports, the frame timing, the register bus, the egress and ingress
 words and the almost-full flags. An earlier arrangement put 121 of these pins on Metal4 along
@@ -1335,34 +1328,33 @@ Three further changes were made after freeze, and run 24 records their runs.
 
 The transmit FIFOs add 4 x 8 x 37 = 1,184 registers to the top and the other
 changes about 200 more, mostly the two pipeline stages of ``ft_group_load``.
-The partition gains 14 input pins and about 30 registers. The cell counts, sizes
-and layout figures of this section and section 5 were measured before these
-changes, and both levels must be laid out again from the changed RTL.
+The partition gains 14 input pins and about 30 registers.
 
-The outline below is the one that the layouts of runs 13, 21 and 23 were
-built and measured on; the floorplan holds the partition at its frozen width.
-It is offered for the limits.
+The outline was set once more after these changes, from the utilization
+targets (section 5.3), and stays fixed from commit 574d4d4 on: the floorplan
+holds the partition at its core width of 1,090.56 um and stops if a netlist
+needs more. The scan outputs are held low by ``scan_mode`` in the layout (run
+27), which is no RTL change.
 
 +------------------------------+--------------------------+-------------------------------+
 | Figure                       | Value                    | Measured by                   |
 +==============================+==========================+===============================+
-| Die width                    | 3,467.52 um              | floorplan, run 21             |
+| Die width                    | 3,165.12 um              | floorplan, run 26             |
 +------------------------------+--------------------------+-------------------------------+
-| Die height                   | 2,570.40 um              | floorplan, run 21             |
+| Die height                   | 2,434.32 um              | floorplan, run 26             |
 +------------------------------+--------------------------+-------------------------------+
-| Die area                     | 8.913 mm2, 1.349:1       | floorplan, run 21             |
+| Die area                     | 7.705 mm2, 1.300:1       | floorplan, run 26             |
+|                              | (goal at most 7.75 mm2)  |                               |
 +------------------------------+--------------------------+-------------------------------+
-| Partition size               | 1,304.64 x 1,058.40 um   | floorplan, run 13             |
+| Partition size               | 1,100.16 x 1,092.42 um   | floorplan, run 26             |
 +------------------------------+--------------------------+-------------------------------+
-| Partition utilization        | 49.9% of the free core   | final layout, run 23          |
-|                              | (target 62%)             |                               |
+| Partition utilization        | 63.7% of its area less   | final layout, run 26          |
+|                              | the memories (target 62% |                               |
+|                              | +-2)                     |                               |
 +------------------------------+--------------------------+-------------------------------+
-| Top-logic utilization        | 44.7% overall, 49.0% in  | final layout, run 23          |
-|                              | the spine (target 60%)   |                               |
+| Top-logic utilization        | 61.5% overall, 62.4% in  | final layout, run 26          |
+|                              | the spine (target 60%    |                               |
+|                              | +-2)                     |                               |
 +------------------------------+--------------------------+-------------------------------+
-| West channel                 | 39.9 um (limit 40 um)    | floorplan, run 21             |
+| West channel                 | 39.9 um (limit 40 um)    | floorplan, run 26             |
 +------------------------------+--------------------------+-------------------------------+
-
-Both utilizations lie below their targets, since the outline is set by the
-partitions' memories and the PHY's width rather than by the logic (section on
-sizes). A smaller outline would have to change the partition's shape.

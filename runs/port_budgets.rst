@@ -6,26 +6,30 @@ Port budgets of the link partition
 =============
 
 The link partition is hardened once and placed four times, mirrored so that its port corner
-(north-east in its own frame) faces the centre of the die. Its signal pins lie within 300 um of
-that corner, on Metal4 along its north edge and on Metal3 along its east edge. The top registers
-every partition port in a pipeline register next to the port corner, so a port path at either
-level runs between one register and the pin. The following table gives what each pin edge faces
-in the four placements and the longest route from a top register to a pin.
+(north-east in its own frame) faces the centre of the die. Its 539 signal pins lie on its east
+edge, alternating between Metal3 and Metal5 in a band of about 450 um from that corner, and in all
+four placements that edge faces the spine. The following table gives the placements of the outline
+of run 26 and the longest route from a top register to a partition pin, measured on its placed
+trial E3 (run 26), before the changes after freeze.
 
-======== =========== ============= =========================== =================== ==============
-Instance Orientation Port corner   North-edge pins face        East-edge pins face Longest route
-======== =========== ============= =========================== =================== ==============
-u_link0  R0          north-east    west channel (40 um)        spine               450 um
-u_link1  MX          south-east    west channel (40 um)        spine               450 um
-u_link2  R180        south-west    baseband corridor           spine               150 um
-u_link3  MY          north-west    baseband corridor           spine               150 um
-======== =========== ============= =========================== =================== ==============
+======== =========== ============= ===================== ==========================================================
+Instance Orientation Port corner   East-edge pins face   Longest measured route to a top register
+======== =========== ============= ===================== ==========================================================
+u_link0  R0          north-east    spine                 1,504 um (``ingress_valid``)
+u_link1  MX          south-east    spine                 not measured
+u_link2  R180        south-west    spine                 1,509 um (``reg_wdata``), 1,406 um (``core_rst_n``)
+u_link3  MY          north-west    spine                 not measured
+======== =========== ============= ===================== ==========================================================
 
-The western partitions set the budgets. Their north-edge pins open into the 40 um channel, which
-carries the west-edge signals and holds no top logic, so their registers stand in the spine at
-the channel's mouth: up to 300 um along the channel, 40 um across it and about 100 um into the
-spine. The eastern partitions face the corridor of top logic, where a register can sit across
-from each pin. One netlist serves all four copies, so every port gets the worst placement's budget.
+The budgets below were derived for the first outline, where the longest route was 450 um. On the
+outline of run 26 the top's units spread over a spine 965 um wide, and the measured routes are up to
+three times longer, so that the top's share of some port paths (1.6 to 1.8 ns with skew) reaches or
+passes the 1.6 ns budget. The budgets were not derived again. Flat timing across both levels times
+the real paths (every partition port, both corners, both modes) and passes on the final layouts of
+run 27 (setup +0.109 ns, hold +0.089 ns). Not every partition port is registered at the top's side:
+``queue_almost_full`` enters the crossbar's arbitration directly, and ``reg_rdata``, ``reg_ready``,
+``reg_error``, ``link_running`` and ``egress_valid`` enter top logic before a register. Those paths
+are the tightest at the boundary and are timed in flat timing only.
 
 2. Setup budgets
 ================
