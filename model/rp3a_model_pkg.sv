@@ -50,6 +50,7 @@ package rp3a_model_pkg;
   localparam logic [15:0] REG_FRAME_COUNT    = 16'h0020;
   localparam logic [15:0] REG_XBAR_DROP      = 16'h0030;
   localparam logic [15:0] REG_TX_FIFO_STATUS = 16'h0050;
+  localparam logic [15:0] REG_RX_FIFO_STATUS = 16'h0054;
   localparam logic [15:0] REG_FRAME_LATENCY  = 16'h0060;
   localparam logic [15:0] REG_XBAR_LATENCY   = 16'h0070;
 
@@ -424,4 +425,20 @@ package rp3a_model_pkg;
   localparam int FRAME_LATENCY_CYCLES     = 10;
   localparam int CROSSBAR_LINK_CYCLES     = 7;
   localparam int CROSSBAR_BASEBAND_CYCLES = 5;
+
+  // ==========================================================================
+  // Transmit crossing FIFO
+  // ==========================================================================
+  localparam int TX_START_LEVEL = 6;
+
+  // Window after the FIFO write of the frame-start word in which the PHY
+  // takes it, from the start level and the crossing's timing facts (word time,
+  // phy_clk period, one core cycle of tick placement).
+  function automatic realtime frame_start_earliest_ns(realtime word_ns, realtime phy_ns, realtime period_ns);
+    return TX_START_LEVEL * word_ns + 2 * phy_ns - period_ns;
+  endfunction
+
+  function automatic realtime frame_start_latest_ns(realtime word_ns, realtime phy_ns, realtime period_ns);
+    return (TX_START_LEVEL + 1) * word_ns + 2 * phy_ns + period_ns;
+  endfunction
 endpackage

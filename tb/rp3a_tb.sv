@@ -114,6 +114,7 @@ module rp3a_tb;
 
   string   test_name = "workload";
   real     period_ns = 6.667;
+  real     word_ppm  = 0.0;
   int      seed      = 1;
   longint  core_cycle;
 
@@ -178,6 +179,13 @@ module rp3a_tb;
   logic [1:0]  lane_rate [4];
   logic [31:0] reg_preset [4];
   bit          core_in_reset = 1'b1;
+
+  // Links under the FIFO flag rule, and the flags seen in the run
+  logic [3:0]  flag_watch    = 4'h0;
+  logic [7:0]  tx_flags_seen = 8'h00;
+  logic [3:0]  rx_flags_seen = 4'h0;
+  bit          rx_status_failed;
+  realtime     link_enabled_at [4];
 
   function automatic realtime word_ns(int lane);
     return serdes_phy_pkg::word_period_ns * 4.0 / rate_multiple(lane_rate[lane]);
@@ -663,6 +671,14 @@ module rp3a_tb;
     if (frame_pulse) begin
       pulse_times.push_back($realtime + SAMPLE_NS);
       pulses_sent++;
+      // An early or late pulse before may have left the FIFO a word fuller,
+      // so the window is two words longer than after a start.
+      for (int n = 0; n < 4; n++)
+        if (reg_preset[n][6:0] == 7'd0 && reg_preset[n][28:16] != 13'd0)
+          tx[n].expect_group($realtime + FRAME_LATENCY_CYCLES * period_ns,
+                             $realtime + (FRAME_LATENCY_CYCLES + 2) * period_ns + 2 * word_ns(n)
+                             + frame_start_latest_ns(word_ns(n), serdes_phy_pkg::word_period_ns, period_ns),
+                             int'(reg_preset[n][28:16]));
     end
     next_pulse_level = 1'b0;
     if (pulse_request || (pulse_period > 0 && core_cycle + 1 >= next_pulse)) begin
@@ -722,6 +738,7 @@ module rp3a_tb;
     bb_queue.delete();
     bb_in_valid  = 1'b0;
     bb_presented = 1'b0;
+    flag_watch   = 4'h0;
     shadow_reset();
     serdes_phy_pkg::lane_control_allow(12'hF00);
   endfunction
@@ -911,8 +928,12 @@ module rp3a_tb;
         set_dest(n, TRANSITION);
         tx[n].model.reset();
       end
+    for (int n = 0; n < 4; n++)
+      if (links[n])
+        link_enabled_at[n] = $realtime;
     write_link_ctrl(reg_enable | links, reg_power_down);
     wait_running(links);
+    check_fifo_flags("enable", links);
     for (int n = 0; n < 4; n++)
       if (links[n]) begin
         set_dest(n, LIVE);
@@ -951,8 +972,12 @@ module rp3a_tb;
   endfunction
 
   // Disable without powering down; the far end goes on sending empty groups.
-  task automatic link_down(int link);
+  // A caller that times the disable reads the flags before it.
+  task automatic link_down(int link, bit flags_read = 1'b0);
     realtime cut_from;
+    if (!flags_read)
+      check_fifo_flags($sformatf("link %0d disable", link));
+    flag_watch[link] = 1'b0;
     tx[link].live = 1'b0;
     set_dest(link, TRANSITION);
     set_source(link, TRANSITION);
@@ -969,6 +994,58 @@ module rp3a_tb;
     set_source(link, DEAD);
     #(12 * word_ns(link));
     tx[link].model.reset();
+  endtask
+
+  // ==========================================================================
+  // Crossing FIFO flags
+  // ==========================================================================
+  // No flag may rise on a running link, from its first frame start until it
+  // is disabled, at any rate. A disabled link whose lane stays powered may
+  // underflow. The flags are read and cleared at the end of every phase.
+  task automatic check_fifo_flags(string phase, logic [3:0] starting = 4'h0);
+    logic [31:0] tx_value, rx_value;
+    logic [1:0]  response;
+    logic [7:0]  tx_bad;
+    logic [3:0]  rx_bad;
+
+    read_register(REG_TX_FIFO_STATUS, tx_value);
+    axi_read(REG_RX_FIFO_STATUS, rx_value, response);
+    if (response !== OKAY) begin
+      if (!rx_status_failed)
+        fail($sformatf("%s: RX_FIFO_STATUS read answered %02b, the receive flags cannot be checked", phase, response));
+      rx_status_failed = 1'b1;
+      rx_value = '0;
+    end
+    tx_flags_seen |= tx_value[7:0];
+    rx_flags_seen |= rx_value[3:0];
+
+    // A restart may leave an underflow from the disabled lane, which is
+    // cleared before the first frame start.
+    tx_bad = tx_value[7:0] & {flag_watch, flag_watch};
+    rx_bad = rx_value[3:0] & flag_watch;
+    for (int n = 0; n < 4; n++)
+      if (starting[n]) begin
+        if (tx_value[n])
+          tx_bad[n] = 1'b1;
+        if (tx_value[4 + n] && tx[n].frame_after(link_enabled_at[n]) >= 0)
+          tx_bad[4 + n] = 1'b1;
+        rx_bad[n] = rx_value[n];
+      end
+    if (tx_value[7:0] != 8'd0 || rx_value[3:0] != 4'd0)
+      note($sformatf("%s: TX_FIFO_STATUS %02h, RX_FIFO_STATUS %01h, running links %04b", phase, tx_value[7:0],
+                     rx_value[3:0], flag_watch | starting));
+    if (tx_bad != 8'd0)
+      fail($sformatf("%s: TX_FIFO_STATUS reads %02h, overflow %04b and underflow %04b on running links", phase,
+                     tx_value[7:0], tx_bad[3:0], tx_bad[7:4]));
+    if (rx_bad != 4'd0)
+      fail($sformatf("%s: RX_FIFO_STATUS reads %01h, overflow %04b on running links", phase, rx_value[3:0],
+                     rx_bad));
+
+    if (tx_value[7:0] != 8'd0)
+      write_register(REG_TX_FIFO_STATUS, {24'd0, tx_value[7:0]});
+    if (rx_value[3:0] != 4'd0)
+      write_register(REG_RX_FIFO_STATUS, {28'd0, rx_value[3:0]});
+    flag_watch |= starting;
   endtask
 
   // ==========================================================================
@@ -1083,6 +1160,7 @@ module rp3a_tb;
                        lower, upper));
     end
     clear_drop_counters();
+    check_fifo_flags(phase);
   endtask
 
   task automatic check_receive_counters(logic [3:0] links);
@@ -1144,6 +1222,11 @@ module rp3a_tb;
     void'($value$plusargs("report_missing=%d", board.report_missing));
     void'($urandom(seed));
     serdes_phy_pkg::start_delay_ns = real'($urandom_range(0, 13000)) / 1000.0;
+
+    // Word clock phase and frequency offset, for margin runs
+    void'($value$plusargs("word_phase_ns=%f", serdes_phy_pkg::start_delay_ns));
+    if ($value$plusargs("word_ppm=%f", word_ppm))
+      serdes_phy_pkg::word_period_ns = serdes_phy_pkg::word_period_ns / (1.0 + word_ppm * 1.0e-6);
     for (int n = 0; n < 4; n++) begin
       far[n] = new(n, board);
       tx[n]  = new(n, board);
@@ -1165,8 +1248,8 @@ module rp3a_tb;
       end
     join_none
 
-    note($sformatf("test %s, seed %0d, core clock %0.3f ns, word clock phase %0.3f ns", test_name, seed,
-                   period_ns, serdes_phy_pkg::start_delay_ns));
+    note($sformatf("test %s, seed %0d, core clock %0.3f ns, word clock phase %0.3f ns, offset %0.1f ppm", test_name,
+                   seed, period_ns, serdes_phy_pkg::start_delay_ns, word_ppm));
     case (test_name)
       "workload":       test_workload();
       "rates":          test_rates();
@@ -1180,6 +1263,8 @@ module rp3a_tb;
       "reset_alone":    test_reset_alone();
       "reset_transfer": test_reset_transfer();
       "reset_all":      test_reset_all();
+      "slot_zero":      test_slot_zero();
+      "fifo_margin":    test_fifo_margin();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -570,6 +570,9 @@ package rp3a_tb_pkg;
     realtime   cut_until [$];
     int        cut_words [$];
     int        cut_seen;
+    realtime   mark_from [$];
+    realtime   mark_until [$];
+    int        mark_group [$];
 
     function new(int lane_index, scoreboard scores);
       lane  = lane_index;
@@ -646,6 +649,31 @@ package rp3a_tb_pkg;
         board.check_slot(lane, item, class_index, window);
     endfunction
 
+    // A preset load to word 0 of group g renumbers the groups, and no K28.7
+    // comes to show it. The group start that the PHY takes within the window
+    // after the pulse is numbered g.
+    function void expect_group(realtime from_ns, realtime until_ns, int group);
+      mark_from.push_back(from_ns);
+      mark_until.push_back(until_ns);
+      mark_group.push_back(group);
+    endfunction
+
+    function void renumber(lane_word_t word, realtime at);
+      while (mark_until.size() > 0 && mark_until[0] < at) begin
+        void'(mark_from.pop_front());
+        void'(mark_until.pop_front());
+        void'(mark_group.pop_front());
+      end
+      if (mark_from.size() > 0 && at >= mark_from[0] && model.in_sync && model.position == 0
+          && word[35:32] == 4'b0001 && word[7:0] == K28_5) begin
+        model.group      = mark_group[0] - 1;
+        model.frame_sync = 1'b1;
+        void'(mark_from.pop_front());
+        void'(mark_until.pop_front());
+        void'(mark_group.pop_front());
+      end
+    endfunction
+
     // A frame-start word is taken as aligned, so a restarted framer is
     // followed at once.
     function void consume(realtime window);
@@ -658,6 +686,7 @@ package rp3a_tb_pkg;
         if (word[35:32] == 4'b0001 && word[7:0] == K28_7 && (!model.in_sync || model.position != 0))
           model.assume_sync_at_group_start();
         frames = model.frame_count;
+        renumber(word, at);
         cut_count(at);
         model.push_word(word, at);
         if (model.frame_count != frames) begin

@@ -35,10 +35,10 @@
   endtask
 
   // FRAME_LATENCY against the contract, and against the frame start seen at
-  // the PHY, which trails the crossing FIFO write by its fill.
+  // the PHY, which trails the crossing FIFO write by the start level.
   task automatic check_frame_latency(logic [3:0] links, output int largest, output realtime port_delay [4]);
     logic [31:0] value;
-    realtime pulse_at, seen_at, delay;
+    realtime pulse_at, seen_at, delay, earliest, latest;
     largest = 0;
     wait_pulse();
     pulse_at = pulse_times[$];
@@ -62,31 +62,12 @@
       port_delay[n] = delay;
       note($sformatf("link %0d: FRAME_LATENCY %0d cycles, frame start at the PHY %0.1f cycles after the pulse",
                      n, value, delay / period_ns));
-      if (delay < value * period_ns || delay > value * period_ns + 10 * word_ns(n) + 6 * period_ns)
-        fail($sformatf("link %0d frame start reached the PHY %0.1f cycles after the pulse, FRAME_LATENCY says %0d",
-                       n, delay / period_ns, value));
+      earliest = frame_start_earliest_ns(word_ns(n), serdes_phy_pkg::word_period_ns, period_ns);
+      latest   = frame_start_latest_ns(word_ns(n), serdes_phy_pkg::word_period_ns, period_ns);
+      if (delay < value * period_ns + earliest || delay > value * period_ns + latest)
+        fail($sformatf("link %0d frame start reached the PHY %0.1f cycles after the pulse, FRAME_LATENCY says %0d and the start level %0.2f to %0.2f more",
+                       n, delay / period_ns, value, earliest / period_ns, latest / period_ns));
     end
-  endtask
-
-  // The transmit FIFO level stays between 4 and 8 words at 4x, so a write
-  // may find it full there but a load never finds it empty. At 2x and 1x
-  // neither flag may rise.
-  task automatic check_fifo_flags(logic [3:0] links);
-    logic [31:0] value;
-    logic [31:0] allowed;
-    read_register(REG_TX_FIFO_STATUS, value);
-    allowed = 32'd0;
-    for (int n = 0; n < 4; n++)
-      if (!links[n] || lane_rate[n] == RATE_4X)
-        allowed[n] = 1'b1;
-    for (int n = 0; n < 4; n++)
-      if (!links[n])
-        allowed[4 + n] = 1'b1;
-    if (value[3:0] & allowed[3:0] & links)
-      note($sformatf("TX_FIFO_STATUS %02h: a 4x lane found its transmit FIFO full", value[7:0]));
-    if ((value[7:0] & ~allowed[7:0]) != 8'd0)
-      fail($sformatf("TX_FIFO_STATUS reads %02h, flags %02h may not rise on these lanes", value[7:0],
-                     value[7:0] & ~allowed[7:0]));
   endtask
 
   task automatic check_frame_lengths(logic [3:0] links);
@@ -187,7 +168,6 @@
     cycles(PULSE_SPACING);
 
     write_register(REG_XBAR_LATENCY, 32'd0);
-    write_register(REG_TX_FIFO_STATUS, 32'hFF);
     board.measure_on = 1'b1;
     cycles(3 * PULSE_SPACING);
     board.measure_on = 1'b0;
@@ -214,7 +194,6 @@
     if (crossbar_latency < CROSSBAR_LINK_CYCLES)
       fail($sformatf("XBAR_LATENCY_MAX reads %0d, below the %0d cycles of an uncontended link-to-link copy",
                      crossbar_latency, CROSSBAR_LINK_CYCLES));
-    check_fifo_flags(4'hF);
     check_frame_lengths(4'hF);
 
     rx_quiet(4'hF);
@@ -250,7 +229,11 @@
     cycles(2 * PULSE_SPACING);
     check_frame_lengths(4'hF);
 
-    // Link 1 to 4x and link 2 to 1x in traffic; their frames restart.
+    // Link 1 to 4x and link 2 to 1x in traffic; their frames restart. A rate
+    // change is only defined on a disabled link, so their FIFO flags are left
+    // unchecked until the next frame start.
+    check_fifo_flags("before rate change");
+    flag_watch[2:1] = 2'b00;
     for (int n = 1; n <= 2; n++) begin
       flush_dest(n, 0);
       set_dest(n, TRANSITION);
@@ -263,6 +246,8 @@
       set_dest(n, LIVE);
       tx[n].strict_next_frame = 1'b1;
     end
+    check_fifo_flags("after rate change");
+    flag_watch[2:1] = 2'b11;
     cycles(2 * PULSE_SPACING);
     check_frame_lengths(4'b0111);
     rx_quiet(4'hF);
@@ -270,7 +255,6 @@
     account("rates in traffic");
     check_receive_counters(4'hF);
     check_empty_counters(4'hF, 50);
-    write_register(REG_TX_FIFO_STATUS, 32'hFF);
 
     // Lane control words changed together on every lane, at random spacing,
     // with lanes 2 and 3 taken down so that their rate and power may change.
@@ -295,7 +279,6 @@
     rx_quiet(4'b0011);
     drain(6000);
     account("lane control");
-    check_fifo_flags(4'b0011);
   endtask
 
   // ==========================================================================
@@ -642,9 +625,10 @@
     // start, so over ten rounds every offset in a message period is hit.
     for (int offset = 0; offset < 10; offset++) begin
       for (int n = 0; n < 4; n++) begin
+        check_fifo_flags($sformatf("link %0d disable at offset %0d", n, offset));
         wait_group_word(n);
         cycles(offset);
-        link_down(n);
+        link_down(n, 1'b1);
       end
       cycles(20);
       links_up(4'hF);
@@ -652,9 +636,10 @@
     end
 
     // Link 1 idled mid-message for two frames, far end back at another phase.
+    check_fifo_flags("link 1 idle");
     wait_group_word(1);
     cycles(5);
-    link_down(1);
+    link_down(1, 1'b1);
     write_link_ctrl(reg_enable, reg_power_down | 4'b0010);
     serdes_phy_pkg::far_end_on[1] = 1'b0;
     serdes_phy_pkg::receive_words[1].delete();
@@ -871,6 +856,11 @@
     drain(6000);
     account("pulses restored");
     expect_register(REG_FRAME_COUNT, pulses_sent);
+
+    preset_slot_zero(4'hF);
+    rx_quiet(4'hF);
+    drain(6000);
+    account("slot 0 after preset loads");
   endtask
 
   // ==========================================================================
@@ -1055,7 +1045,7 @@
       reg_preset[n] = 32'd0;
       write_register(REG_FRAME_PRESET + 16'(4 * n), 32'd0);
     end
-    expect_slverr(16'h0054, 1'b0);
+    expect_slverr(16'h0058, 1'b0);
     expect_slverr(16'h0074, 1'b0);
     expect_slverr(16'h0FFC, 1'b1);
     expect_slverr(16'h5000, 1'b0);
@@ -1461,4 +1451,139 @@
     drain(6000);
     account("after all resets");
     check_receive_counters(links);
+  endtask
+
+  // ==========================================================================
+  // Slot 0 after a preset load
+  // ==========================================================================
+  // Presets at word 0 of group 5 load at every pulse, so the first slot 0
+  // after each load is that of group 5, which is neither group 0 nor the
+  // group after the last one sent. Rule 0 gives slot 0 of group 5 class 2,
+  // rule 1 every other slot 0 class 1. The baseband keeps classes 1, 2 and
+  // 7 filled, so every slot 0 is checked against its rule.
+  localparam int PRESET_GROUP = 5;
+
+  task automatic preset_slot_zero(logic [3:0] links);
+    slot_rule_t chosen, other;
+    logic [4:0] masks [$];
+    int         stream_percent;
+
+    chosen             = '0;
+    chosen.enable      = 1'b1;
+    chosen.class_index = 3'd2;
+    chosen.mask        = 13'h1FFF;
+    chosen.match       = 13'(PRESET_GROUP);
+    other              = '0;
+    other.enable       = 1'b1;
+    other.class_index  = 3'd1;
+    for (int n = 0; n < 4; n++)
+      if (links[n]) begin
+        write_rule(n, 0, chosen);
+        write_rule(n, 1, other);
+        masks.push_back(5'(1 << n));
+      end
+    bb_use(masks, '{3'd1, 3'd2, 3'd7});
+    stream_percent    = bb_stream_percent;
+    bb_stream_percent = 100;
+    bb_balance        = 1'b1;
+    bb_stream         = 1'b1;
+    cycles(400);
+
+    for (int n = 0; n < 4; n++)
+      if (links[n]) begin
+        reg_preset[n] = {3'd0, 13'(PRESET_GROUP), 16'd0};
+        write_register(REG_FRAME_PRESET + 16'(4 * n), reg_preset[n]);
+      end
+    wait_pulse();
+    for (int n = 0; n < 4; n++)
+      if (links[n]) begin
+        board.rules_checked[n] = '0;
+        board.slot_check[n]    = 1'b1;
+      end
+    cycles(3 * PULSE_SPACING);
+    for (int n = 0; n < 4; n++)
+      board.slot_check[n] = 1'b0;
+    for (int n = 0; n < 4; n++)
+      if (links[n]) begin
+        if (!board.rules_checked[n][0])
+          fail($sformatf("link %0d: no slot 0 of group %0d was checked after a preset load", n, PRESET_GROUP));
+        if (!board.rules_checked[n][1])
+          fail($sformatf("link %0d: no slot 0 of another group was checked after a preset load", n));
+      end
+
+    for (int n = 0; n < 4; n++)
+      if (links[n]) begin
+        reg_preset[n] = 32'd0;
+        write_register(REG_FRAME_PRESET + 16'(4 * n), 32'd0);
+        write_rule(n, 0, '0);
+        write_rule(n, 1, '0);
+      end
+    bb_balance        = 1'b0;
+    bb_stream_percent = stream_percent;
+    wait_pulse();
+    cycles(PULSE_SPACING / 2);
+  endtask
+
+  // ==========================================================================
+  // slot_zero: first slot 0 after a preset load, at 4x, 2x and 1x
+  // ==========================================================================
+  task automatic test_slot_zero();
+    logic [1:0] rates [4];
+
+    start_up();
+    start_pulses(PULSE_SPACING);
+    set_rates(rates, RATE_4X, RATE_2X, RATE_1X, RATE_4X);
+    write_rates(rates);
+    standard_routes(4'hF);
+    for (int n = 0; n < 4; n++)
+      rx_use(n, 25, '{NODE_BASEBAND, NODE_NEXT});
+    links_up(4'hF);
+    cycles(PULSE_SPACING);
+    preset_slot_zero(4'hF);
+    rx_quiet(4'hF);
+    drain(6000);
+    account("slot 0 after preset loads");
+  endtask
+
+  // ==========================================================================
+  // fifo_margin: all links at 4x, started at several pulse phases
+  // ==========================================================================
+  // The level of a transmit FIFO is set when its first frame-start word
+  // arrives, by where the ticks and the word clock stand at that pulse. Each
+  // start moves the pulses by one more core cycle, and the word clock phase
+  // and offset come from the run's plusargs.
+  task automatic test_fifo_margin();
+    logic [1:0] rates [4];
+    int         starts;
+
+    starts = 4;
+    void'($value$plusargs("starts=%d", starts));
+    start_up();
+    start_pulses(PULSE_SPACING);
+    set_rates(rates, RATE_4X, RATE_4X, RATE_4X, RATE_4X);
+    write_rates(rates);
+    for (int n = 0; n < 4; n++) begin
+      write_route(n, NODE_BASEBAND, route_entry(5'b10000, 3'(n)));
+      write_route(n, NODE_NEXT, route_entry(5'(1 << ((n + 1) % 4)), 3'd7));
+      rx_use(n, 100, '{NODE_BASEBAND, NODE_BASEBAND, NODE_BASEBAND, NODE_BASEBAND, NODE_BASEBAND, NODE_BASEBAND,
+                       NODE_NEXT});
+      far[n].nodes_in_order = 1'b1;
+    end
+    bb_use('{5'b00001, 5'b00010, 5'b00100, 5'b01000}, '{3'd2});
+    bb_rotate = 1'b1;
+
+    for (int start = 0; start < starts; start++) begin
+      pulse_period = 0;
+      cycles(start + 1);
+      start_pulses(PULSE_SPACING);
+      links_up(4'hF, 1'b1);
+      bb_stream = 1'b1;
+      cycles(4 * PULSE_SPACING);
+      rx_quiet(4'hF);
+      drain(6000);
+      account($sformatf("start %0d, pulses moved %0d cycles", start, start + 1));
+      for (int n = 0; n < 4; n++)
+        link_down(n);
+    end
+    note($sformatf("flags over all starts: TX_FIFO_STATUS %02h, RX_FIFO_STATUS %01h", tx_flags_seen, rx_flags_seen));
   endtask
