@@ -186,19 +186,32 @@ def check_placed(report, design, macros):
                 f"{len(unplaced)} unplaced" + (f" ({unplaced[0]})" if unplaced else ""))
 
 
-def check_partition_utilization(report, plan, design, macros, blocks):
+def within_band(figure, target, placed):
+    # A placed level still gains its clock tree and repairs, so only the upper
+    # bound is judged before routing.
+    if placed:
+        return figure <= target + UTILIZATION_BAND
+    return abs(figure - target) <= UTILIZATION_BAND
+
+
+def band_text(target, placed):
+    if placed:
+        return f"(target {target:.0f}% +-{UTILIZATION_BAND:.0f}, upper bound judged when placed)"
+    return f"(target {target:.0f}% +-{UTILIZATION_BAND:.0f})"
+
+
+def check_partition_utilization(report, plan, design, macros, blocks, placed):
     # Cell area over the partition's area less its memories
     die = design["die"]
     cells = cell_boxes(design, macros)
     blocked = sum(overlap(box_of(c, macros), die) for c in blocks.values())
     used = sum(area(box) for _, box in cells)
     figure = 100.0 * used / (area(die) - blocked)
-    report.line("partition utilization", abs(figure - PARTITION_UTILIZATION) <= UTILIZATION_BAND,
-                f"{figure:.1f}% of {(area(die) - blocked) / 1e6:.3f} mm2 "
-                f"(target {PARTITION_UTILIZATION:.0f}% +-{UTILIZATION_BAND:.0f})")
+    report.line("partition utilization", within_band(figure, PARTITION_UTILIZATION, placed),
+                f"{figure:.1f}% of {(area(die) - blocked) / 1e6:.3f} mm2 {band_text(PARTITION_UTILIZATION, placed)}")
 
 
-def check_top_regions(report, plan, design, macros):
+def check_top_regions(report, plan, design, macros, placed):
     # The level is held within the band of its target, and each region is
     # reported. The west channel is kept for wiring and is not a region of top
     # logic.
@@ -218,8 +231,8 @@ def check_top_regions(report, plan, design, macros):
         used_all += used
         print(f"      {'top logic utilization ' + name:34} {figure:.1f}% of {free / 1e6:.3f} mm2")
     figure = 100.0 * used_all / covered
-    report.line("top logic utilization", abs(figure - TOP_UTILIZATION) <= UTILIZATION_BAND,
-                f"{figure:.1f}% of {covered / 1e6:.3f} mm2 (target {TOP_UTILIZATION:.0f}% +-{UTILIZATION_BAND:.0f})")
+    report.line("top logic utilization", within_band(figure, TOP_UTILIZATION, placed),
+                f"{figure:.1f}% of {covered / 1e6:.3f} mm2 {band_text(TOP_UTILIZATION, placed)}")
     die = area(design["die"]) / 1e6
     report.line("die area", die <= DIE_AREA_GOAL,
                 f"{die:.3f} mm2 (goal at most {DIE_AREA_GOAL:.2f} mm2)")
@@ -416,6 +429,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pins")
+    parser.add_argument("--placed", action="store_true", help="a placed design, before the clock tree")
     args = parser.parse_args()
 
     plan = json.loads(Path(args.plan).read_text())
@@ -432,9 +446,9 @@ def main():
     check_placed(report, design, macros)
     blocks = check_macros(report, plan, design, macros)
     if plan["level"] == "rp3a_link":
-        check_partition_utilization(report, plan, design, macros, blocks)
+        check_partition_utilization(report, plan, design, macros, blocks, args.placed)
     else:
-        cells = check_top_regions(report, plan, design, macros)
+        cells = check_top_regions(report, plan, design, macros, args.placed)
         report_unit_areas(plan, design, macros, cells)
         check_keepout(report, plan, design, macros, blocks, cells)
         check_gaps(report, plan, design, macros, blocks, cells)
