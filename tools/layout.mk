@@ -207,9 +207,9 @@ $(LINK_ABSTRACT)/rp3a_link_fast.lib: $(LINK_ABSTRACT)/inputs.sha
 # ==============================================================================
 
 check-floorplan: $(BUILD)/rp3a_link/place/place.odb $(BUILD)/rp3a_top/place/place.odb
-	python3 scripts/check_floorplan.py --plan $(BUILD)/rp3a_link/plan/plan.json \
+	python3 scripts/check_floorplan.py --placed --plan $(BUILD)/rp3a_link/plan/plan.json \
 	  --def $(BUILD)/rp3a_link/place/place.def
-	python3 scripts/check_floorplan.py --plan $(BUILD)/rp3a_top/plan/plan.json \
+	python3 scripts/check_floorplan.py --placed --plan $(BUILD)/rp3a_top/plan/plan.json \
 	  --def $(BUILD)/rp3a_top/place/place.def
 
 layout-pictures: runs/rp3a_link_place.png runs/rp3a_top_place.png
