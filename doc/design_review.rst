@@ -17,12 +17,12 @@ Findings of the architecture review
 The architecture was reviewed against the requirements before design work
 began, by working concrete cases through it and recomputing its budgets. The
 specification carries every fix. A finding stays open until the named test or
-run shows the fix. Tests are runs of the top-level testbench, and their status
-is that of commit e309d5b with seed 1, in a two-state and a four-state
-simulator. Every run passes except bursts. In that run, link copies for the
-baseband output are lost while ``bb_out_ready`` stalls, with ``XBAR_DROP`` 1
-and 2 at 0, so later copies reach ``bb_out`` out of order. The cause is under
-investigation.
+run shows the fix. Tests are runs of the top-level testbench, and each status
+names the run and the commit that show it. The opening statuses of findings 1
+to 5 are those of commit e309d5b with seed 1, in a two-state and a four-state
+simulator. The bursts run, which then lost link copies for the baseband output
+while ``bb_out_ready`` stalled, passed with every other testbench run in the
+whole sign-off runs of run 23 (commits 8abb85c and 3b5f951).
 
 The design review of the architecture showed the eight faults below.
 
@@ -72,12 +72,13 @@ The design review of the architecture showed the eight faults below.
 |     | word clock in about 3% of      |          |                          |                    |                          |
 |     | changes                        |          |                          |                    |                          |
 +-----+--------------------------------+----------+--------------------------+--------------------+--------------------------+
-| 6   | A cross-shaped top region put  | High     | Two partition columns    | Floorplan run 04   | Open: 3 tracks after     |
+| 6   | A cross-shaped top region put  | High     | Two partition columns    | Floorplan run 04   | Open: 1 track after      |
 |     | the partitions 150 um and 810  |          | with a 40 um west        | with gap and fill  | placement, 6 at the      |
 |     | um apart, beyond the 40 um     |          | channel, an east         | report and global  | floorplan-stage route of |
-|     | channel limit, and left about  |          | corridor and a spine of  | route, latencies   | the top (run 23). Gap,   |
-|     | 1.4 mm2 empty                  |          | top logic (section 5)    | in workload        | fill and latencies (10   |
-|     |                                |          |                          |                    | and 8 cycles) are met    |
+|     | channel limit, and left about  |          | corridor and a spine of  | route, latencies   | the top and 3 before     |
+|     | 1.4 mm2 empty                  |          | top logic (section 5)    | in workload        | detailed routing (run    |
+|     |                                |          |                          |                    | 26, commit 574d4d4).     |
+|     |                                |          |                          |                    | Gap and fill are met     |
 +-----+--------------------------------+----------+--------------------------+--------------------+--------------------------+
 | 7   | PHY receive capture hold fails | High     | Capture registers on an  | Flat timing at the | Closed (flat timing, run |
 |     | at the slow corner. The        |          | ungated branch after the | slow and fast      | 23): receive hold        |
@@ -87,10 +88,10 @@ The design review of the architecture showed the eight faults below.
 |     | Transmit hold at the fast      |          | (section 7)              |                    |                          |
 |     | corner is also short           |          |                          |                    |                          |
 +-----+--------------------------------+----------+--------------------------+--------------------+--------------------------+
-| 8   | With 16-word transmit FIFOs    | Medium   | Transmit FIFO cut to 8   | Trial synthesis    | Closed (run 04,          |
-|     | the PHY adapter needs about    |          | words, and every top     | with scan and area | floorplan check)         |
-|     | 0.58 mm2 at 60% against 0.54   |          | unit budgeted from its   | per top unit,      |                          |
-|     | mm2 above the PHY, and the top |          | register count (sections | floorplan          |                          |
+| 8   | With 16-word transmit FIFOs    | Medium   | Transmit FIFO cut to 8   | Trial synthesis    | Superseded by finding 8a |
+|     | the PHY adapter needs about    |          | words, and every top     | with scan and area | (run 24): the measured   |
+|     | 0.58 mm2 at 60% against 0.54   |          | unit budgeted from its   | per top unit,      | top needs no cut, and    |
+|     | mm2 above the PHY, and the top |          | register count (sections | floorplan          | the FIFO has 16 words    |
 |     | logic had no area budget       |          | 4.5 and 5.2)             | utilization check  |                          |
 |     |                                |          |                          | (run 04)           |                          |
 +-----+--------------------------------+----------+--------------------------+--------------------+--------------------------+
@@ -158,3 +159,169 @@ and the table below names the runs that test it.
 |      | behind the closed gate of a    |          | wait with ``reg_ready``  |                  |                          |
 |      | disabled link                  |          | low until then           |                  |                          |
 +------+--------------------------------+----------+--------------------------+------------------+--------------------------+
+
+--------------------------
+Review of the closure plan
+--------------------------
+
+The closure plan, which sets the outline from the utilization targets and
+deepens the transmit FIFO, was reviewed against the requirements and the
+design as built. The table below gives its findings, each with its fix and
+the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - 8a
+     - All links at 4x: the 8-word transmit FIFO runs between 4 and 8 words,
+       and the write side sees it up to two words high, so a write can find it
+       full and the lane drops words up to the next frame-start word
+     - High
+     - 16 words with a start level of 6, derived in the specification
+       (section 4.5); no transmit or receive flag of a running link may rise
+     - Closed (run 24, commit 6717dc9): on the 8-word RTL ``frames`` failed
+       the flag rule at 4x (seeds 2 and 3) and -300 ppm overflowed every lane;
+       on the 16-word RTL no flag rose at 16 word-clock phases, at -300 ppm or
+       in the bench runs
+   * - 9
+     - The first die goal left the top logic at 62% to 64%
+     - High
+     - Goal recomputed with the deeper FIFO and the west channel: at most
+       7.75 mm2
+     - Closed (run 26, commit 574d4d4): die 7.705 mm2, top logic 61.1%
+   * - 10
+     - A partition at 62% with the memories in one column needs about 72%
+       density outside them, and logic above the column overflowed before
+     - High
+     - Inside of the partition designed anew and judged trial by trial
+     - Closed (run 26): memory pairs on shared channels, every memory net
+       buffered at its channel mouth, no global-route overflow at any stage
+   * - 11
+     - Smaller top regions raise the spine's crossing line and the corridor's
+       mouths
+     - High
+     - Top arrangement re-derived from the new partition and judged at global
+       route
+     - Open (run 26): 1 track after placement, 6 at the floorplan stage and
+       3 before detailed routing, at u_link2's pin corner and the west
+       channel's mouth; the router ends with no violation
+   * - 12
+     - A rule that fails every transmit flag fails the design's own disable,
+       and the receive FIFO dropped words without a flag
+     - Medium
+     - Flags judged for running links only; receive overflow flag in
+       ``RX_FIFO_STATUS``
+     - Closed (run 24): every run reads both flags at each phase
+   * - 13
+     - A start level of 8 puts the frame start outside the bench's window
+     - Low
+     - Start level 6 and the window derived from it
+     - Closed (run 24): frame start 27.2, 40.9 and 62.4 cycles after the
+       pulse at 4x, 2x and 1x; ``frames`` with seed 3 stays a listed miss
+       (run 24, open items)
+
+-----------------------------------------
+Review of the outline at the utilizations
+-----------------------------------------
+
+The floorplan plan of run 26 (partition inside, channel heights, top sizing,
+arrangement, budgets) was given with the requirements to a reviewer who had
+no part in it, to break it by working cases on a placed trial (trial E3 of
+run 26). The table below gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - R1
+     - The top sized with a growth of 1.15 came out at 55.2% placed and 57.3%
+       routed, outside the band of two points around 60%
+     - High
+     - Top sized with the growth measured on the new outline (1.14) at 61.5%
+     - Closed (run 26): 61.1% on the final layout
+   * - R2
+     - The die goal had about 0.045 mm2 of margin; with the 16-word FIFOs the
+       die came out at 7.800 mm2
+     - High
+     - Same fix as R1
+     - Closed (run 26): 7.705 mm2
+   * - R3
+     - Top overflow of 204 tracks after placement at the corridor's west
+       mouth on the trial
+     - Medium
+     - Partition pins on every fourth track; top sized at 61.5%
+     - Open: 1, 6 and 3 tracks left on the final layout (finding 11)
+   * - R4
+     - The port budgets assume 450 um from a top register to a partition pin;
+       the trial's routes reach 1,509 um
+     - Medium
+     - Budgets to be derived again from the measured routes
+     - Open: not derived again; flat timing of the final layouts passes every
+       boundary path (run 27)
+   * - R5
+     - ``queue_almost_full`` and the register and status outputs of the
+       partition enter top logic before a register, against the
+       specification's statement that every port is registered at the top
+     - Medium
+     - Statement corrected in the port budgets; the paths are timed flat
+     - Open for the specification's port section; flat timing passes (run
+       27)
+   * - R6
+     - The plan named 7 and 10 cycles as the limits; the limits are 9 and 12
+     - Low
+     - Wording
+     - Closed: the figures read 7 and 10 against limits of 9 and 12
+   * - R7
+     - The scan ports' budgets do not add up across the levels
+     - Low
+     - Budget the shift-mode scan pins from the measured route
+     - Open: shift-mode flat timing passes (run 27)
+   * - R8
+     - The floorplan script counted the west channel in the top's regions,
+       the check did not
+     - Low
+     - Channel left out in both
+     - Closed (commit 3e39d1b)
+
+----------------------------
+Changes after freeze, a to d
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Item
+     - Change
+     - Run and outcome
+   * - a
+     - Transmit FIFO of 16 words, start level 6; receive overflow flag
+     - Run 24: the fault shown on the 8-word RTL (flag rule at 4x, -300 ppm),
+       no flag on the changed RTL
+   * - b
+     - Slot 0 prepared for the group that a preset load brings
+     - Run 24: ``slot_zero`` failed on the earlier RTL (``link 2 slot 0 of
+       group 5 carried class 1 while class 7 held entries``) and passes on the
+       changed RTL at 4x, 2x and 1x
+   * - c
+     - Latencies measured at their strobes
+     - Run 24: a stage added before the frame-timing unit makes
+       ``FRAME_LATENCY`` read 11 and the bench fail; one after the crossbar
+       makes ``XBAR_LATENCY_MAX`` read 8 in ``multicast``; stages inside the
+       partition fail the segment assertions, which run outside the sign-off
+       bench
+   * - d
+     - Every ``scan_out`` port gated with ``scan_mode`` in the layout
+     - Run 27: four-state reset check on the final netlists, 12 of 12 control
+       outputs known; scan flush of all 48 chains passes
