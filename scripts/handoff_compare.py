@@ -133,6 +133,10 @@ def compare_corner(corner, arguments, failures):
         if not timed:
             if name in constants:
                 entry["kind"].add("constant in this mode")
+            elif direction == "output" and name.startswith("scan_out") and "scan_mode" in constants:
+                # Each scan_out port passes an AND gate with scan_mode, which the
+                # functional mode holds at 0
+                entry["kind"].add("held low by scan_mode in this mode")
             elif SERIAL.match(name):
                 entry["kind"].add("serial line, untimed")
             elif direction == "input" and flat["loads"] == 0:
