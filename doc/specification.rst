@@ -785,11 +785,11 @@ memories, which are the kit's, and the PHY.
 | Partition                  | 1,100.16 x 1,092.42 um,      | Floorplan              |
 |                            | 1.202 mm2                    |                        |
 +----------------------------+------------------------------+------------------------+
-| Partition utilization      | 63.7% of its area less the   | Final layout           |
+| Partition utilization      | 63.8% of its area less the   | Final layout, run 27   |
 |                            | memories                     |                        |
 +----------------------------+------------------------------+------------------------+
 | Top logic                  | 1.242 mm2 with scan flops,   | Synthesis, final       |
-|                            | 1.426 mm2 routed             | layout                 |
+|                            | 1.417 mm2 routed             | layout, run 27         |
 +----------------------------+------------------------------+------------------------+
 | PHY with keep-out ring     | 0.81 x 0.66 mm               | Fixed                  |
 +----------------------------+------------------------------+------------------------+
@@ -805,7 +805,7 @@ memories, which are the kit's, and the PHY.
 | Top regions                | 2.319 mm2 (spine, corridor,  | Floorplan              |
 |                            | north-west, beside the PHY)  |                        |
 +----------------------------+------------------------------+------------------------+
-| Top-logic utilization      | 61.5% overall, 62.4% in the  | Final layout           |
+| Top-logic utilization      | 61.1% overall, 61.6% in the  | Final layout, run 27   |
 |                            | spine                        |                        |
 +----------------------------+------------------------------+------------------------+
 | Largest gap between        | 964.8 um (spine, filled with | Final layout           |
@@ -1348,11 +1348,11 @@ needs more. The scan outputs are held low by ``scan_mode`` in the layout (run
 +------------------------------+--------------------------+-------------------------------+
 | Partition size               | 1,100.16 x 1,092.42 um   | floorplan, run 26             |
 +------------------------------+--------------------------+-------------------------------+
-| Partition utilization        | 63.7% of its area less   | final layout, run 26          |
+| Partition utilization        | 63.8% of its area less   | final layout, run 27          |
 |                              | the memories (target 62% |                               |
 |                              | +-2)                     |                               |
 +------------------------------+--------------------------+-------------------------------+
-| Top-logic utilization        | 61.5% overall, 62.4% in  | final layout, run 26          |
+| Top-logic utilization        | 61.1% overall, 61.6% in  | final layout, run 27          |
 |                              | the spine (target 60%    |                               |
 |                              | +-2)                     |                               |
 +------------------------------+--------------------------+-------------------------------+

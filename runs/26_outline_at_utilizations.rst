@@ -83,8 +83,8 @@ with the changes after freeze (P4 to P9).
      - 0, 0 (0 at the floorplan stage)
      - Router 0 violations; sign-off setup +0.115 ns, hold +0.097 ns
 
-The partition is 1,100.16 x 1,092.42 um (1.202 mm2). The routed layout fills
-63.7% of its area less the memories.
+The partition is 1,100.16 x 1,092.42 um (1.202 mm2). Its final layout (run
+27) fills 63.8% of its area less the memories.
 
 Top
 ---
@@ -121,7 +121,9 @@ spine 964.8 um wide and the corridor 249.5 um high.
      - 1, 6, 3
      - +0.52, +0.12
 
-The router ends with no violation in each. The overflow left at the top lies
+The router ends with no violation in each. On the final layouts of run 27,
+with partition P9, the top logic fills 61.1% and the overflow is the same
+(1, 6, 3). The overflow left at the top lies
 in the gcells that u_link2's south edge cuts beside its pin corner and at the
 west channel's mouth (7.2 um gcells, and neither edge on the gcell grid).
 

@@ -1,0 +1,107 @@
+Closure at the new outline
+==========================
+
+Cause
+-----
+
+The outline of run 26 and the changes after freeze of run 24 gave both levels
+new layouts. The four-state reset check on the final netlists had found
+``scan_out`` unknown after reset since run 21: every chain ends on a data
+register, most of which have no reset, and in function the tail takes lane
+data, which is unknown until the lanes run. Ending each partition chain on a
+register with a reset was tried first; its chains 4 to 7 then ended on
+deframer registers, which load unknown lane data after reset, and the top's
+own chains of crossbar data registers held no register with a reset at all.
+
+Fix
+---
+
+* Every ``scan_out`` port of the top takes its chain through an AND gate with
+  ``scan_mode`` ahead of its port buffer (48 gates), so that the port is low
+  in function and passes the chain in test mode. The partitions' chains
+  reach the top's ports through the same gates.
+* Partition setup repair keeps a margin of 0.6 ns at the clock tree and 0.55
+  ns before detailed routing, since sign-off's extracted setup slack came out
+  0.3 ns below the router's estimate (run 26, trials P8 and P9).
+
+Project checks on the final layouts
+-----------------------------------
+
+The layouts were built at commit 574d4d4 and are unchanged by the later
+commits of this run (a rebuild from a clean tree at the default thread counts
+gave identical DEFs of both levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and layout (``make check-final``)
+     - pass: partition 63.8% of its area less the memories, top logic 61.1%,
+       die 7.705 mm2, 16 top chains of at most 859, 8 partition chains
+   * - Flat timing (``make flat-timing``)
+     - pass: setup +0.109 ns (func, slow), hold +0.089 ns (func, fast); shift
+       setup +9.269 ns, hold +0.090 ns; every PHY pin and partition boundary
+       met
+   * - Scan flush (``make scan``)
+     - pass: 48 chains
+   * - Four-state reset, RTL and netlists (``make reset-x``,
+       ``make reset-x-netlist``)
+     - pass: 12 of 12 control outputs known for 32 cycles after reset, on the
+       RTL and on the final netlists
+   * - Idle power (``make idle-power``)
+     - pass: 5.73% of the workload's standard-cell power (limit 15%)
+   * - Equivalence of the placed netlists (``make eq``)
+     - pass at both levels
+   * - Placed slack and overflow (``make check-placed``)
+     - pass with two rows listed: the partition's placed setup slack
+       (-0.09 ns) and 1 track of placed overflow
+
+On the trial whose partition chains ended on registers with a reset (trial E3
+of run 26), the same check read::
+
+  reset_x: scan_out unknown in 32 of 32 cycles, first at 319.730 ns as X0X0X0X0
+  reset_x: FAIL  1 of 12 control outputs unknown after reset
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-readback`` were run on the same layouts.
+The read-back first failed on the 48 ``scan_out`` ports, which the functional
+mode now holds low through the gates and which neither timing session
+constrains; the comparison names them as held by ``scan_mode`` and passes
+(``read-back passed: 0 failures``). The largest difference between the top's
+views and flat timing is 26 ps at the slow corner (``scan_in[26]``, setup
++2.028 ns against +2.054 ns) and 19 ps at the fast corner, against a
+tolerance of 50 ps.
+
+Whole sign-off runs
+-------------------
+
+``signoff run signoff/rp3a_link.toml --record`` and ``signoff run
+signoff/rp3a_top.toml -D partition_views=finish --record`` were started from
+commit 2d14584 on these layouts, at four jobs each side by side. Their
+simulator builds took over 20 minutes each, and neither run had ended when
+this record was written, about 100 minutes in. The checks that had ended all
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Checks passed
+     - Not ended
+   * - rp3a_link
+     - lock, design, size, structure, antenna, crossings, LVS (11 items),
+       equivalence (6 items), placement
+     - bench, coverage, mutants, gate-level simulation, the rest of the
+       layout checks, slack, power, IR drop, DRC
+   * - rp3a_top
+     - lock, design, size, structure, crossings (8 items), placement,
+       antenna
+     - the same, and LVS
+
+The top's bench runs that had ended (``workload``, ``bursts``, ``overflow``)
+passed, with ``FIGURE cycles_per_message 9.3006``, ``frame_latency_cycles
+10`` and ``crossbar_latency_cycles 8``. Neither level has a recorded
+``SIGNOFF PASS`` at this outline.

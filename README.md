@@ -19,53 +19,60 @@ The datasheet is `doc/specification.rst`, the port and register reference
 
 ## Status
 
-The RTL is frozen at commit a2050d7 (specification, section on RTL freeze),
-with one change after freeze at b5d0418 (the partition's root gate open in
-reset, for the failing gate-level simulation of run 22). Both levels are
-routed to GDS and signed off by whole runs of the sign-off command:
-`SIGNOFF PASS rp3a_link: 28 passed` (commit 8abb85c) and `SIGNOFF PASS
-rp3a_top: 30 passed` (commit 3b5f951), both in run 23. The top's run leaves
-out the kit's extra DRC rules, as a release of its size does; they stand
-open below. Every known miss is listed in `signoff/pending`.
+The RTL is frozen at commit a2050d7 (specification, section on RTL freeze).
+Four changes were made after freeze, each with its reason there: the
+partition's root gate open in reset (b5d0418, run 23), and the 16-word
+transmit FIFO with a receive overflow flag, the framer's first slot 0 after a
+preset load and the latency monitors at their strobes (6717dc9, run 24). The
+outline was set from the utilization targets in run 26 (die 7.705 mm2 against
+the goal of at most 7.75 mm2). Both levels are routed to GDS from commit
+574d4d4. Whole runs of the sign-off command were started on these layouts
+from commit 2d14584 (run 27) and had not ended when this status was written:
+every check that had ended passed (below), and neither level has a recorded
+`SIGNOFF PASS` at the new outline yet. The last recorded passes are those of
+run 23, on the earlier outline. The top's run leaves out the kit's extra DRC
+rules, as a release of its size does; they stand open below. Every known miss
+is listed in `signoff/pending`.
 
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
-| `rp3a_link` | 19,774 cells | routed, 1 track of overflow at global route, 0 router DRC (run 23) | SIGNOFF PASS, 28 checks passed (run 23) |
-| `rp3a_top` | 49,701 cells of its own logic | routed, 7 tracks of overflow at global route, 0 router DRC (run 23) | SIGNOFF PASS, 30 checks passed, extra DRC rules left out (run 23) |
+| `rp3a_link` | 18,255 cells | 1,100.16 x 1,092.42 um, 63.8% utilization, no global-route overflow before detailed routing, 0 router DRC (run 27) | started from 2d14584 (run 27); lock, design, size, structure, antenna, crossings, LVS, equivalence and placement passed, the rest had not ended |
+| `rp3a_top` | 56,185 cells of its own logic | 3,165.12 x 2,434.32 um, 61.1% top-logic utilization, 3 tracks of global-route overflow before detailed routing, 0 router DRC (run 27) | started from 2d14584 (run 27); lock, design, size, structure, crossings, placement and antenna passed, the rest had not ended |
 
 ## Targets against measured results
 
-Figures are from run 23: the whole sign-off runs from commits 8abb85c
-(partition) and 3b5f951 (top), and the project's checks on the same layouts.
+Figures are from run 27: the project's checks on the final layouts (built at
+commit 574d4d4; the later commits change no layout input) and the bench runs
+of the whole sign-off run of the top from commit 2d14584, which had ended.
+Rows whose figure comes from a sign-off check that had not ended say so.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock at the slow corner | 150 MHz (6.667 ns) | setup +0.436 ns (partition), +0.301 ns (top, with the partition's views), +0.376 ns flat across both levels |
-| Hold, every mode and corner | 0 ns | +0.056 ns (partition), +0.113 ns (top), +0.087 ns flat |
-| PHY receive and transmit pins | setup and hold met | receive hold +0.353 ns, transmit hold +0.526 ns, setup 2.68 ns or more, flat |
+| Core clock at the slow corner | 150 MHz (6.667 ns) | +0.109 ns flat across both levels; sign-off's slack check had not ended (the partition's own slack check read +0.115 ns on the same layout in run 26, trial P9) |
+| Hold, every mode and corner | 0 ns | +0.089 ns flat; sign-off's check had not ended (partition +0.097 ns, run 26, trial P9) |
+| PHY receive and transmit pins | setup and hold met | receive hold +0.681 ns, transmit hold +0.924 ns, setup 2.93 ns or more, flat |
 | Sustained throughput, four links at 4x | 9.31 cycles a message | 9.3006 |
 | Frame-timing latency | 12 core cycles | 10 |
 | Crossbar latency | 9 core cycles | 8 |
-| Partition size | about 28,500 cells | 19,774 cells at `SLOT_RULES` = 36 |
-| Top's own logic | about 17,000 cells | 49,701 cells |
-| Partition utilization | 62% | 49.9% of the free core |
-| Top-logic utilization | 60% | 44.7% overall, 49.0% in the spine |
+| Die | at most 7.75 mm2 (goal) | 7.705 mm2, 3,165.12 x 2,434.32 um, 1.300:1, PHY centred south |
+| Partition utilization | 62% (+-2) | 63.8% of its area less the memories |
+| Top-logic utilization | 60% (+-2) | 61.1% overall, 61.6% in the spine |
 | Channels between partitions | 40 um | 39.9 um (west channel); wider gaps hold top logic |
-| Outline | about 1.3:1, PHY centred south | 3,467.52 x 2,570.40 um, 8.913 mm2, 1.349:1 |
-| Global route | no overflow | partition 1 track; top 3 after placement, 6 at the floorplan stage, 7 before detailed routing |
-| Scan chains | 1,000 registers | partition 8 chains of at most 461, top 16 of at most 771, every chain flushed |
-| Static IR drop | 1.0% (partition), 2.0% (top) | 0.084% VDD, 0.106% VSS (partition), 0.227% VDD, 0.235% VSS (top) |
-| Idle power | 15% of full load | 6.38% of the workload's standard-cell power |
-| Control outputs after reset | none unknown | 12 of 12 known (RTL); 11 of 12 on the final netlists |
-| DRC and LVS | no marker | partition 862 rules, no marker, LVS clean; top 590 main rules, no marker, LVS clean, extra rules open |
-| Coverage | 90% of lines and branches | 98.1% and 96.0% (partition), 98.1% and 96.8% (top) |
-| Mutants | 85% of 30, 70% of 20 | partition 28 of 30 and 17 of 20, top 26 of 30 and 16 of 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels |
+| Global route | no overflow | partition none at any stage; top 1 track after placement, 6 at the floorplan stage, 3 before detailed routing |
+| Scan chains | 1,000 registers | partition 8 chains, top 16 of at most 859, every chain flushed |
+| Static IR drop | 1.0% (partition), 2.0% (top) | not yet measured at the new outline (sign-off's check had not ended) |
+| Idle power | 15% of full load | 5.73% of the workload's standard-cell power |
+| Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
+| DRC and LVS | no marker | partition LVS clean (run 27); DRC of both levels and the top's LVS had not ended |
+| Coverage | 90% of lines and branches | had not ended |
+| Mutants | 85% of 30, 70% of 20 | had not ended |
+| Sign-off | SIGNOFF PASS | not yet recorded at the new outline; run 23 passed at both levels on the earlier outline |
 
-Flat timing, the scan flush, idle power and the reset check are the
+Flat timing, the scan flush, idle power and the reset checks are the
 project's own checks (`make flat-timing`, `make scan`, `make idle-power`,
-`make reset-x`). A clean clone of 3b5f951 rebuilt the same top DEF as these
-runs (`make ci`: 20 passed, 0 failed).
+`make reset-x`, `make reset-x-netlist`). A rebuild of both levels from a
+clean tree of commit 574d4d4 at the default thread counts gave the same DEFs.
+`make signoff` was not run from a clean checkout in run 27.
 
 ## Open items
 
@@ -74,22 +81,30 @@ figure. The main open items are listed below.
 
 - The kit's extra DRC rules have not given a result on the top: they are
   left out of its whole run, as a release of over 10,000 cells leaves them
-  out, and a drc-only run with them on the same GDS was stopped by the
-  command's time-out after 180 minutes without a result (run 23). The
-  partition's run includes them with no marker.
-- Global routing keeps a few tracks of overflow: the top 7 before detailed
-  routing (in gcells that u_link3's edge cuts beside its pin corner and at
-  the west channel's mouth), 3 after placement and 6 at the floorplan
-  stage, and the partition 1. The router closes them with no violation.
-- The four-state reset check on the final netlists finds `scan_out`
-  unknown after reset, since each chain ends on a data register without a
-  reset; the other 11 control outputs are known (`make reset-x-netlist`).
+  out, and a drc-only run with them on the run-23 GDS was stopped by the
+  command's time-out after 180 minutes without a result (run 23). They were
+  not tried on the GDS of run 27. The partition's run includes them.
+- The top keeps 1 track of global-route overflow after placement, 6 at the
+  floorplan stage and 3 before detailed routing, in gcells that u_link2's
+  south edge cuts beside its pin corner and at the west channel's mouth
+  (run 26). The router closes them with no violation.
+- The partition's port budgets were derived for the first outline (routes of
+  450 um); the routes of the new outline reach about 1,500 um, and some
+  partition outputs enter top logic before a register. Flat timing passes
+  every boundary path (runs/port_budgets.rst).
+- The `frames` run with seed 3 fails on the frame start after a pulse with
+  preset word 50 (474.3 cycles against 453.0), on the earlier and the changed
+  RTL; sign-off runs seed 1 (run 24). Stages added inside the partition are
+  caught by the segment assertions in `tests/latency/`, which the sign-off
+  bench cannot hold, not by the sign-off bench.
 - The DRC of the top notes that density was not checked, and treats the
   partition as a black box taken from its own passing run.
-- The partition is about 30% under its size estimate at the largest
+- The integration datasheet (`doc/integration.rst`) still gives the figures of
+  runs 23 and 25; the hand-off views were built again on the layouts of run
+  27 and read back with a largest difference of 26 ps (run 27).
+- The partition is about 36% under its size estimate at the largest
   `SLOT_RULES`, and the top's own logic is about three times its estimate,
-  with the same function (specification, section on sizes). The top's units
-  take 86 to 103 um2 per register against the 64 um2 budgeted.
+  with the same function (specification, section on sizes).
 
 ## Building and testing
 
