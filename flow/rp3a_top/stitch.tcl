@@ -414,8 +414,19 @@ foreach bterm [$block getBTerms] {
     [$gate findITerm X] connect $net
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
-    $gate setLocation {*}[$buffer getLocation]
+
+    # Gate and port buffer stand 20 um inside the port, since the gated net is constant
+    # in the flow's mode and repair leaves its wire alone; the chain's own net
+    # to the gate is repaired.
+    set pin   [$bterm getBBox]
+    set die   [$block getDieArea]
+    set inset [expr {20 * [$block getDbUnitsPerMicron]}]
+    set x [expr {min(max([$pin xMin], [$die xMin] + $inset), [$die xMax] - $inset)}]
+    set y [expr {min(max([$pin yMin], [$die yMin] + $inset), [$die yMax] - $inset)}]
+    set location [list $x $y]
+    $gate setLocation {*}$location
     $gate setPlacementStatus PLACED
+    $buffer setLocation {*}$location
     incr gated
 }
 puts "scan_out ports gated with scan_mode: $gated"
