@@ -27,9 +27,10 @@ Fix
 Project checks on the final layouts
 -----------------------------------
 
-The layouts were built at commit 574d4d4 and are unchanged by the later
-commits of this run (a rebuild from a clean tree at the default thread counts
-gave identical DEFs of both levels).
+The layouts were built at commit 574d4d4 (a rebuild from a clean tree at the
+default thread counts gave identical DEFs of both levels). The top was laid
+out again at commit f1d0941 (below), and the checks were run again on it with
+the same outcome; the figures of the table are those of the rebuilt top.
 
 .. list-table::
    :header-rows: 1
@@ -37,11 +38,11 @@ gave identical DEFs of both levels).
    * - Check
      - Result
    * - Floorplan and layout (``make check-final``)
-     - pass: partition 63.8% of its area less the memories, top logic 61.1%,
+     - pass: partition 63.8% of its area less the memories, top logic 61.2%,
        die 7.705 mm2, 16 top chains of at most 859, 8 partition chains
    * - Flat timing (``make flat-timing``)
-     - pass: setup +0.109 ns (func, slow), hold +0.089 ns (func, fast); shift
-       setup +9.269 ns, hold +0.090 ns; every PHY pin and partition boundary
+     - pass: setup +0.109 ns (func, slow), hold +0.099 ns (func, fast); shift
+       setup +9.224 ns, hold +0.099 ns; every PHY pin and partition boundary
        met
    * - Scan flush (``make scan``)
      - pass: 48 chains
@@ -80,28 +81,35 @@ Whole sign-off runs
 
 ``signoff run signoff/rp3a_link.toml --record`` and ``signoff run
 signoff/rp3a_top.toml -D partition_views=finish --record`` were started from
-commit 2d14584 on these layouts, at four jobs each side by side. Their
-simulator builds took over 20 minutes each, and neither run had ended when
-this record was written, about 100 minutes in. The checks that had ended all
-passed:
+commit 2d14584 on the layouts of 574d4d4, at four jobs each side by side.
+Their simulator builds took over 20 minutes each.
 
-.. list-table::
-   :header-rows: 1
+The top's run passed lock, design, size, structure, crossings (8 items),
+placement, antenna, routing, parasitics, slack (45 items) and corners, and its
+bench runs ``workload``, ``bursts`` and ``overflow`` (``FIGURE
+cycles_per_message 9.3006``, ``frame_latency_cycles 10``,
+``crossbar_latency_cycles 8``). It failed two checks and was stopped:
 
-   * - Level
-     - Checks passed
-     - Not ended
-   * - rp3a_link
-     - lock, design, size, structure, antenna, crossings, LVS (11 items),
-       equivalence (6 items), placement
-     - bench, coverage, mutants, gate-level simulation, the rest of the
-       layout checks, slack, power, IR drop, DRC
-   * - rp3a_top
-     - lock, design, size, structure, crossings (8 items), placement,
-       antenna
-     - the same, and LVS
+::
 
-The top's bench runs that had ended (``workload``, ``bursts``, ``overflow``)
-passed, with ``FIGURE cycles_per_message 9.3006``, ``frame_latency_cycles
-10`` and ``crossbar_latency_cycles 8``. Neither level has a recorded
-``SIGNOFF PASS`` at this outline.
+  FAIL  electrical   14 of 19 items passed, 6029 s
+        fail slew/func/slow_1p08V_125C: 3 pins over; worst _5595_/X 4.053 ns (at most 2.507), _5581_/X 2.687 ns (at most 2.507)
+        fail capacitance/shift/slow_1p08V_125C: 6 pins over; worst _5595_/X 644.7 fF (at most 300), _5581_/X 426.1 fF (at most 300)
+  ERROR lvs          10 of 11 items passed, 6344 s
+        error inside/rp3a_link: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+``_5595_`` and ``_5581_`` are the port buffers of ``scan_out[46]`` and
+``scan_out[32]``. With the new gates the net from each gate to its port is
+constant in the flow's functional constraints, so repair left its wire alone,
+and gate and buffer stood at the chain's last flop, far from the north edge.
+They now stand 20 um inside their port (commit f1d0941; at the port itself
+the router found no access to five gates). The rebuilt top routes with no
+violation, and its global route before detailed routing has 7 tracks of
+overflow, all at u_link2's pin corner (3 before). The top's LVS needs the
+partition's passing run first, as in run 23, so the two runs cannot go side by
+side. The top was not run again in this run.
+
+The partition's run passed lock, design, size, structure, antenna, crossings,
+LVS (11 items), equivalence (6 items), placement and routing and had not ended
+when this record was written. Neither level has a recorded ``SIGNOFF PASS``
+at this outline.

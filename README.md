@@ -26,10 +26,14 @@ transmit FIFO with a receive overflow flag, the framer's first slot 0 after a
 preset load and the latency monitors at their strobes (6717dc9, run 24). The
 outline was set from the utilization targets in run 26 (die 7.705 mm2 against
 the goal of at most 7.75 mm2). Both levels are routed to GDS from commit
-574d4d4. Whole runs of the sign-off command were started on these layouts
-from commit 2d14584 (run 27) and had not ended when this status was written:
-every check that had ended passed (below), and neither level has a recorded
-`SIGNOFF PASS` at the new outline yet. The last recorded passes are those of
+574d4d4 (partition) and f1d0941 (top). Whole runs of the sign-off command
+were started from commit 2d14584 (run 27). The top's run failed its
+electrical check on three scan-out ports, whose long wires the flow had left
+unrepaired, and its LVS asks for the partition's passing run first, so it was
+stopped; the top was laid out again with the fix and not run again. The
+partition's run had not ended when this status was written, with every
+check that had ended passing. Neither level has a recorded `SIGNOFF PASS` at
+the new outline yet. The last recorded passes are those of
 run 23, on the earlier outline. The top's run leaves out the kit's extra DRC
 rules, as a release of its size does; they stand open below. Every known miss
 is listed in `signoff/pending`.
@@ -37,28 +41,28 @@ is listed in `signoff/pending`.
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
 | `rp3a_link` | 18,255 cells | 1,100.16 x 1,092.42 um, 63.8% utilization, no global-route overflow before detailed routing, 0 router DRC (run 27) | started from 2d14584 (run 27); lock, design, size, structure, antenna, crossings, LVS, equivalence and placement passed, the rest had not ended |
-| `rp3a_top` | 56,185 cells of its own logic | 3,165.12 x 2,434.32 um, 61.1% top-logic utilization, 3 tracks of global-route overflow before detailed routing, 0 router DRC (run 27) | started from 2d14584 (run 27); lock, design, size, structure, crossings, placement and antenna passed, the rest had not ended |
+| `rp3a_top` | 56,185 cells of its own logic | 3,165.12 x 2,434.32 um, 61.2% top-logic utilization, 7 tracks of global-route overflow before detailed routing, 0 router DRC (run 27) | run from 2d14584 stopped: electrical failed on three scan-out ports (fixed in f1d0941, layout rebuilt) and LVS needs the partition's passing run first; not run again |
 
 ## Targets against measured results
 
-Figures are from run 27: the project's checks on the final layouts (built at
-commit 574d4d4; the later commits change no layout input) and the bench runs
-of the whole sign-off run of the top from commit 2d14584, which had ended.
+Figures are from run 27: the project's checks on the final layouts (partition
+from commit 574d4d4, top from f1d0941) and the bench runs of the top's whole
+run from commit 2d14584, which had ended.
 Rows whose figure comes from a sign-off check that had not ended say so.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
 | Core clock at the slow corner | 150 MHz (6.667 ns) | +0.109 ns flat across both levels; sign-off's slack check had not ended (the partition's own slack check read +0.115 ns on the same layout in run 26, trial P9) |
-| Hold, every mode and corner | 0 ns | +0.089 ns flat; sign-off's check had not ended (partition +0.097 ns, run 26, trial P9) |
-| PHY receive and transmit pins | setup and hold met | receive hold +0.681 ns, transmit hold +0.924 ns, setup 2.93 ns or more, flat |
+| Hold, every mode and corner | 0 ns | +0.099 ns flat; sign-off's check had not ended (partition +0.097 ns, run 26, trial P9) |
+| PHY receive and transmit pins | setup and hold met | receive hold +0.578 ns, transmit hold +0.970 ns, setup 2.94 ns or more, flat |
 | Sustained throughput, four links at 4x | 9.31 cycles a message | 9.3006 |
 | Frame-timing latency | 12 core cycles | 10 |
 | Crossbar latency | 9 core cycles | 8 |
 | Die | at most 7.75 mm2 (goal) | 7.705 mm2, 3,165.12 x 2,434.32 um, 1.300:1, PHY centred south |
 | Partition utilization | 62% (+-2) | 63.8% of its area less the memories |
-| Top-logic utilization | 60% (+-2) | 61.1% overall, 61.6% in the spine |
+| Top-logic utilization | 60% (+-2) | 61.2% overall |
 | Channels between partitions | 40 um | 39.9 um (west channel); wider gaps hold top logic |
-| Global route | no overflow | partition none at any stage; top 1 track after placement, 6 at the floorplan stage, 3 before detailed routing |
+| Global route | no overflow | partition none at any stage; top 1 track after placement, 6 at the floorplan stage, 7 before detailed routing |
 | Scan chains | 1,000 registers | partition 8 chains, top 16 of at most 859, every chain flushed |
 | Static IR drop | 1.0% (partition), 2.0% (top) | not yet measured at the new outline (sign-off's check had not ended) |
 | Idle power | 15% of full load | 5.73% of the workload's standard-cell power |
@@ -85,9 +89,9 @@ figure. The main open items are listed below.
   command's time-out after 180 minutes without a result (run 23). They were
   not tried on the GDS of run 27. The partition's run includes them.
 - The top keeps 1 track of global-route overflow after placement, 6 at the
-  floorplan stage and 3 before detailed routing, in gcells that u_link2's
+  floorplan stage and 7 before detailed routing, in gcells that u_link2's
   south edge cuts beside its pin corner and at the west channel's mouth
-  (run 26). The router closes them with no violation.
+  (runs 26 and 27). The router closes them with no violation.
 - The partition's port budgets were derived for the first outline (routes of
   450 um); the routes of the new outline reach about 1,500 um, and some
   partition outputs enter top logic before a register. Flat timing passes
