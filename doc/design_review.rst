@@ -194,7 +194,7 @@ the run that shows it.
      - High
      - Goal recomputed with the deeper FIFO and the west channel: at most
        7.75 mm2
-     - Closed (run 26, commit 574d4d4): die 7.705 mm2, top logic 61.1%
+     - Closed (run 26, commit 574d4d4): die 7.705 mm2, top logic 61.2% (run 27)
    * - 10
      - A partition at 62% with the memories in one column needs about 72%
        density outside them, and logic above the column overflowed before
@@ -208,9 +208,9 @@ the run that shows it.
      - High
      - Top arrangement re-derived from the new partition and judged at global
        route
-     - Open (run 26): 1 track after placement, 6 at the floorplan stage and
-       3 before detailed routing, at u_link2's pin corner and the west
-       channel's mouth; the router ends with no violation
+     - Open (runs 26 and 27): 1 track after placement, 6 at the floorplan
+       stage and 7 before detailed routing on the final layout, at u_link2's
+       pin corner; the router ends with no violation
    * - 12
      - A rule that fails every transmit flag fails the design's own disable,
        and the receive FIFO dropped words without a flag
@@ -249,7 +249,7 @@ run 26). The table below gives the findings.
        routed, outside the band of two points around 60%
      - High
      - Top sized with the growth measured on the new outline (1.14) at 61.5%
-     - Closed (run 26): 61.1% on the final layout
+     - Closed (run 27): 61.2% on the final layout
    * - R2
      - The die goal had about 0.045 mm2 of margin; with the 16-word FIFOs the
        die came out at 7.800 mm2
@@ -261,7 +261,7 @@ run 26). The table below gives the findings.
        mouth on the trial
      - Medium
      - Partition pins on every fourth track; top sized at 61.5%
-     - Open: 1, 6 and 3 tracks left on the final layout (finding 11)
+     - Open: 1, 6 and 7 tracks left on the final layout (finding 11)
    * - R4
      - The port budgets assume 450 um from a top register to a partition pin;
        the trial's routes reach 1,509 um

@@ -805,8 +805,7 @@ memories, which are the kit's, and the PHY.
 | Top regions                | 2.319 mm2 (spine, corridor,  | Floorplan              |
 |                            | north-west, beside the PHY)  |                        |
 +----------------------------+------------------------------+------------------------+
-| Top-logic utilization      | 61.1% overall, 61.6% in the  | Final layout, run 27   |
-|                            | spine                        |                        |
+| Top-logic utilization      | 61.2% overall                | Final layout, run 27   |
 +----------------------------+------------------------------+------------------------+
 | Largest gap between        | 964.8 um (spine, filled with | Final layout           |
 | partitions                 | top logic), channel 39.9 um  |                        |
@@ -1352,9 +1351,8 @@ needs more. The scan outputs are held low by ``scan_mode`` in the layout (run
 |                              | the memories (target 62% |                               |
 |                              | +-2)                     |                               |
 +------------------------------+--------------------------+-------------------------------+
-| Top-logic utilization        | 61.1% overall, 61.6% in  | final layout, run 27          |
-|                              | the spine (target 60%    |                               |
-|                              | +-2)                     |                               |
+| Top-logic utilization        | 61.2% overall (target    | final layout, run 27          |
+|                              | 60% +-2)                 |                               |
 +------------------------------+--------------------------+-------------------------------+
 | West channel                 | 39.9 um (limit 40 um)    | floorplan, run 26             |
 +------------------------------+--------------------------+-------------------------------+

@@ -122,8 +122,7 @@ spine 964.8 um wide and the corridor 249.5 um high.
      - +0.52, +0.12
 
 The router ends with no violation in each. On the final layouts of run 27,
-with partition P9, the top logic fills 61.1% and the overflow is the same
-(1, 6, 3). The overflow left at the top lies
+with partition P9, the top logic fills 61.2% and the overflow is 1, 6 and 7. The overflow left at the top lies
 in the gcells that u_link2's south edge cuts beside its pin corner and at the
 west channel's mouth (7.2 um gcells, and neither edge on the gcell grid).
 

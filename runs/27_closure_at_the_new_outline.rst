@@ -107,7 +107,9 @@ the router found no access to five gates). The rebuilt top routes with no
 violation, and its global route before detailed routing has 7 tracks of
 overflow, all at u_link2's pin corner (3 before). The top's LVS needs the
 partition's passing run first, as in run 23, so the two runs cannot go side by
-side. The top was not run again in this run.
+side. On the rebuilt top ``signoff run --only electrical`` passes (``PASS electrical
+19 of 19 items passed``). The top's whole run was not started again in this
+run.
 
 The partition's run passed lock, design, size, structure, antenna, crossings,
 LVS (11 items), equivalence (6 items), placement and routing and had not ended
