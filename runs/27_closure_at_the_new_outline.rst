@@ -51,7 +51,7 @@ the same outcome; the figures of the table are those of the rebuilt top.
      - pass: 12 of 12 control outputs known for 32 cycles after reset, on the
        RTL and on the final netlists
    * - Idle power (``make idle-power``)
-     - pass: 5.73% of the workload's standard-cell power (limit 15%)
+     - pass: 6.09% of the workload's standard-cell power (limit 15%)
    * - Equivalence of the placed netlists (``make eq``)
      - pass at both levels
    * - Placed slack and overflow (``make check-placed``)

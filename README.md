@@ -65,7 +65,7 @@ Rows whose figure comes from a sign-off check that had not ended say so.
 | Global route | no overflow | partition none at any stage; top 1 track after placement, 6 at the floorplan stage, 7 before detailed routing |
 | Scan chains | 1,000 registers | partition 8 chains, top 16 of at most 859, every chain flushed |
 | Static IR drop | 1.0% (partition), 2.0% (top) | not yet measured at the new outline (sign-off's check had not ended) |
-| Idle power | 15% of full load | 5.73% of the workload's standard-cell power |
+| Idle power | 15% of full load | 6.09% of the workload's standard-cell power |
 | Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
 | DRC and LVS | no marker | partition LVS clean (run 27); DRC of both levels and the top's LVS had not ended |
 | Coverage | 90% of lines and branches | had not ended |
