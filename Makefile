@@ -9,7 +9,7 @@ SHELL        := /bin/bash
 
 BUILD        ?= build
 LEVELS       := rp3a_link rp3a_top
-THREADS      := 4
+THREADS      := 8
 PDK_ROOT     ?= /opt/pdk
 SIGNOFF      := signoff
 
@@ -88,28 +88,46 @@ check-final:
 # ==============================================================================
 
 # Both levels from a clean checkout to GDS, the whole sign-off run of each, the
-# partition first, and the project's own checks on the final layouts. Every
-# step runs, and the target fails if any of them does.
-SIGNOFF_STEPS := gds-link gds-top check-final scan flat-timing reset-x reset-x-netlist idle-power \
-                 signoff-rp3a_link signoff-rp3a_top
+# partition first, and the project's own checks on the final layouts. After the
+# partition's layout two lanes run side by side: the partition's whole run, and
+# the top's layout with the project's checks. The top's whole run follows, since
+# it reads the partition's verdict. Every step runs, each step's log lands in
+# $(BUILD)/signoff-steps/, and the target fails if any of them does.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole runs.
+SIGNOFF_ARGS       ?=
+SIGNOFF_LINK_LANE  := signoff-rp3a_link
+SIGNOFF_TOP_LANE   := gds-top check-final scan flat-timing reset-x reset-x-netlist idle-power
+SIGNOFF_STEP_LOGS  := $(BUILD)/signoff-steps
 
 .PHONY: signoff signoff-rp3a_link signoff-rp3a_top reset-x-netlist
 signoff-rp3a_link:
-	$(SIGNOFF) run signoff/rp3a_link.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/rp3a_link.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-rp3a_top:
-	$(SIGNOFF) run signoff/rp3a_top.toml -D partition_views=finish -j $(THREADS)
+	$(SIGNOFF) run signoff/rp3a_top.toml -D partition_views=finish -j $(THREADS) $(SIGNOFF_ARGS)
 
 reset-x-netlist:
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLISTS="$(BUILD)/rp3a_top/finish/rp3a_top.v $(BUILD)/rp3a_link/finish/rp3a_link.v"
 
+# One lane: its steps in order, each logged; the lane's failed steps go to a file
+signoff-lane = for step in $(1); do \
+	  echo "==== make $$step ($$(date -u +%H:%M:%S))"; \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_STEP_LOGS)/$$step.log 2>&1; then \
+	    echo "==== $$step passed ($$(date -u +%H:%M:%S))"; \
+	  else echo "==== $$step FAILED ($$(date -u +%H:%M:%S)), log $(SIGNOFF_STEP_LOGS)/$$step.log"; echo $$step >> $(SIGNOFF_STEP_LOGS)/failed; fi; \
+	  tail -n 3 $(SIGNOFF_STEP_LOGS)/$$step.log; \
+	done
+
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "==== make $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; exit 1; fi
+	@rm -rf $(SIGNOFF_STEP_LOGS); mkdir -p $(SIGNOFF_STEP_LOGS); touch $(SIGNOFF_STEP_LOGS)/failed; \
+	$(call signoff-lane,gds-link); \
+	if [ -s $(SIGNOFF_STEP_LOGS)/failed ]; then echo "failed steps: gds-link"; exit 1; fi; \
+	{ $(call signoff-lane,$(SIGNOFF_LINK_LANE)); } & link_lane=$$!; \
+	{ $(call signoff-lane,$(SIGNOFF_TOP_LANE)); } & top_lane=$$!; \
+	wait $$link_lane; wait $$top_lane; \
+	$(call signoff-lane,signoff-rp3a_top); \
+	if [ -s $(SIGNOFF_STEP_LOGS)/failed ]; then echo "failed steps: $$(tr '\n' ' ' < $(SIGNOFF_STEP_LOGS)/failed)"; exit 1; fi; \
+	echo "every sign-off step passed"
 
 ci:
 	@passed=0; failed=0; failures=""; \
