@@ -26,6 +26,7 @@ CORRIDOR_HEIGHT       = 200.0
 MEMORY_HALO           = 2.0
 MIN_LOGIC_ABOVE       = 40.0
 TRACK_PITCH           = 0.42      # Metal3 and Metal5 on the cells' grid
+GCELL                 = 7.2       # the global router's cell, 15 Metal2 pitches from the die's origin
 PARTITION_DENSITY     = 0.78
 PARTITION_ROUTING_ADJUSTMENT = {"Metal2": 0.3, "Metal3": 0.15, "Metal4": 0.05, "Metal5": 0.05}
 CHANNEL_RESERVE       = {"Metal3": 0.45, "Metal5": 0.3}
@@ -328,9 +329,17 @@ def top_plan(args, areas, macros):
         if free >= needed and aspect <= DIE_ASPECT + DIE_ASPECT_TOLERANCE:
             break
         corridor = round(corridor + ROW_HEIGHT, 4)
+    # The eastern partitions' pin edges stand on the global router's cell grid.
+    # Cut by an edge, a cell keeps only the tracks outside the partition, and
+    # the wires that fan along the edge into the pin corners overflowed there
+    # (run 27). The spine grows to the next grid line and one cell more: the
+    # wires from the corridor and the PHY turn north round u_link2's pin corner,
+    # and with one column fewer a track still overflowed there (run 28).
+    east_x = snap_up(link_width + spine, GCELL) + GCELL
+    spine = round(east_x - link_width, 4)
+    north_east_y = round(link_height + corridor, 4)
     die_width = round(2 * link_width + spine, 4)
-    die_height = round(die_height, 4)
-    east_x = round(link_width + spine, 4)
+    die_height = round(2 * link_height + corridor, 4)
 
     # The western partitions stand on the south edge, so that the spare height lies
     # north of them, where the spine runs alongside. A strip under u_link0 reached
@@ -339,7 +348,7 @@ def top_plan(args, areas, macros):
     links = {
         "u_link0": {"orientation": "R0",   "location": [0.0, 0.0]},
         "u_link1": {"orientation": "MX",   "location": [0.0, round(link_height + WEST_CHANNEL, 4)]},
-        "u_link2": {"orientation": "R180", "location": [east_x, round(link_height + corridor, 4)]},
+        "u_link2": {"orientation": "R180", "location": [east_x, north_east_y]},
         "u_link3": {"orientation": "MY",   "location": [east_x, 0.0]},
     }
     placements = [{"master": PARTITION, "instance": name, "size": [link_width, link_height], **spot}
@@ -361,6 +370,16 @@ def top_plan(args, areas, macros):
     regions = {name: box for name, box in regions.items() if box[2] - box[0] > 1 and box[3] - box[1] > 1}
     free = sum((box[2] - box[0]) * (box[3] - box[1]) for name, box in regions.items() if name != "channel")
     grid = platform_grid(args.platform_pdn)
+    # TopMetal1 straps alternate VDD and VSS every half pitch, each with a via
+    # stack down to the rails that takes Metal2 and Metal4 tracks. Beside the
+    # partitions' pin edges such a column overflowed (run 27), so the first
+    # strap inside the spine stands equally far from both pin edges, as far as
+    # the spacing allows; straps that fall on a partition are left out.
+    top1 = dict(grid["TopMetal1"])
+    half = top1["pitch"] / 2
+    span = (east_x - link_width) % half
+    first = link_width + (span + half) / 2
+    top1["offset"] = round(first % top1["pitch"], 2)
     return {
         "level": "rp3a_top",
         "die": [0.0, 0.0, die_width, die_height],
@@ -376,13 +395,13 @@ def top_plan(args, areas, macros):
                    "pins": {"west": ["Metal3", "Metal5"], "east": ["Metal3", "Metal5"],
                             "north": ["Metal2", "Metal4"], "south": ["TopMetal2"]},
                    "supply": ["Metal1", "TopMetal1", "TopMetal2"]},
-        "routing_adjustment": {"Metal2": 0.3, "Metal3": 0.3, "Metal4": 0.05, "Metal5": 0.05,
+        "routing_adjustment": {"Metal2": 0.2, "Metal3": 0.15, "Metal4": 0.05, "Metal5": 0.05,
                                "TopMetal1": 0.05},
         "routing_regions": ["channel"],
         "grid": {
             "rail_width":   grid["Metal1"]["width"],
             "Metal5":       {"width": 2.2, "pitch": 37.8, "offset": 18.9},
-            "TopMetal1":    dict(grid["TopMetal1"]),
+            "TopMetal1":    top1,
             "TopMetal2":    dict(grid["TopMetal2"]),
         },
         "utilization": {"target": TOP_UTILIZATION, "growth": GROWTH,

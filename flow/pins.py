@@ -108,14 +108,21 @@ def assign_sides(ports, sides):
             for side, entries in ranked.items()}
 
 
-def spread(count, begin, end, pitch, layers, widest=2):
+def spread(count, begin, end, pitch, layers, widest=2, even=False):
     # Pins alternate over the side's layers; each layer keeps every slot that it can.
+    # Even: each layer's pins spread over every track of the span, with gaps of
+    # whole tracks between them, so that no router cell at the edge takes more
+    # than its share.
     per_layer = -(-count // len(layers))
     tracks = int((end - begin) / pitch)
     step = max(1, min(widest, tracks // max(per_layer, 1)))
     if per_layer * step > tracks:
         raise SystemExit(f"{count} pins do not fit {end - begin:.1f} um on {layers}")
     first = round(-(-begin // pitch) * pitch, 4)
+    if even and per_layer > 1:
+        slots = [round(slot * (tracks - 1) / (per_layer - 1)) for slot in range(per_layer)]
+        return [(layers[index % len(layers)], round(first + slots[index // len(layers)] * pitch, 4))
+                for index in range(count)]
     return [(layers[index % len(layers)], round(first + (index // len(layers)) * step * pitch, 4))
             for index in range(count)]
 
@@ -151,8 +158,10 @@ def top_pins(plan, ports, phy_lef):
     pins = []
 
     channel = regions["channel"]
+    # The channel's mouth takes every west pin: spread over its whole height,
+    # packed they overflowed the router cells at its foot (run 27).
     for bit, (layer, y) in zip(groups["west"], spread(len(groups["west"]), channel[1] + 1.0, channel[3] - 1.0,
-                                                      HORIZONTAL_PITCH, layers["west"])):
+                                                      HORIZONTAL_PITCH, layers["west"], even=True)):
         pins.append({"name": bit, "side": "west", "layer": layer,
                      "x": round(die[0] + PIN_LENGTH / 2, 4), "y": y, "w": PIN_LENGTH, "h": PIN_WIDTH})
 
