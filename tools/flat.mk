@@ -82,3 +82,39 @@ FLAT_RESULTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(
 flat-timing: $(FLAT_RESULTS)
 	python3 scripts/flat_timing.py --folder $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
 	  --output $(FLAT_DIR)/summary.txt
+
+# ==============================================================================
+# Port shares
+# ==============================================================================
+
+# The partition's port paths split at its pins, on the flat sessions' scaled
+# parasitics: the top's share at each of the four instances, and the
+# partition alone against its own constraints
+PORT_SHARES_DIR      = $(BUILD)/port_shares
+PORT_SHARES_BUDGETS ?= signoff/rp3a_link.toml
+PORT_SHARES_MARGIN  ?= 0.2
+PORT_SHARES_SDC_top  := $(FLAT_SDC_func)
+PORT_SHARES_SDC_link := constraints/rp3a_link.func.sdc
+
+.PHONY: port-shares
+
+define port-shares-session
+$(PORT_SHARES_DIR)/$(1)_$(2).tsv: $(FLAT_DIR)/func_$(2)/results.tsv scripts/port_shares.tcl $(PORT_SHARES_SDC_$(1))
+	@echo "==== port shares $(1) $(2)"
+	@mkdir -p $$(@D)
+	@cd $(CURDIR) && env SHARES_LEVEL=$(1) SHARES_LIBS="$$(FLAT_LIBS_$(2))" SHARES_SDC=$(PORT_SHARES_SDC_$(1)) SHARES_OUT=$$@.new \
+	  SHARES_TOP_NETLIST=$(FLAT_TOP_NETLIST) SHARES_LINK_NETLIST=$(FLAT_LINK_NETLIST) \
+	  SHARES_TOP_SPEF=$(FLAT_DIR)/func_$(2)/rp3a_top.spef SHARES_LINK_SPEF=$(FLAT_DIR)/func_$(2)/rp3a_link.spef \
+	  $(FLAT_LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit -log $$(@D)/$(1)_$(2).log \
+	  scripts/port_shares.tcl > /dev/null || { tail -20 $$(@D)/$(1)_$(2).log; exit 1; }
+	@mv $$@.new $$@
+endef
+
+$(foreach level,top link,$(foreach corner,$(FLAT_CORNERS),$(eval $(call port-shares-session,$(level),$(corner)))))
+
+.NOTPARALLEL: port-shares
+
+port-shares: $(foreach level,top link,$(foreach corner,$(FLAT_CORNERS),$(PORT_SHARES_DIR)/$(level)_$(corner).tsv))
+	python3 scripts/port_shares.py --slow $(PORT_SHARES_DIR)/top_slow.tsv --fast $(PORT_SHARES_DIR)/top_fast.tsv \
+	  --link-slow $(PORT_SHARES_DIR)/link_slow.tsv --link-fast $(PORT_SHARES_DIR)/link_fast.tsv \
+	  --budgets $(PORT_SHARES_BUDGETS) --margin $(PORT_SHARES_MARGIN) --output $(PORT_SHARES_DIR)/port_shares.txt

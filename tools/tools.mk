@@ -35,12 +35,13 @@ SYNTH_BOX_LIBS_rp3a_link   ?=
 SYNTH_SDC_rp3a_link        ?= constraints/rp3a_link.func.sdc
 EQ_CLOCKS_rp3a_link        := core_clk
 
-# The partition stays a box at the top, from its RTL ports until its abstract's slow view is built
+# The partition is a box at the top, timed by its abstract's slow view, which is built first.
+# A view found by wildcard at parse time left the first top of a clean build without it, and
+# the next make call synthesized and laid out the top again (run 28).
 SYNTH_SOURCES_rp3a_top     := $(call design-files,rp3a_top)
 SYNTH_PARAMETERS_rp3a_top  :=
 SYNTH_BOXES_rp3a_top       := rp3a_link serdes_phy
-SYNTH_BOX_LIBS_rp3a_top    ?= $(wildcard views/serdes_phy*slow*.lib) \
-                              $(wildcard $(BUILD)/rp3a_link/abstract/rp3a_link*slow*.lib)
+SYNTH_BOX_LIBS_rp3a_top    ?= views/serdes_phy_slow.lib $(BUILD)/rp3a_link/abstract/rp3a_link_slow.lib
 SYNTH_SDC_rp3a_top         ?= constraints/rp3a_top.func.sdc
 
 # ==============================================================================
@@ -75,6 +76,9 @@ synth-$(1): $(BUILD)/$(1)/synth/synth.v
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis-rules,$(level))))
+
+# The box views are built before the top is synthesized
+$(BUILD)/rp3a_top/synth/inputs.sha256: $(SYNTH_BOX_LIBS_rp3a_top)
 
 # ==============================================================================
 # Equivalence
