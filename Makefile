@@ -129,6 +129,24 @@ signoff:
 	if [ -s $(SIGNOFF_STEP_LOGS)/failed ]; then echo "failed steps: $$(tr '\n' ' ' < $(SIGNOFF_STEP_LOGS)/failed)"; exit 1; fi; \
 	echo "every sign-off step passed"
 
+# The kit's extra DRC rules on the top's final GDS, in a drc-only run of their
+# own: the top's whole run leaves them out, as a release of its size does. The
+# configuration is the top's with the extra rules on and a longer time-out, and
+# two jobs keep the KLayout sessions within the machine's memory. It reads the
+# partition's passing run for the black box, so it follows make signoff.
+DRC_EXTRA_PATIENCE ?= 4
+DRC_EXTRA_JOBS     ?= 2
+DRC_EXTRA          := $(BUILD)/drc_extra
+
+.PHONY: drc-extra-top
+drc-extra-top:
+	mkdir -p $(DRC_EXTRA)
+	sed -e 's/^extra_rules = false/extra_rules = true/' \
+	    -e '/^design /a name     = "rp3a_top"\npatience = $(DRC_EXTRA_PATIENCE)' \
+	    signoff/rp3a_top.toml > $(DRC_EXTRA)/rp3a_top.toml
+	grep -q '^extra_rules = true' $(DRC_EXTRA)/rp3a_top.toml
+	$(SIGNOFF) run $(DRC_EXTRA)/rp3a_top.toml --only drc -D partition_views=finish -j $(DRC_EXTRA_JOBS) --out $(DRC_EXTRA)/report
+
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
