@@ -73,12 +73,13 @@ The design review of the architecture showed the eight faults below.
 |     | changes                        |          |                          |                    |                          |
 +-----+--------------------------------+----------+--------------------------+--------------------+--------------------------+
 | 6   | A cross-shaped top region put  | High     | Two partition columns    | Floorplan run 04   | Open: 1 track after      |
-|     | the partitions 150 um and 810  |          | with a 40 um west        | with gap and fill  | placement, 6 at the      |
-|     | um apart, beyond the 40 um     |          | channel, an east         | report and global  | floorplan-stage route of |
-|     | channel limit, and left about  |          | corridor and a spine of  | route, latencies   | the top and 3 before     |
-|     | 1.4 mm2 empty                  |          | top logic (section 5)    | in workload        | detailed routing (run    |
-|     |                                |          |                          |                    | 26, commit 574d4d4).     |
-|     |                                |          |                          |                    | Gap and fill are met     |
+|     | the partitions 150 um and 810  |          | with a 40 um west        | with gap and fill  | placement at u_link1's   |
+|     | um apart, beyond the 40 um     |          | channel, an east         | report and global  | north edge; none at the  |
+|     | channel limit, and left about  |          | corridor and a spine of  | route, latencies   | floorplan stage or       |
+|     | 1.4 mm2 empty                  |          | top logic (section 5)    | in workload        | before detailed routing  |
+|     |                                |          |                          |                    | (run 28, commit          |
+|     |                                |          |                          |                    | 96d5f65). Gap and fill   |
+|     |                                |          |                          |                    | are met                  |
 +-----+--------------------------------+----------+--------------------------+--------------------+--------------------------+
 | 7   | PHY receive capture hold fails | High     | Capture registers on an  | Flat timing at the | Closed (flat timing, run |
 |     | at the slow corner. The        |          | ungated branch after the | slow and fast      | 23): receive hold        |
@@ -194,7 +195,8 @@ the run that shows it.
      - High
      - Goal recomputed with the deeper FIFO and the west channel: at most
        7.75 mm2
-     - Closed (run 26, commit 574d4d4): die 7.705 mm2, top logic 61.2% (run 27)
+     - Closed (run 28, commit 96d5f65): die 7.726 mm2, top logic 60.8% on the
+       final layout
    * - 10
      - A partition at 62% with the memories in one column needs about 72%
        density outside them, and logic above the column overflowed before
@@ -208,9 +210,12 @@ the run that shows it.
      - High
      - Top arrangement re-derived from the new partition and judged at global
        route
-     - Open (runs 26 and 27): 1 track after placement, 6 at the floorplan
-       stage and 7 before detailed routing on the final layout, at u_link2's
-       pin corner; the router ends with no violation
+     - Open in part (run 28, commit 96d5f65): the eastern partitions on the
+       router's cell grid with one cell more of spine, TopMetal1 straps 29.5
+       um from both pin edges, west pins spread over the channel, Metal2 and
+       Metal3 adjustments 0.2 and 0.15. No overflow at the floorplan stage or
+       before detailed routing (7 before); 1 track after placement in a cell
+       that u_link1's north edge covers but for 0.06 um
    * - 12
      - A rule that fails every transmit flag fails the design's own disable,
        and the receive FIFO dropped words without a flag
@@ -249,19 +254,20 @@ run 26). The table below gives the findings.
        routed, outside the band of two points around 60%
      - High
      - Top sized with the growth measured on the new outline (1.14) at 61.5%
-     - Closed (run 27): 61.2% on the final layout
+     - Closed (run 28): 60.8% on the final layout
    * - R2
      - The die goal had about 0.045 mm2 of margin; with the 16-word FIFOs the
        die came out at 7.800 mm2
      - High
      - Same fix as R1
-     - Closed (run 26): 7.705 mm2
+     - Closed (run 28): 7.726 mm2
    * - R3
      - Top overflow of 204 tracks after placement at the corridor's west
        mouth on the trial
      - Medium
      - Partition pins on every fourth track; top sized at 61.5%
-     - Open: 1, 6 and 7 tracks left on the final layout (finding 11)
+     - Open in part: 1 track after placement, none at the floorplan stage or
+       before detailed routing (run 28, finding 11)
    * - R4
      - The port budgets assume 450 um from a top register to a partition pin;
        the trial's routes reach 1,509 um

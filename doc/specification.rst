@@ -789,25 +789,25 @@ memories, which are the kit's, and the PHY.
 |                            | memories                     |                        |
 +----------------------------+------------------------------+------------------------+
 | Top logic                  | 1.242 mm2 with scan flops,   | Synthesis, final       |
-|                            | 1.417 mm2 routed             | layout, run 27         |
+|                            | 1.423 mm2 routed             | layout, run 28         |
 +----------------------------+------------------------------+------------------------+
 | PHY with keep-out ring     | 0.81 x 0.66 mm               | Fixed                  |
 +----------------------------+------------------------------+------------------------+
-| Die width                  | 1.100 + 0.965 + 1.100 =      | Floorplan              |
-|                            | 3.165 mm                     |                        |
+| Die width                  | 1.100 + 0.973 + 1.100 =      | Floorplan, run 28      |
+|                            | 3.174 mm                     |                        |
 +----------------------------+------------------------------+------------------------+
 | Die height                 | 1.092 + 0.250 + 1.092 =      | Floorplan, set by the  |
 |                            | 2.434 mm                     | aspect                 |
 +----------------------------+------------------------------+------------------------+
-| Die                        | 3,165.12 x 2,434.32 um,      | Floorplan              |
-|                            | 7.705 mm2, aspect 1.300      |                        |
+| Die                        | 3,173.76 x 2,434.32 um,      | Floorplan, run 28      |
+|                            | 7.726 mm2, aspect 1.304      |                        |
 +----------------------------+------------------------------+------------------------+
-| Top regions                | 2.319 mm2 (spine, corridor,  | Floorplan              |
+| Top regions                | 2.340 mm2 (spine, corridor,  | Floorplan, run 28      |
 |                            | north-west, beside the PHY)  |                        |
 +----------------------------+------------------------------+------------------------+
-| Top-logic utilization      | 61.2% overall                | Final layout, run 27   |
+| Top-logic utilization      | 60.8% overall                | Final layout, run 28   |
 +----------------------------+------------------------------+------------------------+
-| Largest gap between        | 964.8 um (spine, filled with | Final layout           |
+| Largest gap between        | 973.4 um (spine, filled with | Final layout, run 28   |
 | partitions                 | top logic), channel 39.9 um  |                        |
 +----------------------------+------------------------------+------------------------+
 
@@ -822,7 +822,12 @@ outside the memories and channels. The top is sized with a growth of 1.14 at
 61.5%, inside the band of two points around its target, so that the die meets
 its goal of at most 7.75 mm2. Sized at 60%, the die came out at 7.80 mm2 and
 the routed top logic at 58.8%. The corridor grows a row at a time, and the
-spine follows the 1.3:1 aspect, until the regions hold the top logic.
+spine follows the 1.3:1 aspect, until the regions hold the top logic. The
+eastern partitions then stand on the global router's 7.2 um cell grid, one
+cell further east than that grid line (the spine grows by 8.64 um), and the
+top's TopMetal1 straps stand 29.5 um from both pin edges of the spine, since
+a router cell cut by a partition edge or crossed by a strap's via stack kept
+too few tracks beside the pin corners (run 28).
 
 The die is larger than the 6.3 mm2 estimated in the requirements, because the
 kit's two-port memory is 0.0963 mm2 rather than 0.06 mm2 (0.73 mm2 over the
@@ -1332,17 +1337,18 @@ The partition gains 14 input pins and about 30 registers.
 The outline was set once more after these changes, from the utilization
 targets (section 5.3), and stays fixed from commit 574d4d4 on: the floorplan
 holds the partition at its core width of 1,090.56 um and stops if a netlist
-needs more. The scan outputs are held low by ``scan_mode`` in the layout (run
+needs more. In run 28 (commit 96d5f65) the eastern partitions moved 8.64 um
+east onto the router's cell grid, which widened the die to 3,173.76 um. The scan outputs are held low by ``scan_mode`` in the layout (run
 27), which is no RTL change.
 
 +------------------------------+--------------------------+-------------------------------+
 | Figure                       | Value                    | Measured by                   |
 +==============================+==========================+===============================+
-| Die width                    | 3,165.12 um              | floorplan, run 26             |
+| Die width                    | 3,173.76 um              | floorplan, run 28             |
 +------------------------------+--------------------------+-------------------------------+
 | Die height                   | 2,434.32 um              | floorplan, run 26             |
 +------------------------------+--------------------------+-------------------------------+
-| Die area                     | 7.705 mm2, 1.300:1       | floorplan, run 26             |
+| Die area                     | 7.726 mm2, 1.304:1       | floorplan, run 28             |
 |                              | (goal at most 7.75 mm2)  |                               |
 +------------------------------+--------------------------+-------------------------------+
 | Partition size               | 1,100.16 x 1,092.42 um   | floorplan, run 26             |
@@ -1351,7 +1357,7 @@ needs more. The scan outputs are held low by ``scan_mode`` in the layout (run
 |                              | the memories (target 62% |                               |
 |                              | +-2)                     |                               |
 +------------------------------+--------------------------+-------------------------------+
-| Top-logic utilization        | 61.2% overall (target    | final layout, run 27          |
+| Top-logic utilization        | 60.8% overall (target    | final layout, run 28          |
 |                              | 60% +-2)                 |                               |
 +------------------------------+--------------------------+-------------------------------+
 | West channel                 | 39.9 um (limit 40 um)    | floorplan, run 26             |

@@ -1,0 +1,138 @@
+Top overflow at its cause, and the whole sign-off runs
+======================================================
+
+Cause
+-----
+
+The top of run 27 kept 1 track of global-route overflow after placement and 7
+before detailed routing (final congestion report, 1 / 2 / 7 on Metal2 to
+Metal4), in three places, each read from the router's congestion report on a
+rebuild of commit 6c9565d:
+
+* The west channel's mouth, x = 0 to 7.2 um, y = 1,094 to 1,109 um,
+  horizontal. The 126 west ports and the six clock and reset ports were
+  packed on consecutive tracks into the lower 28 um of the 39.9 um channel,
+  so that each router cell at the edge took 34 pins against a capacity of 27.
+* The column of router cells that u_link2's and u_link3's west edge cuts,
+  x = 2,059.2 to 2,066.4 um, vertical. The edge stood at x = 2,064.96 um,
+  1.44 um into that column, and a cut cell keeps only the tracks outside the
+  partition (capacity 18 against 26 beside it), right where the wires fan
+  along the edge into the pin corners.
+* The cells beside u_link2's pin corner, x = 2,037 to 2,059 um, y = 1,289 to
+  1,346 um, vertical, with capacities of 16 to 17. A TopMetal1 strap stood at
+  x = 2,054.8 um; every strap carries a via stack down to each Metal1 rail,
+  which takes Metal2 and Metal4 tracks along its whole column. The straps
+  alternate VDD and VSS every 37.8 um from an offset counted from the die's
+  origin, so their place against the partition edges was chance. A strap at
+  x = 1,109.8 um did the same beside the western partitions' pin edge.
+
+Trials
+------
+
+Each trial is the previous one with one change, judged on the top's
+placement, the floorplan-stage route and the route before detailed routing.
+Figures are tracks of the final congestion report (horizontal / vertical /
+total) where they were read, and else the router cells that the congestion
+report lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - After placement
+     - Floorplan stage
+     - Before detailed routing
+   * - T0
+     - run 27 as committed
+     - 1 cell listed, u_link2's corner (capacity 18)
+     - 0 / 1 / 1
+     - 1 / 2 / 7
+   * - T1
+     - eastern partitions on the router's cell grid (x = 2,066.4 um); west
+       pins spread evenly over the whole channel
+     - not read
+     - 1 / 1 / 6
+     - 1 / 0 / 3: the channel's interior (x = 230 to 245 um) and u_link2's
+       corner
+   * - T2
+     - Metal3 adjustment 0.15 in place of 0.3, as in the partition: the
+       channel holds no logic, so the share kept for cells' pins is not
+       needed there
+     - 1 cell listed
+     - 0 / 0 / 0
+     - 7 cells listed, all vertical: u_link2's corner and beside the
+       strap at x = 1,109.8 um
+   * - T3
+     - Metal2 adjustment 0.2 in place of 0.3
+     - none listed
+     - 0 / 0 / 0
+     - 2 cells listed, at u_link2's corner (capacity 17)
+   * - T4
+     - TopMetal1 straps 10.6 um from both pin edges (offset 14.58 um)
+     - none listed
+     - 1 / 0 / 1
+     - none listed
+   * - T5
+     - TopMetal1 straps 29.5 um from both pin edges (offset 71.28 um): the
+       straps that fall on a partition are left out, so the first strap
+       inside the spine stands as far from each edge as the spacing allows
+     - none listed
+     - 0 / 0 / 0
+     - 1 cell listed at u_link2's corner, capacity 27, usage 28
+   * - T6
+     - T5 with Metal2 adjustment 0.15
+     - none listed
+     - 0 / 0 / 0
+     - 1 cell listed at u_link2's corner; hold -0.00 ns at the route stage;
+       not taken
+   * - T7
+     - T5 with the eastern partitions one router cell further east (x =
+       2,073.6 um, spine 973.44 um, die 3,173.76 x 2,434.32 um = 7.726 mm2)
+     - 0 / 1 / 1 (below)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+
+Fix
+---
+
+T7 is commit 96d5f65. The floorplan puts the eastern partitions' pin edge on
+the router's cell grid and one cell further east, sets the TopMetal1 offset
+from the spine's two edges, spreads the west pins over the whole channel, and
+sets the top's Metal2 and Metal3 adjustments to 0.2 and 0.15. The die grows by
+8.64 um in width to 7.726 mm2, inside the goal of at most 7.75 mm2, and the
+top-logic utilization comes to 60.8% on the final layout. The router ends with
+no violation, and the route stage's worst slack reads +0.54 ns setup and
++0.02 ns hold, +0.46 ns and +0.12 ns after the ECO stage.
+
+Final congestion report of the top before detailed routing::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   Metal2          528897        148022           27.99%             0 /  0 /  0
+   Metal3          658428        190975           29.00%             0 /  0 /  0
+   Metal4          618560        234869           37.97%             0 /  0 /  0
+   Metal5          727991        243684           33.47%             0 /  0 /  0
+   TopMetal1        43221          6197           14.34%             0 /  0 /  0
+   Total          2577097        823747           31.96%             0 /  0 /  0
+
+The router's own overflow line of the same step reads ``Overflow: 1 tracks on
+1 gcell edges, 0 edges short of tracks``, which the final report does not
+show on any layer. The placed stage keeps one cell: x = 828 to 835.2 um,
+y = 2,217.6 to 2,224.8 um, capacity 0, usage 1, one net of two PHY adapter
+cells in the north-west region. u_link1's north edge stands at y = 2,224.74
+um, 0.06 um below that cell's top, so the cell is all partition and has no
+vertical track. A partition edge on the cell grid there would need u_link1 at
+a height that is a multiple of both the 0.42 um track pitch and 7.2 um (50.4
+um steps), which the 40 um channel does not allow. The detailed router ends
+with no violation, and the route before detailed routing has no overflow.
+
+Repeatability
+-------------
+
+A rebuild at the same checkout path gave the same top DEF at every stage. A
+build of the same commit at another checkout path gave the same floorplan,
+placement, clock tree and route DEFs, but a different ECO stage: identical
+log lines, with the antenna diodes and repair cells placed elsewhere. The
+sign-off runs below read the layout built at one path; a clean checkout
+elsewhere builds a top of the same figures in the ECO stage's own
+placement, not the same bytes.
