@@ -195,7 +195,7 @@ the run that shows it.
      - High
      - Goal recomputed with the deeper FIFO and the west channel: at most
        7.75 mm2
-     - Closed (run 28, commit 96d5f65): die 7.726 mm2, top logic 60.8% on the
+     - Closed (run 28, commit 96d5f65): die 7.726 mm2, top logic 60.9% on the
        final layout
    * - 10
      - A partition at 62% with the memories in one column needs about 72%
@@ -254,7 +254,7 @@ run 26). The table below gives the findings.
        routed, outside the band of two points around 60%
      - High
      - Top sized with the growth measured on the new outline (1.14) at 61.5%
-     - Closed (run 28): 60.8% on the final layout
+     - Closed (run 28): 60.9% on the final layout
    * - R2
      - The die goal had about 0.045 mm2 of margin; with the 16-word FIFOs the
        die came out at 7.800 mm2

@@ -101,7 +101,7 @@ the router's cell grid and one cell further east, sets the TopMetal1 offset
 from the spine's two edges, spreads the west pins over the whole channel, and
 sets the top's Metal2 and Metal3 adjustments to 0.2 and 0.15. The die grows by
 8.64 um in width to 7.726 mm2, inside the goal of at most 7.75 mm2, and the
-top-logic utilization comes to 60.8% on the final layout. The router ends with
+top-logic utilization comes to 60.9% on the final layout. The router ends with
 no violation, and the route stage's worst slack reads +0.54 ns setup and
 +0.02 ns hold, +0.46 ns and +0.12 ns after the ECO stage.
 
@@ -136,3 +136,58 @@ log lines, with the antenna diodes and repair cells placed elsewhere. The
 sign-off runs below read the layout built at one path; a clean checkout
 elsewhere builds a top of the same figures in the ECO stage's own
 placement, not the same bytes.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was run once in a clean clone of
+commit 96d5f65 with an empty build folder. After the partition's layout it
+runs two lanes side by side, the partition's whole sign-off run and the top's
+layout with the project's checks, and then the top's whole run, which reads
+the partition's verdict.
+
+In that call the top was laid out twice. The top's synthesis took the
+partition's abstract slow view by a wildcard that make expands when it reads
+the Makefile; at the call that built the top the view did not exist yet, so
+the first top was synthesized with the partition as a box without timing.
+The next call of the lane (``idle-power``) found the view, synthesized the
+top again and laid it out again from the floorplan. The top's checks before
+it (``check-final``, ``scan``, ``flat-timing``, ``reset-x-netlist``) had read
+the first top. They were run again by hand on the final top, in the same
+clone, and the figures below are from those runs. The hand-off read-back
+first failed for this reason (``flat timing read other final files than
+these``, 1,915 port differences of up to 0.78 ns) and passed once flat timing
+had been run on the final files. The synthesis now waits for the view
+(commit 72dbfbe), so a clean build synthesizes the top once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on the final layouts
+     - Result
+   * - ``make check-final``
+     - pass: partition 63.8% of its area less the memories, top logic 60.9%
+       of 2.340 mm2, die 7.726 mm2 (goal at most 7.75 mm2), 16 top chains of
+       at most 859 flops, 8 partition chains of at most 464
+   * - ``make check-placed``
+     - pass with three rows listed: the partition's placed setup slack
+       (-0.09 ns) and overflow (1 track), the top's placed overflow (1 track)
+   * - ``make flat-timing``
+     - pass: setup +0.109 ns (func, slow), hold +0.099 ns (func, fast); shift
+       setup +8.994 ns, hold +0.099 ns; every PHY pin and partition boundary
+       met, boundaries at least +0.708 ns setup and +0.194 ns hold
+   * - ``make scan``
+     - pass: 48 chains flushed
+   * - ``make reset-x``, ``make reset-x-netlist``
+     - pass: 12 of 12 control outputs known for 32 cycles after reset, RTL
+       and final netlists
+   * - ``make idle-power``
+     - pass: 6.10% of the workload's standard-cell power (limit 15%)
+   * - ``make handoff``, ``make handoff-readback``
+     - pass: the top's views against flat timing within 27 ps at the slow
+       corner (``scan_in[8]`` setup +2.015 against +2.042 ns) and 22 ps at
+       the fast corner, tolerance 50 ps
+   * - ``make port-shares``
+     - the top's share exceeds every data budget of the partition at all four
+       placements; per-family budgets would cover it
+       (port budgets, section 6)
