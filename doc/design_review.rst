@@ -273,8 +273,12 @@ run 26). The table below gives the findings.
        the trial's routes reach 1,509 um
      - Medium
      - Budgets to be derived again from the measured routes
-     - Open: not derived again; flat timing of the final layouts passes every
-       boundary path (run 27)
+     - Open (run 28, commit 96d5f65): measured at the four placements, the
+       top's share exceeds every data budget (up to 3.29 ns for an input and
+       4.72 ns for an output against 1.6 ns); per-family budgets would cover
+       it and the partition meets them, but the partition's budgets are not
+       changed yet. Flat timing passes every boundary path, at least +0.708
+       ns setup and +0.194 ns hold (port budgets, section 6)
    * - R5
      - ``queue_almost_full`` and the register and status outputs of the
        partition enter top logic before a register, against the
@@ -282,7 +286,7 @@ run 26). The table below gives the findings.
      - Medium
      - Statement corrected in the port budgets; the paths are timed flat
      - Open for the specification's port section; flat timing passes (run
-       27)
+       28)
    * - R6
      - The plan named 7 and 10 cycles as the limits; the limits are 9 and 12
      - Low
@@ -292,7 +296,9 @@ run 26). The table below gives the findings.
      - The scan ports' budgets do not add up across the levels
      - Low
      - Budget the shift-mode scan pins from the measured route
-     - Open: shift-mode flat timing passes (run 27)
+     - Open: shift-mode flat timing passes (run 28); the top's share of the
+       partition's ``scan_in`` reaches 3.80 ns against 1.667 ns (port budgets,
+       section 6)
    * - R8
      - The floorplan script counted the west channel in the top's regions,
        the check did not

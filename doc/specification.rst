@@ -845,7 +845,7 @@ The top-level ports are grouped by edge as below.
 +--------------------+------------------------------------------------+--------------+
 | East               | ``bb_in_*``, ``bb_out_*``                      | 324          |
 +--------------------+------------------------------------------------+--------------+
-| North              | ``scan_en``, ``scan_mode``, ``scan_in``,       | 90           |
+| North              | ``scan_en``, ``scan_mode``, ``scan_in``,       | 98           |
 |                    | ``scan_out``                                   |              |
 +--------------------+------------------------------------------------+--------------+
 | South, TopMetal2   | ``phy_rxp``, ``phy_rxn``, ``phy_txp``,         | 16           |
@@ -855,7 +855,9 @@ The top-level ports are grouped by edge as below.
 The 126 west signals cross the channel, which is 39.9 um wide, so that it
 holds 95 horizontal tracks on each of Metal3 and Metal5 and keeps u_link1's
 pins on the top's tracks. At 37.8 um the first 50 um of the channel overflowed
-by about one track in each gcell row. The 324 baseband signals would not fit
+by about one track in each gcell row. The west pins spread evenly over the
+channel's height; packed on consecutive tracks at its foot they overflowed the
+router cells at the die edge (run 28). The 324 baseband signals would not fit
 there and cross in the corridor instead.
 
 A partition has 539 signal pins, all on its east edge, which faces the spine in

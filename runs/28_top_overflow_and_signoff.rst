@@ -133,9 +133,10 @@ A rebuild at the same checkout path gave the same top DEF at every stage. A
 build of the same commit at another checkout path gave the same floorplan,
 placement, clock tree and route DEFs, but a different ECO stage: identical
 log lines, with the antenna diodes and repair cells placed elsewhere. The
-sign-off runs below read the layout built at one path; a clean checkout
-elsewhere builds a top of the same figures in the ECO stage's own
-placement, not the same bytes.
+sign-off runs below read the layout built at one path. The trial tree of T7,
+at another path, gave the same utilization and flat-timing figures with a
+different ECO placement; a clean checkout elsewhere builds the same stages up
+to the route, and an ECO stage of its own.
 
 make signoff from a clean checkout
 ----------------------------------
