@@ -37,6 +37,44 @@ foreach spot [dict get $plan macros] {
 set halo [dict get $plan memory_halo]
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# A flipped row has its n-well at the bottom, 0.39 um beyond the cell edge. Just
+# above a memory whose n-well reaches its top edge, such a row left 1.79 um of
+# p-well between the two n-wells, against the 1.8 um of rule NW.b1 (run 28), so
+# it gives up the sites over the memory and its halo.
+set dbu        [$block getDbUnitsPerMicron]
+set well_clear [expr {round((1.8 + 0.39) * $dbu)}]
+set halo_dbu   [expr {round($halo * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set memory [$inst getBBox]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set gap [expr {[$box yMin] - [$memory yMax]}]
+        if {[$row getOrient] ne "MX" || $gap < 0 || $gap >= $well_clear
+            || [$box xMax] <= [$memory xMin] - $halo_dbu || [$box xMin] >= [$memory xMax] + $halo_dbu} {
+            continue
+        }
+        lassign [$row getOrigin] x0 y0
+        set site    [$row getSite]
+        set pitch   [$row getSpacing]
+        set sites   [$row getSiteCount]
+        set name    [$row getName]
+        set west    [expr {([$memory xMin] - $halo_dbu - $x0) / $pitch}]
+        set east    [expr {int(ceil(double([$memory xMax] + $halo_dbu - $x0) / $pitch))}]
+        odb::dbRow_destroy $row
+        if {$west > 0} {
+            odb::dbRow_create $block ${name}_w $site $x0 $y0 MX HORIZONTAL $west $pitch
+        }
+        if {$east < $sites} {
+            odb::dbRow_create $block ${name}_e $site [expr {$x0 + $east * $pitch}] $y0 MX HORIZONTAL \
+                [expr {$sites - $east}] $pitch
+        }
+        puts "row $name: sites over [$inst getName] given up"
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Memory tie-offs
 # ------------------------------------------------------------------------------
