@@ -195,7 +195,7 @@ the run that shows it.
      - High
      - Goal recomputed with the deeper FIFO and the west channel: at most
        7.75 mm2
-     - Closed (run 28, commit 96d5f65): die 7.726 mm2, top logic 60.9% on the
+     - Closed (run 28, commit ee4c18e): die 7.726 mm2, top logic 60.8% on the
        final layout
    * - 10
      - A partition at 62% with the memories in one column needs about 72%
@@ -254,7 +254,7 @@ run 26). The table below gives the findings.
        routed, outside the band of two points around 60%
      - High
      - Top sized with the growth measured on the new outline (1.14) at 61.5%
-     - Closed (run 28): 60.9% on the final layout
+     - Closed (run 28): 60.8% on the final layout
    * - R2
      - The die goal had about 0.045 mm2 of margin; with the 16-word FIFOs the
        die came out at 7.800 mm2
@@ -273,12 +273,13 @@ run 26). The table below gives the findings.
        the trial's routes reach 1,509 um
      - Medium
      - Budgets to be derived again from the measured routes
-     - Open (run 28, commit 96d5f65): measured at the four placements, the
-       top's share exceeds every data budget (up to 3.29 ns for an input and
-       4.72 ns for an output against 1.6 ns); per-family budgets would cover
-       it and the partition meets them, but the partition's budgets are not
-       changed yet. Flat timing passes every boundary path, at least +0.708
-       ns setup and +0.194 ns hold (port budgets, section 6)
+     - Open (run 28, commit ee4c18e): measured at the four placements, the
+       top's share exceeds every data budget (up to 3.13 ns for an input and
+       4.61 ns for an output against 1.6 ns) and that of ``core_rst_n`` (2.83
+       against 2.5 ns); per-family budgets would cover it and the partition
+       meets them, but the partition's budgets are not changed yet. Flat
+       timing passes every boundary path, at least +0.467 ns setup and +0.162
+       ns hold (port budgets, section 6)
    * - R5
      - ``queue_almost_full`` and the register and status outputs of the
        partition enter top logic before a register, against the
@@ -297,7 +298,7 @@ run 26). The table below gives the findings.
      - Low
      - Budget the shift-mode scan pins from the measured route
      - Open: shift-mode flat timing passes (run 28); the top's share of the
-       partition's ``scan_in`` reaches 3.80 ns against 1.667 ns (port budgets,
+       partition's ``scan_in`` reaches 3.70 ns against 1.667 ns (port budgets,
        section 6)
    * - R8
      - The floorplan script counted the west channel in the top's regions,

@@ -100,31 +100,36 @@ T7 is commit 96d5f65. The floorplan puts the eastern partitions' pin edge on
 the router's cell grid and one cell further east, sets the TopMetal1 offset
 from the spine's two edges, spreads the west pins over the whole channel, and
 sets the top's Metal2 and Metal3 adjustments to 0.2 and 0.15. The die grows by
-8.64 um in width to 7.726 mm2, inside the goal of at most 7.75 mm2, and the
-top-logic utilization comes to 60.9% on the final layout. The router ends with
-no violation, and the route stage's worst slack reads +0.54 ns setup and
-+0.02 ns hold, +0.46 ns and +0.12 ns after the ECO stage.
+8.64 um in width to 7.726 mm2, inside the goal of at most 7.75 mm2.
 
-Final congestion report of the top before detailed routing::
+The partition was then changed once more for a DRC fault (below, commit
+ee4c18e), which gave the top a new synthesis and layout from the same
+floorplan. On that final top the router ends with no violation; the worst
+slack reads +0.26 ns setup and +0.03 ns hold at the route stage, and +0.21 ns
+and +0.11 ns after the ECO stage. Final congestion report of the top before
+detailed routing::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   Metal2          528897        148022           27.99%             0 /  0 /  0
-   Metal3          658428        190975           29.00%             0 /  0 /  0
-   Metal4          618560        234869           37.97%             0 /  0 /  0
-   Metal5          727991        243684           33.47%             0 /  0 /  0
-   TopMetal1        43221          6197           14.34%             0 /  0 /  0
-   Total          2577097        823747           31.96%             0 /  0 /  0
+   Metal2          528897        150642           28.48%             0 /  0 /  0
+   Metal3          658428        194111           29.48%             0 /  0 /  0
+   Metal4          618560        239559           38.73%             0 /  0 /  0
+   Metal5          727991        242384           33.29%             0 /  0 /  0
+   TopMetal1        43221          6236           14.43%             0 /  0 /  0
+   Total          2577097        832932           32.32%             0 /  0 /  0
 
-The router's own overflow line of the same step reads ``Overflow: 1 tracks on
-1 gcell edges, 0 edges short of tracks``, which the final report does not
-show on any layer. The placed stage keeps one cell: x = 828 to 835.2 um,
-y = 2,217.6 to 2,224.8 um, capacity 0, usage 1, one net of two PHY adapter
-cells in the north-west region. u_link1's north edge stands at y = 2,224.74
-um, 0.06 um below that cell's top, so the cell is all partition and has no
-vertical track. A partition edge on the cell grid there would need u_link1 at
-a height that is a multiple of both the 0.42 um track pitch and 7.2 um (50.4
-um steps), which the 40 um channel does not allow. The detailed router ends
-with no violation, and the route before detailed routing has no overflow.
+The router's own overflow line of the same step reads ``Overflow: 2 tracks on
+2 gcell edges, 0 edges short of tracks``, which the final report does not
+show on any layer; the project's tables take the final report. After
+placement one cell stays over by one track (final report 1 / 0 / 1): x =
+2,066.4 to 2,073.6 um, y = 1,332 to 1,339.2 um, horizontal, capacity 26 and
+usage 27, the spine's last column just below u_link2's pin corner, where the
+wires from the corridor turn north. On the layout of 96d5f65 the placed cell
+was another: x = 828 to 835.2 um, y = 2,217.6 to 2,224.8 um, capacity 0, a
+cell that u_link1's north edge (y = 2,224.74 um) covers but for 0.06 um. A
+partition edge on the cell grid there would need u_link1 at a height that is
+a multiple of both the 0.42 um track pitch and 7.2 um (50.4 um steps), which
+the 40 um channel does not allow. Neither level has overflow before detailed
+routing.
 
 Repeatability
 -------------
@@ -152,31 +157,54 @@ partition's abstract slow view by a wildcard that make expands when it reads
 the Makefile; at the call that built the top the view did not exist yet, so
 the first top was synthesized with the partition as a box without timing.
 The next call of the lane (``idle-power``) found the view, synthesized the
-top again and laid it out again from the floorplan. The top's checks before
-it (``check-final``, ``scan``, ``flat-timing``, ``reset-x-netlist``) had read
-the first top. They were run again by hand on the final top, in the same
-clone, and the figures below are from those runs. The hand-off read-back
-first failed for this reason (``flat timing read other final files than
-these``, 1,915 port differences of up to 0.78 ns) and passed once flat timing
-had been run on the final files. The synthesis now waits for the view
-(commit 72dbfbe), so a clean build synthesizes the top once.
+top again and laid it out again from the floorplan, after ``check-final``,
+``scan``, ``flat-timing`` and ``reset-x-netlist`` had read the first top. The
+hand-off read-back then failed for this reason (``flat timing read other
+final files than these``, 1,915 port differences of up to 0.78 ns). The
+synthesis now waits for the view (commit 72dbfbe), so a clean build
+synthesizes the top once.
+
+The partition's whole run failed on DRC after 94 minutes, every other check
+passing::
+
+   FAIL  drc          3 of 4 items passed, 5416 s
+         fail rule/NW.b1: 68 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (221.73, 1034.43) in rp3a_link, ...
+   SIGNOFF FAIL rp3a_link (not signed off): 27 passed; failed: drc; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Every marker lies along the top edge of the route-table memory (y = 1,033.54
+um) over its width. On the new outline logic stands above that memory, and
+the first row above it was flipped, so its n-well, which reaches 0.39 um
+beyond the cell edge, stood 1.79 um from the memory's n-well at the edge. A
+flipped row within 2.19 um above a memory now gives up the sites over the
+memory and its halo (commit ee4c18e; 237 um of one row, partition utilization
+63.6%). The kit's well deck with sign-off's settings, run alone on the GDS
+that sign-off prepares from the new partition, gives no marker; on the old
+one it gave the 68 above. (The flow's own GDS, whose memories' bit cells are
+empty, showed no marker on either.) The top's
+whole run of 96d5f65 was stopped, since its partition had failed.
+
+The layouts were built again in a clean clone of commit ee4c18e, and the
+steps of ``make signoff`` were run there one by one rather than by one make
+call: the layouts, the project's checks below, and the two whole runs with
+``--record``, the partition's first and the top's 25 minutes later, so that
+both fit the session.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check on the final layouts
+   * - Check on the final layouts (commit ee4c18e)
      - Result
    * - ``make check-final``
-     - pass: partition 63.8% of its area less the memories, top logic 60.9%
+     - pass: partition 63.6% of its area less the memories, top logic 60.8%
        of 2.340 mm2, die 7.726 mm2 (goal at most 7.75 mm2), 16 top chains of
        at most 859 flops, 8 partition chains of at most 464
    * - ``make check-placed``
      - pass with three rows listed: the partition's placed setup slack
-       (-0.09 ns) and overflow (1 track), the top's placed overflow (1 track)
+       (-0.10 ns) and overflow (4 tracks), the top's placed overflow (1 track)
    * - ``make flat-timing``
-     - pass: setup +0.109 ns (func, slow), hold +0.099 ns (func, fast); shift
-       setup +8.994 ns, hold +0.099 ns; every PHY pin and partition boundary
-       met, boundaries at least +0.708 ns setup and +0.194 ns hold
+     - pass: setup +0.050 ns (func, slow), hold +0.094 ns (func, fast); shift
+       setup +8.276 ns, hold +0.095 ns; every PHY pin and partition boundary
+       met, boundaries at least +0.467 ns setup and +0.162 ns hold
    * - ``make scan``
      - pass: 48 chains flushed
    * - ``make reset-x``, ``make reset-x-netlist``
@@ -185,10 +213,10 @@ had been run on the final files. The synthesis now waits for the view
    * - ``make idle-power``
      - pass: 6.10% of the workload's standard-cell power (limit 15%)
    * - ``make handoff``, ``make handoff-readback``
-     - pass: the top's views against flat timing within 27 ps at the slow
-       corner (``scan_in[8]`` setup +2.015 against +2.042 ns) and 22 ps at
-       the fast corner, tolerance 50 ps
+     - pass: the top's views against flat timing within 30 ps at the slow
+       corner (``scan_in[38]`` setup +2.817 against +2.848 ns), tolerance
+       50 ps
    * - ``make port-shares``
      - the top's share exceeds every data budget of the partition at all four
-       placements; per-family budgets would cover it
-       (port budgets, section 6)
+       placements and that of ``core_rst_n`` at u_link2 and u_link3;
+       per-family budgets would cover it (port budgets, section 6)

@@ -15,6 +15,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 23_root_gate_and_overflow,rp3a_link,place,0.11,0,-0.41,1,n/a,917858
 23_root_gate_and_overflow,rp3a_link,cts,0.36,0,0.10,n/r,n/a,933012
 23_root_gate_and_overflow,rp3a_link,route,0.45,0,0.06,1,0,934683
-28_top_overflow_and_signoff,rp3a_link,place,-0.09,-4.12,-0.21,1,n/a,930749
-28_top_overflow_and_signoff,rp3a_link,cts,0.27,0,0.10,n/r,n/a,949592
-28_top_overflow_and_signoff,rp3a_link,route,0.34,0,0.09,0,0,951058
+28_top_overflow_and_signoff,rp3a_link,place,-0.10,-3.32,-0.30,4,n/a,930884
+28_top_overflow_and_signoff,rp3a_link,cts,0.27,0,0.10,n/r,n/a,948638
+28_top_overflow_and_signoff,rp3a_link,route,0.38,0,0.10,0,0,949801

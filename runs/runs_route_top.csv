@@ -38,8 +38,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 23_root_gate_and_overflow,rp3a_top,route,0.71,0,0.04,n/r,0,7244003
 23_root_gate_and_overflow,rp3a_top,eco,0.72,0,0.12,n/r,0,7260813
 28_top_overflow_and_signoff.T0,rp3a_top,global_route,n/r,n/r,n/r,7,n/a,n/r
-28_top_overflow_and_signoff,rp3a_top,place,0.70,0,-0.20,1,n/a,6589329
-28_top_overflow_and_signoff,rp3a_top,cts,0.54,0,0.05,n/r,n/a,6657082
+28_top_overflow_and_signoff,rp3a_top,place,1.01,0,-0.21,1,n/a,6588144
+28_top_overflow_and_signoff,rp3a_top,cts,0.21,0,0.05,n/r,n/a,6657567
 28_top_overflow_and_signoff,rp3a_top,global_route,n/r,n/r,n/r,0,n/a,n/r
-28_top_overflow_and_signoff,rp3a_top,route,0.54,0,0.02,n/r,0,6670562
-28_top_overflow_and_signoff,rp3a_top,eco,0.46,0,0.12,n/r,0,6700345
+28_top_overflow_and_signoff,rp3a_top,route,0.26,0,0.03,n/r,0,6669515
+28_top_overflow_and_signoff,rp3a_top,eco,0.21,0,0.11,n/r,0,6698930
