@@ -220,3 +220,43 @@ both fit the session.
      - the top's share exceeds every data budget of the partition at all four
        placements and that of ``core_rst_n`` at u_link2 and u_link3;
        per-family budgets would cover it (port budgets, section 6)
+
+Whole sign-off runs at ee4c18e
+------------------------------
+
+The partition's run, ``signoff run signoff/rp3a_link.toml -j 8 --record``,
+took 91 minutes and passed every check, the kit's extra DRC rules included::
+
+   PASS  slack        42 of 42 items passed, 1881 s
+   PASS  drc          3 of 3 items passed, 3763 s
+   PASS  ir           2 of 2 items passed, 5369 s
+   PASS  mutants      2 of 2 items passed, 5472 s
+   SIGNOFF PASS rp3a_link: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures: setup slack +0.040 ns (func, slow), hold +0.077 ns (shift,
+fast), static IR drop 0.12% (limit 1.0%), power 34.7 mW at the workload,
+lines 98.1% and branches 96.0% covered, mutants 93.3% of 30 and 80.0% of the
+20 control mutants. The surviving mutants, which want better tests, are:
+
+* 10: ``u_framer.frame_start`` never reset (``rtl/link_framer.sv``, line 102)
+* 18: ``u_deframer.word_first`` stuck at 1 in the logic of
+  ``u_deframer.starts_message`` (``rtl/link_deframer.sv``, line 263)
+* 98 (control): ``~sweep_done`` stuck at 1 in the logic of
+  ``u_route.table_enable`` (``rtl/link_route.sv``, line 42)
+* 106 (control): ``restart`` stuck at 0 in the logic of
+  ``u_framer.next_b_group`` (``rtl/link_framer.sv``, line 318)
+* 108 (control): ``u_framer.rule_known_a`` stuck at 0 in the logic of
+  ``u_framer.next_a_empty`` (``rtl/link_framer.sv``, line 448)
+* 110 (control): ``u_framer.second_query`` stuck at 1 in the logic of
+  ``u_framer.query_group`` (``rtl/link_framer.sv``, line 333)
+
+The top's first run, started 24 minutes after the partition's, passed lock,
+design, size, structure, equivalence, antenna, placement, rtl and crossings,
+and its LVS ended 45 seconds after the partition's verdict was written, with
+the partition's evidence looked for before it::
+
+   ERROR lvs          10 of 11 items passed, 4092 s
+         error inside/rp3a_link: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+It was stopped, and the top's run was started again once the partition had
+passed.
