@@ -13,49 +13,95 @@ KNIFEFISH-RP3A Integration Datasheet
 Block
 -----
 
-``rp3a_top`` is a hardened block of 3,467.52 x 2,570.40 um (8.913 mm2) in IHP
-SG13G2. It contains four copies of the link partition ``rp3a_link``, the
-crossbar and the other top units, 24 SRAMs and the black-box quad SerDes PHY
-``serdes_phy`` (instance ``u_phy``), which sits 30 um above the block's south
-edge inside its 30 um keep-out ring. The baseband pooling chip contains two
-instances, one for each radio-unit group. Both instances use the same views.
+``rp3a_top`` is a hardened block of 3,173.76 x 2,434.32 um (7.726 mm2, aspect
+1.304) in IHP SG13G2. It contains four copies of the link partition
+``rp3a_link``, the crossbar and the other top units, 24 SRAMs and the
+black-box quad SerDes PHY ``serdes_phy`` (instance ``u_phy``), which sits 30
+um above the block's south edge inside its 30 um keep-out ring. The baseband
+pooling chip contains two instances, one for each radio-unit group. Both
+instances use the same views.
 
-Each instance must be placed with its south edge towards the pads of its four
-lanes, because the serial lines and the PHY's analog supply leave the block
-there on TopMetal2 (section 6). Orientations R0 and MY keep that edge south.
-MY also exchanges the west and east edges, which the views allow, since timing
-does not depend on the orientation.
+The placements inside the block are listed below. Each partition is 1,100.16
+x 1,092.42 um, and the PHY is 750 x 600 um.
 
-Figures in this datasheet are from run 23 (the final layouts of both levels)
-and from run 25, which built the hand-off views from those layouts. They will
-be replaced once the new outline is closed.
++--------------+-------------+--------------------------+
+| Instance     | Orientation | Origin (um)              |
++==============+=============+==========================+
+| ``u_link0``  | R0          | 0, 0                     |
++--------------+-------------+--------------------------+
+| ``u_link1``  | MX          | 0, 1,132.32              |
++--------------+-------------+--------------------------+
+| ``u_link2``  | R180        | 2,073.60, 1,341.90       |
++--------------+-------------+--------------------------+
+| ``u_link3``  | MY          | 2,073.60, 0              |
++--------------+-------------+--------------------------+
+| ``u_phy``    | R0          | 1,212.00, 30.00          |
++--------------+-------------+--------------------------+
+
+Each instance must be placed on the chip with its south edge towards the pads
+of its four lanes, because the serial lines and the PHY's analog supply leave
+the block there on TopMetal2 (section 6). Orientations R0 and MY keep that
+edge south, and MY also exchanges the west and east edges. Timing does not
+depend on the orientation. Note that the block's abstract carries no
+``SYMMETRY`` statement, so the chip's placer must be checked to accept MY
+before the second instance is mirrored.
+
+Figures in this datasheet are from run 28, on the final layouts of both levels
+built at commit ee4c18e, and from the hand-off views built from those
+layouts.
 
 -------------
 Pins by edge
 -------------
 
-Signal pins are 1.0 x 0.2 um on the top's routing tracks, except the serial
-pins. The table gives the pins of each edge with their layers (pin plan of run
-23). Positions along the edge are measured from the block's origin.
+Signal pins are 1.0 um deep and 0.2 um wide on the top's routing tracks,
+except the serial pins. On the west, east and north edges each track position
+carries two pins, one on each of the edge's two layers. The table gives the
+pins of each edge with their layers (final layout of run 28). Positions are
+the centres of the first and last pin, measured from the block's origin.
 
-+--------+------------------------------------------------+------+----------------------+-------------------------+
-| Edge   | Ports                                          | Pins | Layers               | Position                |
-+========+================================================+======+======================+=========================+
-| West   | ``core_clk``, ``axi_clk``, the three resets,   | 126  | Metal3 and Metal5,   | y 1,059.66 to 1,085.70  |
-|        | ``frame_pulse``, ``s_axi_*``                   |      | alternating          | (west channel)          |
-+--------+------------------------------------------------+------+----------------------+-------------------------+
-| East   | ``bb_in_*``, ``bb_out_*``                      | 324  | Metal3 and Metal5,   | y 1,060.50 to 1,195.74  |
-|        |                                                |      | alternating          | (corridor)              |
-+--------+------------------------------------------------+------+----------------------+-------------------------+
-| North  | ``scan_en``, ``scan_mode``, ``scan_in``,       | 98   | Metal2 and Metal4,   | x 1,687.20 to 1,733.28  |
-|        | ``scan_out``                                   |      | alternating          |                         |
-+--------+------------------------------------------------+------+----------------------+-------------------------+
-| South  | ``phy_rxp``, ``phy_rxn``, ``phy_txp``,         | 16   | TopMetal2,           | x 1,478.88 to 1,980.88  |
-|        | ``phy_txn``                                    |      | 4.0 x 6.0 um         |                         |
-+--------+------------------------------------------------+------+----------------------+-------------------------+
-| South  | ``AVDD``, ``AVSS``                             | 6    | TopMetal2,           | x 1,388.88 to 2,078.88  |
-|        |                                                |      | 20 or 30 x 6.0 um    |                         |
-+--------+------------------------------------------------+------+----------------------+-------------------------+
++--------+------------------------------------------------+------+----------------------+--------------------------+
+| Edge   | Ports                                          | Pins | Layers               | Position                 |
++========+================================================+======+======================+==========================+
+| West   | ``core_clk``, ``axi_clk``, the three resets,   | 126  | Metal3 and Metal5    | y 1,093.68 to 1,131.06   |
+|        | ``frame_pulse``, ``s_axi_*``                   |      |                      | (west channel)           |
++--------+------------------------------------------------+------+----------------------+--------------------------+
+| East   | ``bb_in_*``, ``bb_out_*``                      | 324  | Metal3 and Metal5    | y 1,094.52 to 1,229.76   |
+|        |                                                |      |                      | (corridor)               |
++--------+------------------------------------------------+------+----------------------+--------------------------+
+| North  | ``scan_en``, ``scan_mode``, ``scan_in``,       | 98   | Metal2 and Metal4    | x 1,540.32 to 1,586.40   |
+|        | ``scan_out``                                   |      |                      |                          |
++--------+------------------------------------------------+------+----------------------+--------------------------+
+| South  | ``phy_rxp``, ``phy_rxn``, ``phy_txp``,         | 16   | TopMetal2,           | x 1,334.00 to 1,832.00   |
+|        | ``phy_txn``                                    |      | 4.0 x 6.0 um         |                          |
++--------+------------------------------------------------+------+----------------------+--------------------------+
+| South  | ``AVDD``, ``AVSS``                             | 6    | TopMetal2,           | x 1,257.00 to 1,917.00   |
+|        |                                                |      | 20 or 30 x 6.0 um    |                          |
++--------+------------------------------------------------+------+----------------------+--------------------------+
+
+The south pins, which the chip joins to the pads, are listed below by lane
+(pin centres in x, final layout of run 28). The four pins of a lane are 12 um
+apart.
+
++-----------+----------------------------------------------------------+
+| Pins      | Centre x (um)                                            |
++===========+==========================================================+
+| Lane 0    | ``rxp`` 1,334.0, ``rxn`` 1,346.0, ``txp`` 1,358.0,       |
+|           | ``txn`` 1,370.0                                          |
++-----------+----------------------------------------------------------+
+| Lane 1    | ``rxp`` 1,454.0, ``rxn`` 1,466.0, ``txp`` 1,478.0,       |
+|           | ``txn`` 1,490.0                                          |
++-----------+----------------------------------------------------------+
+| Lane 2    | ``rxp`` 1,676.0, ``rxn`` 1,688.0, ``txp`` 1,700.0,       |
+|           | ``txn`` 1,712.0                                          |
++-----------+----------------------------------------------------------+
+| Lane 3    | ``rxp`` 1,796.0, ``rxn`` 1,808.0, ``txp`` 1,820.0,       |
+|           | ``txn`` 1,832.0                                          |
++-----------+----------------------------------------------------------+
+| ``AVDD``  | 1,257.0 (30 um), 1,567.0 (20 um), 1,917.0 (30 um)        |
++-----------+----------------------------------------------------------+
+| ``AVSS``  | 1,302.0 (30 um), 1,607.0 (20 um), 1,872.0 (30 um)        |
++-----------+----------------------------------------------------------+
 
 The port list and its functions are given in the interface specification
 (section 1).
@@ -77,30 +123,38 @@ chip.
 |              |                  | block's pins. The hand-over between the two is timed as a |
 |              |                  | synchronous path inside the block                         |
 +--------------+------------------+-----------------------------------------------------------+
-| ``phy_clk``  | 13.021 ns        | Made by the PHY (``u_phy/word_clk``), asynchronous to     |
-|              |                  | both. Not a pin of the block                              |
+| ``phy_clk``  | 13.021 ns        | Made by the PHY (``u_phy/word_clk``) and not a pin of the |
+|              |                  | block. Its phase is asynchronous to both, but the PHY's   |
+|              |                  | reference must come from the same source as ``core_clk``  |
+|              |                  | (64 ``phy_clk`` cycles to 125 core cycles), because the   |
+|              |                  | transmit crossing FIFOs allow no frequency offset         |
 +--------------+------------------+-----------------------------------------------------------+
+
+An offset of 1 ppm between the two would walk a transmit FIFO's level by 76.8
+words a second at 4x and use up its margin in about 26 ms (specification,
+section on crossing FIFOs).
 
 The budgets count from the block's registers, and the clock reaches them late.
 The table gives the arrival of the rising edge at the register nearest the
-mean of each clock, after the edge at the block's pin (run 25 on the run-23
-layouts). The chip should clock its own registers on these interfaces with
-about the same latency, or meet the budgets at the pins in section 5.
+mean arrival of each clock, after the edge at the block's pin, and the mean of
+its early and late figures (hand-off views of run 28). The chip should clock
+its own registers on these interfaces with about the same latency, or meet the
+budgets at the pins in section 5.
 
 +--------+--------------+---------------------+---------------------+
-| Corner | Clock        | Early, late (ns)    | Mean of all (ns)    |
+| Corner | Clock        | Early, late (ns)    | Mean (ns)           |
 +========+==============+=====================+=====================+
-| slow   | ``core_clk`` | 5.178, 5.723        | 5.451               |
+| slow   | ``core_clk`` | 5.406, 5.975        | 5.691               |
 +--------+--------------+---------------------+---------------------+
-| slow   | ``axi_clk``  | 5.079, 5.614        | 5.350               |
+| slow   | ``axi_clk``  | 5.603, 6.193        | 5.899               |
 +--------+--------------+---------------------+---------------------+
-| typ    | ``core_clk`` | 3.222, 3.561        | 3.391               |
+| typ    | ``core_clk`` | 3.358, 3.711        | 3.534               |
 +--------+--------------+---------------------+---------------------+
-| typ    | ``axi_clk``  | 3.183, 3.518        | 3.350               |
+| typ    | ``axi_clk``  | 3.500, 3.868        | 3.684               |
 +--------+--------------+---------------------+---------------------+
-| fast   | ``core_clk`` | 2.169, 2.398        | 2.284               |
+| fast   | ``core_clk`` | 2.259, 2.497        | 2.378               |
 +--------+--------------+---------------------+---------------------+
-| fast   | ``axi_clk``  | 2.164, 2.391        | 2.277               |
+| fast   | ``axi_clk``  | 2.371, 2.620        | 2.495               |
 +--------+--------------+---------------------+---------------------+
 
 ------
@@ -110,22 +164,27 @@ Resets
 The three resets are active low and asynchronous. Each asserts at once and is
 released through a two-stage synchronizer in its own domain, so the chip need
 not time their release. Inside the block, assertion reaches every register
-within 6.0 ns of the pin. The minimum lengths and the effect of each reset
-alone are listed below (specification, section on resets).
+within 6.0 ns of the pin, which flat timing of run 28 meets. A reset counts
+only while the clock of its domain runs. The minimum lengths and the effect of
+each reset alone are listed below (specification, section on resets).
 
 +----------------+------------------------+---------------------------------------------------+
 | Reset          | Minimum length         | What it does alone                                |
 +================+========================+===================================================+
-| ``core_rst_n`` | 8 core cycles (53.3    | Clears the core domain. The AXI side ends an open |
-|                | ns)                    | transfer with SLVERR, and the PHY side of the     |
-|                |                        | crossing FIFOs is cleared through its synchronizer|
+| ``core_rst_n`` | 8 core cycles (53.3    | Clears the core domain, with the partitions and   |
+|                | ns)                    | both sides of the crossing FIFOs. The AXI side    |
+|                |                        | ends an open transfer with SLVERR and answers new |
+|                |                        | ones with SLVERR until release                    |
 +----------------+------------------------+---------------------------------------------------+
-| ``axi_rst_n``  | 4 ``axi_clk`` cycles   | Clears the AXI hand-over registers and holds them |
-|                | (53.3 ns)              | clear for one more edge                           |
+| ``axi_rst_n``  | 4 ``axi_clk`` cycles   | Clears the AXI port registers, the hand-over      |
+|                | (53.3 ns)              | registers and the request tag, and holds the      |
+|                |                        | hand-over clear for one more edge. Traffic and    |
+|                |                        | the core registers are not affected               |
 +----------------+------------------------+---------------------------------------------------+
-| ``phy_rst_n``  | 4 ``phy_clk`` cycles   | Clears the PHY-side FIFO pointers and lane-control|
-|                | (52.1 ns)              | registers. The core side sees it within 3 core    |
-|                |                        | cycles                                            |
+| ``phy_rst_n``  | 4 ``phy_clk`` cycles   | Clears the capture and launch registers, the      |
+|                | (52.1 ns)              | lane-control registers on ``phy_clk`` and both    |
+|                |                        | sides of the crossing FIFOs. The core side sees   |
+|                |                        | it within 3 core cycles                           |
 +----------------+------------------------+---------------------------------------------------+
 
 In scan mode the synchronizers are bypassed, and the tester must hold the
@@ -141,73 +200,101 @@ each input and take each output within them. Every input is assumed driven by
 ``sg13g2_buf_4`` and every output loaded with 20 fF. The same budgets are
 given as delays at the block's pins for each corner in the generated port
 SDC, which the chip can apply with the block's Liberty views as they stand.
+The figures at the pins are those of the hand-off views of run 28.
 
 +------------------------------+--------------+----------+----------------------+----------------------+
 | Ports                        | Clock        | Budget   | At the pins, slow:   | At the pins, fast:   |
 |                              |              | max, min | max, min (ns)        | max, min (ns)        |
 |                              |              | (ns)     |                      |                      |
 +==============================+==============+==========+======================+======================+
-| ``frame_pulse``              | ``core_clk`` | 3.0, 0   | in 8.723, 5.178      | in 5.398, 2.169      |
+| ``frame_pulse``              | ``core_clk`` | 3.0, 0   | in 8.975, 5.406      | in 5.497, 2.259      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``s_axi_*`` inputs           | ``axi_clk``  | 6.0, 0   | in 11.614, 5.079     | in 8.391, 2.164      |
+| ``s_axi_*`` inputs           | ``axi_clk``  | 6.0, 0   | in 12.193, 5.603     | in 8.620, 2.371      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``s_axi_*`` outputs          | ``axi_clk``  | 6.0, 0   | out 0.921, -5.614    | out 3.836, -2.391    |
+| ``s_axi_*`` outputs          | ``axi_clk``  | 6.0, 0   | out 0.397, -6.193    | out 3.629, -2.620    |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``bb_in_data``,              | ``core_clk`` | 2.7, 0   | in 8.423, 5.178      | in 5.098, 2.169      |
+| ``bb_in_data``,              | ``core_clk`` | 2.7, 0   | in 8.675, 5.406      | in 5.197, 2.259      |
 | ``bb_in_valid``,             |              |          |                      |                      |
 | ``bb_out_ready``             |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``bb_out_data``,             | ``core_clk`` | 2.7, 0   | out -2.478, -5.723   | out 0.531, -2.398    |
+| ``bb_out_data``,             | ``core_clk`` | 2.7, 0   | out -2.706, -5.975   | out 0.441, -2.497    |
 | ``bb_out_valid``,            |              |          |                      |                      |
 | ``bb_in_ready``              |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``scan_in``, ``scan_en``,    | ``core_clk`` | 1.667, 0 | in 7.390, 5.178      | in 4.065, 2.169      |
+| ``scan_in``, ``scan_en``,    | ``core_clk`` | 1.667, 0 | in 7.642, 5.406      | in 4.164, 2.259      |
 | ``scan_mode``                |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``scan_out``                 | ``core_clk`` | 1.667, 0 | out -3.511, -5.723   | out -0.502, -2.398   |
+| ``scan_out``                 | ``core_clk`` | 1.667, 0 | out -3.739, -5.975   | out -0.592, -2.497   |
 +------------------------------+--------------+----------+----------------------+----------------------+
 
 In scan shift every port has 5.0 ns, 25% of the 20 ns period, counted from
-the same register. The serial lines carry no timing. Ten AXI address and
-protection bits are not read (byte address bits 1 and 0, and both protection
-fields).
+the same register. In functional mode ``scan_en`` and ``scan_mode`` are
+constant and every ``scan_out`` is held low (section 8). The serial lines
+carry no timing. Ten AXI address and protection bits are not read (byte
+address bits 1 and 0, and both protection fields).
 
 Note that an output's budget at the pins is tighter than inside the block by
 the clock reconvergence credit between the launching register and the
-reference register, up to 0.51 ns at the slow corner (run 25), because the
-chip cannot take that credit. The chip's timing must apply the block's
-derates (5% early and late on cells and nets) to the views, because their
-clock-to-output arcs are nominal while their setup and hold arcs already hold
-the derates. The port SDC carries them.
+reference register, up to 0.59 ns at the slow corner (AXI outputs, run 28),
+because the chip cannot take that credit. The chip's timing must apply the
+block's derates (5% early and late on cells and nets) to the views, because
+their clock-to-output arcs are nominal while their setup and hold arcs already
+hold the derates. The port SDC carries them.
 
 --------
 Supplies
 --------
 
-The block's core grid is TopMetal2 horizontal straps of 2.2 um at a pitch of
-75.6 um over the whole die, joined to the partitions' and the PHY's TopMetal1
-pins and to the top's own Metal1 rails and TopMetal1 straps. The straps are the
-block's ``VDD`` and ``VSS`` pins (35 rows of ``VDD``, 34 of ``VSS``). Every
-strap reaches the west or the east edge, most of them both, and the chip joins
-them there. The PHY's analog supply is never joined to the core grid.
+The block's core grid is TopMetal2 horizontal straps across the whole die,
+joined to the partitions' and the PHY's TopMetal1 pins and to the top's own
+Metal1 rails and TopMetal1 straps. The straps are the block's ``VDD`` and
+``VSS`` pins (32 rows of ``VDD``, 33 of ``VSS``), and the chip joins them at
+the west and east edges. Every row runs from edge to edge, except that the two
+lowest are broken between x 1,180 and 1,994 um, over the PHY and its ring, so
+that each half reaches one edge. A further short ``VSS`` strap at y 1,102.0 um reaches the
+west edge only. The abstract also lists the ends of the top's Metal1 rails at
+the west edge (channel and north-west region) and the east edge (corridor) as
+supply pins. The PHY's analog supply is never joined to the core grid.
+
+The top's grid layers are listed below (final layout of run 28). Positions are
+strap centres from the block's origin.
+
++-------------+------------+-----------+------------------+----------------------------------------+
+| Layer       | Direction  | Width     | Pitch of a net   | First strap                            |
++=============+============+===========+==================+========================================+
+| TopMetal2   | horizontal | 2.2 um    | 75.6 um          | ``VSS`` at y 13.6 um, ``VDD`` 37.8 um  |
+|             |            |           |                  | above                                  |
++-------------+------------+-----------+------------------+----------------------------------------+
+| TopMetal1   | vertical   | 2.2 um    | 75.6 um          | ``VSS`` at x 74.88 um, ``VDD`` 37.8 um |
+|             |            |           |                  | east of it. Left out over the          |
+|             |            |           |                  | partitions                             |
++-------------+------------+-----------+------------------+----------------------------------------+
+| Metal1      | horizontal | 0.44 um   | 7.56 um          | Rails of the top-logic regions         |
++-------------+------------+-----------+------------------+----------------------------------------+
+
+The supplies are listed below with the power drawn and the static IR drop of
+the whole sign-off runs of run 28. The top's whole run had not ended when
+this datasheet was written, so the block's own power and the top's drop are
+not given yet.
 
 +-----------------+---------------------------+------------------------------------+--------------------------------+
 | Supply          | Pins                      | Drawn at the workload, typical     | Static IR drop (limit)         |
-|                 |                           | corner (run 23)                    | (run 23)                       |
+|                 |                           | corner (run 28)                    | (run 28)                       |
 +=================+===========================+====================================+================================+
-| ``VDD``,        | TopMetal2 straps, west    | 348.7 mW for the block (290.6 mA   | Top 0.227% ``VDD``, 0.235%     |
-| ``VSS``         | and east edges            | at 1.2 V), of which 237.2 mW in    | ``VSS`` (2.0%). Partition      |
-|                 |                           | the partitions and the PHY, and    | 0.084% ``VDD``, 0.106% ``VSS`` |
-|                 |                           | 35.3 mW in one partition. The PHY's| (1.0%)                         |
-|                 |                           | digital supply draws 40 mA         |                                |
+| ``VDD``,        | TopMetal2 straps, west    | One partition 34.7 mW (its own     | Partition 0.121% ``VDD``,      |
+| ``VSS``         | and east edges            | run); the block's total not        | 0.108% ``VSS`` (1.0%). Top not |
+|                 |                           | measured yet. The PHY's digital    | measured yet (2.0%)            |
+|                 |                           | supply draws 40 mA                 |                                |
 +-----------------+---------------------------+------------------------------------+--------------------------------+
-| ``AVDD``,       | Three TopMetal2 pins each | Given by the PHY's supplier, not   | 0.039% (within the block)      |
-| ``AVSS``        | on the south edge         | by these views                     |                                |
+| ``AVDD``,       | Three TopMetal2 pins each | Given by the PHY's supplier, not   | Not measured (the top's run    |
+| ``AVSS``        | on the south edge         | by these views                     | had not ended)                 |
 +-----------------+---------------------------+------------------------------------+--------------------------------+
 
 The drop limit of 3% per rail is shared out as 1.0% inside a partition and
 2.0% in the top, with the supply taken at the block's straps. The chip's own
-drop up to the strap ends comes on top of the measured figures.
+drop up to the strap ends comes on top of the measured figures. At idle the
+standard-cell power of the routed netlists is 12.5 mW against 204.7 mW at the
+workload, 6.10% at the typical corner (run 28, limit 15%).
 
 The serial lines and the analog supply run straight down from the PHY's south
 edge on TopMetal2 through its 30 um ring to the block's south edge. The chip
@@ -219,45 +306,57 @@ Routing over the block
 -------------------------
 
 The block's abstract obstructs every layer from Metal1 to TopMetal2 over its
-whole outline, so the chip routes no wire across it and reaches its pins from
-outside the edge. This also holds over the PHY, whose serial lines and supply
-share TopMetal2 with the block's straps.
+whole outline, so the chip routes no wire across it on any layer and reaches
+its pins from outside the edge. This also holds over the PHY, whose serial
+lines and supply share TopMetal2 with the block's straps. The obstruction
+reaches 0.63 um beyond the south and north edges (y -0.63 to 2,434.95 um), so
+the chip's wires and cells must keep that distance from those edges.
 
 ----
 Test
 ----
 
 Every register is on a scan chain, shifted on ``core_clk`` at 50 MHz. The
-chains are listed below (run 23).
+chains are listed below (final layouts of run 28). The scan flush of run 28
+passes on all 48 chains, with 13,730 registers of the top and 3,708 in each
+partition.
 
 +------------------------+----------------------------------+---------------------------+
 | Chains                 | Ports                            | Longest chain             |
 +========================+==================================+===========================+
-| 8 in each partition    | ``scan_in`` and ``scan_out``     | 461 registers             |
+| 8 in each partition    | ``scan_in`` and ``scan_out``     | 464 registers             |
 |                        | [8n+7:8n] for ``u_link`` n       |                           |
 +------------------------+----------------------------------+---------------------------+
-| 16 of the top          | ``scan_in`` and ``scan_out``     | 771 registers             |
+| 16 of the top          | ``scan_in`` and ``scan_out``     | 859 registers             |
 |                        | [47:32]                          |                           |
 +------------------------+----------------------------------+---------------------------+
 
-The test-mode settings are listed below.
+Shifting the longest chain takes 859 cycles of 20 ns, or 17.2 us. The
+test-mode settings are listed below.
 
 +---------------+---------------+-----------------+-----------------------------------------+
 | Mode          | ``scan_mode`` | ``scan_en``     | Effect                                  |
 +===============+===============+=================+=========================================+
 | Functional    | 0             | 0               | Clock gates follow their enables, reset |
-|               |               |                 | synchronizers in the path               |
+|               |               |                 | synchronizers in the path, every        |
+|               |               |                 | ``scan_out`` held low                   |
 +---------------+---------------+-----------------+-----------------------------------------+
 | Shift         | 1             | 1               | All clock gates open, ``axi_clk`` and   |
 |               |               |                 | ``phy_clk`` domains on ``core_clk``,    |
-|               |               |                 | reset synchronizers bypassed            |
+|               |               |                 | reset synchronizers bypassed,           |
+|               |               |                 | ``scan_out`` passes its chain           |
 +---------------+---------------+-----------------+-----------------------------------------+
-| Capture       | 1             | 0               | As shift, with the registers taking     |
-|               |               |                 | their functional inputs                 |
+| Capture       | 1             | 0               | Domains on ``core_clk`` and reset       |
+|               |               |                 | synchronizers bypassed as in shift.     |
+|               |               |                 | Clock gates follow their enables, and   |
+|               |               |                 | the registers take their functional     |
+|               |               |                 | inputs                                  |
 +---------------+---------------+-----------------+-----------------------------------------+
 
-Each chain ends on a data register without a reset, so ``scan_out`` is
-unknown after reset until the chains are shifted.
+Every ``scan_out`` passes through an AND gate with ``scan_mode`` ahead of its
+port buffer, so it is low in functional mode. In test mode it shows its
+chain's last register, which is a data register without a reset in most
+chains, so ``scan_out`` is unknown after reset until the chains are shifted.
 
 -----------------
 Views and modes
@@ -265,8 +364,9 @@ Views and modes
 
 ``make handoff`` collects the views of both levels in one folder per level,
 with a manifest that gives the size and sha256 of every file, the commit of
-the checkout and the stamps of the final layouts. The views and the
-constraints that go with them are listed below.
+the checkout and the stamps of the final layouts. In run 28 it collected 33
+files (737 MB) from commit ee4c18e with a clean working tree. The views and
+the constraints that go with them are listed below.
 
 +-------------------------------+-------------------------------------+-------------------------------+
 | View                          | Use                                 | Constraints                   |
@@ -296,46 +396,100 @@ reference register through a helper of the sign-off command, so they run only
 where it is installed. The port SDC at the pins needs nothing else.
 
 Read into a bare wrapper with the port SDC, the top's slow and fast views gave
-the same slack as flat timing within 25 ps at every constrained port (run 25,
-tolerance 50 ps, ``make handoff-readback``). The resets were not judged there.
+the same slack as flat timing within 30 ps at every constrained port (run 28,
+tolerance 50 ps, ``make handoff-readback``). The largest differences were on
+``scan_in[38]`` setup, +2.817 ns against +2.848 ns at the slow corner and
++3.978 ns against +4.000 ns at the fast corner. The resets were not judged
+there, nor the scan outputs, which ``scan_mode`` holds low in functional mode.
+The typical view was not read back.
 
 ----------
 Sign-off
 ----------
 
-Both levels were signed off by whole runs of the sign-off command in run 23.
+Each level is signed off by a whole run of the sign-off command on the
+layouts of run 28, from a clean clone of commit ee4c18e. The partition is
+signed off. The top is not signed off at this outline yet: its run reads the
+partition's passing run for its DRC and LVS; the first, started 24 minutes
+after the partition's, looked for it before it was written, and the second
+had not ended when this datasheet was written. The top's last passing run is
+that of run 23, on the earlier outline of 8.913 mm2.
+
+``make signoff`` builds the layouts, runs the project's checks and then both
+whole runs in one call. It was run at commit 96d5f65, where the partition's
+run failed DRC on rule NW.b1 above the route-table memory, and commit ee4c18e
+fixes the partition's rows there. At ee4c18e the steps of ``make signoff``
+were run one by one.
 
 +---------------+----------------------------------------------+----------------------------------+
-| Level         | Command (commit)                             | Result                           |
+| Level         | Command (commit)                             | Result (run 28)                  |
 +===============+==============================================+==================================+
-| ``rp3a_link`` | ``signoff run signoff/rp3a_link.toml         | ``SIGNOFF PASS``, 28 checks.     |
-|               | --record`` (8abb85c)                         | 862 DRC rules, extra rules       |
-|               |                                              | included, LVS clean              |
+| ``rp3a_link`` | ``signoff run signoff/rp3a_link.toml -j 8    | ``SIGNOFF PASS``, 28 checks      |
+|               | --record`` (ee4c18e)                         | passed. 862 DRC rules, extra     |
+|               |                                              | rules included, no marker; LVS   |
+|               |                                              | clean                            |
 +---------------+----------------------------------------------+----------------------------------+
-| ``rp3a_top``  | ``signoff run signoff/rp3a_top.toml          | ``SIGNOFF PASS``, 30 checks.     |
-|               | -D partition_views=finish --record``         | 590 DRC rules of the main decks, |
-|               | (3b5f951)                                    | LVS clean                        |
+| ``rp3a_top``  | ``signoff run signoff/rp3a_top.toml          | No verdict. The first run passed |
+|               | -D partition_views=finish -j 8 --record``    | every check that ended, but its  |
+|               | (ee4c18e)                                    | LVS looked for the partition's   |
+|               |                                              | verdict before it was written;   |
+|               |                                              | the second had not ended         |
 +---------------+----------------------------------------------+----------------------------------+
 
-The items below were not signed off at the top.
+The items below are not signed off at the top.
 
-* The kit's extra DRC rules. They are left out of the top's whole run, and a
-  run with them on the same GDS was stopped by the command's time-out after
-  180 minutes without a result (run 23).
+* The kit's extra DRC rules. They are left out of the top's whole run, as a
+  release of over 10,000 cells leaves them out. A drc-only run with them on
+  the GDS of commit 96d5f65 (``make drc-extra-top``, a time-out patience of
+  4 and two jobs) passed the front-end, back-end and well decks, but the
+  extra rules' KLayout session grew to 27.7 GB in 45 minutes, beside the
+  partition's whole run, and was stopped when the machine had under 4 GB of
+  memory left (run 28). They have no verdict at the top.
 * Density, which the top's DRC notes as not checked. The chip's fill must
   meet it.
 * The partition inside the top's DRC, which is taken from its own passing
   run.
 
+The sign-off configuration's pending list holds the misses below, each
+accepted with its figure.
+
+* The top keeps 1 track of global-route overflow after placement (run 28), in
+  the spine's last column of router cells just below u_link2's pin corner (x
+  2,066.4 to 2,073.6 um, y 1,332 to 1,339.2 um). It has none at the
+  floorplan-stage route and none before detailed routing.
+* The partition keeps 4 tracks of global-route overflow after placement (run
+  28), and none at the later stages.
+* The partition's setup slack after placement is -0.10 ns at the slow corner
+  (run 28). The clock-tree stage repairs it with a margin of 0.6 ns.
+
+The router closes both levels with no violation. One bench run is also left
+open. The ``frames`` test with seed 3 misses the frame start after a pulse
+with preset word 50 (474.3 cycles against 453.0, run 24), and sign-off runs
+seed 1.
+
 ------------
 Known limits
 ------------
 
-* Global routing keeps 7 tracks of overflow at the top and 1 in the partition
-  (run 23). The router closes them with no violation, and both stand in the
-  sign-off configuration's pending list.
-* ``scan_out`` is unknown after reset on the final netlists (section 8).
+* The partition's port budgets were derived for the first outline, with routes
+  of 450 um. At the four placements of run 28 the top's share exceeds them by
+  up to 1.53 ns for a data input and 3.01 ns for a data output in setup, and
+  ``core_rst_n`` reaches 2.834 ns against its 2.5 ns at u_link2. In hold,
+  ``egress_data`` lies up to 56 ps below the output minimum of 0 ns. The
+  paths do not fail, because the partition's own side of each is shorter
+  than its budget leaves it. Flat timing across both levels passes (setup
+  +0.050 ns, hold +0.094 ns, every partition boundary at least +0.467 ns
+  setup and +0.162 ns hold). Timing the partition alone against its present
+  budgets therefore does not cover these placements, and only flat timing
+  across both levels does (Port budgets of the link partition, section 6).
+* A build of the top's final floorplan (commit 96d5f65) at another checkout
+  path gave the same floorplan, placement, clock-tree and route layouts, but
+  its ECO stage placed the antenna diodes and repair cells elsewhere (run 28).
+  That build gave the same utilization and flat-timing figures, but not the
+  same GDS, so the chip must take the views of the hand-off folder, whose
+  manifest gives the stamps of the layouts they were built from.
 * The top's own logic is about three times its size estimate, and the
-  partition about 30% under its own.
+  partition about 36% under its own (18,255 of 28,500 cells as sign-off counts
+  them, run 28; specification, section on sizes).
 * The views cover the functional mode only. Scan shift at the chip is timed
   on the netlist with the shift SDC.

@@ -186,7 +186,7 @@ whole run of 96d5f65 was stopped, since its partition had failed.
 The layouts were built again in a clean clone of commit ee4c18e, and the
 steps of ``make signoff`` were run there one by one rather than by one make
 call: the layouts, the project's checks below, and the two whole runs with
-``--record``, the partition's first and the top's 25 minutes later, so that
+``--record``, the partition's first and the top's 24 minutes later, so that
 both fit the session.
 
 .. list-table::
@@ -260,3 +260,28 @@ the partition's evidence looked for before it::
 
 It was stopped, and the top's run was started again once the partition had
 passed.
+The second run of the top, ``signoff run signoff/rp3a_top.toml -D
+partition_views=finish -j 8 --record`` from the same clone, started at once
+after the partition's pass. When this record was written, 80 minutes in, it
+had passed lock, design, size, structure, equivalence (6 items), crossings (8
+items) and antenna, with its simulator builds still running, and it had not
+ended at the stop. So the top has no verdict at this outline; the project's
+checks above pass on the same layout, and the top's recorded figures in
+``runs/signoff.csv`` are still those of run 23.
+
+The kit's extra DRC rules on the top
+------------------------------------
+
+``make drc-extra-top`` (the top's configuration with the extra rules on,
+patience 4, two jobs) was run on the top's GDS of commit 96d5f65, beside the
+partition's whole run. Its front-end, back-end and well decks ended without a
+marker that sign-off counts (``2 of 3 items passed``). The extra rules'
+session grew to 27.7 GB of memory in 45 minutes, and a watch on the machine's
+free memory stopped it when under 4 GB were left::
+
+   ERROR drc          2 of 3 items passed, 6246 s
+         error run: klayout exited with -9: no output
+
+The extra rules have no verdict at the top. Run alone, with the whole
+machine, they would need more than the 45 minutes and 28 GB seen here; run 23
+saw them pass 180 minutes without a result.

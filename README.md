@@ -24,78 +24,84 @@ Four changes were made after freeze, each with its reason there: the
 partition's root gate open in reset (b5d0418, run 23), and the 16-word
 transmit FIFO with a receive overflow flag, the framer's first slot 0 after a
 preset load and the latency monitors at their strobes (6717dc9, run 24). The
-outline was set from the utilization targets in run 26 (die 7.705 mm2 against
-the goal of at most 7.75 mm2). Both levels are routed to GDS from commit
-574d4d4 (partition) and f1d0941 (top). Whole runs of the sign-off command
-were started from commit 2d14584 (run 27). The top's run failed its
-electrical check on three scan-out ports, whose long wires the flow had left
-unrepaired, and its LVS asks for the partition's passing run first, so it was
-stopped; the top was laid out again with the fix and not run again. The
-partition's run had not ended when this status was written, with every
-check that had ended passing. Neither level has a recorded `SIGNOFF PASS` at
-the new outline yet. The last recorded passes are those of
-run 23, on the earlier outline. The top's run leaves out the kit's extra DRC
-rules, as a release of its size does; they stand open below. Every known miss
-is listed in `signoff/pending`.
+outline was set from the utilization targets in run 26 and the top's
+floorplan closed its global-route overflow in run 28 (commit 96d5f65): die
+7.726 mm2 against the goal of at most 7.75 mm2. A DRC fault of the partition
+found by its whole run (rule NW.b1 above the route-table memory) was fixed in
+commit ee4c18e. Both levels are laid out from commit ee4c18e, and the figures
+below come from that commit (run 28). The partition has `SIGNOFF PASS` from a
+whole run at ee4c18e, the kit's extra DRC rules included. The top has no
+verdict at this outline yet: its first whole run at ee4c18e passed every
+check that ended but asked for the partition's verdict in LVS 45 seconds
+before it was written, and was stopped; the second, started after the
+partition's pass, had passed lock, design, size, structure, equivalence,
+crossings and antenna when this status was written and had not ended at the
+stop. The last recorded pass of the top is that of run 23, on the earlier
+outline. Every known miss is listed in `signoff/pending`.
 
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
-| `rp3a_link` | 18,255 cells | 1,100.16 x 1,092.42 um, 63.8% utilization, no global-route overflow before detailed routing, 0 router DRC (run 27) | started from 2d14584 (run 27); lock, design, size, structure, antenna, crossings, LVS, equivalence and placement passed, the rest had not ended |
-| `rp3a_top` | 56,185 cells of its own logic | 3,165.12 x 2,434.32 um, 61.2% top-logic utilization, 7 tracks of global-route overflow before detailed routing, 0 router DRC (run 27) | run from 2d14584 stopped: electrical failed on three scan-out ports (fixed in f1d0941, layout rebuilt) and LVS needs the partition's passing run first; not run again |
+| `rp3a_link` | 18,255 cells | 1,100.16 x 1,092.42 um, 63.6% utilization, no global-route overflow before detailed routing, 0 router DRC (run 28) | `SIGNOFF PASS` from ee4c18e (run 28): 28 checks, the kit's extra DRC rules included |
+| `rp3a_top` | 55,906 cells of its own logic | 3,173.76 x 2,434.32 um, 60.8% top-logic utilization, no global-route overflow before detailed routing, 0 router DRC (run 28) | no verdict: first run at ee4c18e stopped on the partition's LVS evidence (every other check that ended passed), second run not ended at the stop (run 28) |
 
 ## Targets against measured results
 
-Figures are from run 27: the project's checks on the final layouts (partition
-from commit 574d4d4, top from f1d0941) and the bench runs of the top's whole
-run from commit 2d14584, which had ended.
-Rows whose figure comes from a sign-off check that had not ended say so.
+Figures are from run 28, commit ee4c18e: the project's checks on the final
+layouts and the whole sign-off runs of both levels in a clean clone.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock at the slow corner | 150 MHz (6.667 ns) | +0.109 ns flat across both levels; sign-off's slack check had not ended (the partition's own slack check read +0.115 ns on the same layout in run 26, trial P9) |
-| Hold, every mode and corner | 0 ns | +0.099 ns flat; sign-off's check had not ended (partition +0.097 ns, run 26, trial P9) |
-| PHY receive and transmit pins | setup and hold met | receive hold +0.578 ns, transmit hold +0.970 ns, setup 2.94 ns or more, flat |
-| Sustained throughput, four links at 4x | 9.31 cycles a message | 9.3006 |
+| Core clock at the slow corner | 150 MHz (6.667 ns) | partition +0.040 ns (sign-off); top not ended; +0.050 ns flat across both levels |
+| Hold, every mode and corner | 0 ns | partition +0.077 ns (sign-off); top not ended; +0.094 ns flat |
+| PHY receive and transmit pins | setup and hold met | receive hold +0.483 ns, transmit hold +1.087 ns, setup 2.536 ns or more, flat |
+| Sustained throughput, four links at 4x | 9.31 cycles a message | 9.3006 (partition's run, through the top's bench) |
 | Frame-timing latency | 12 core cycles | 10 |
 | Crossbar latency | 9 core cycles | 8 |
-| Die | at most 7.75 mm2 (goal) | 7.705 mm2, 3,165.12 x 2,434.32 um, 1.300:1, PHY centred south |
-| Partition utilization | 62% (+-2) | 63.8% of its area less the memories |
-| Top-logic utilization | 60% (+-2) | 61.2% overall |
+| Die | at most 7.75 mm2 (goal) | 7.726 mm2, 3,173.76 x 2,434.32 um, 1.304:1, PHY centred south |
+| Partition utilization | 62% (+-2) | 63.6% of its area less the memories |
+| Top-logic utilization | 60% (+-2) | 60.8% overall |
 | Channels between partitions | 40 um | 39.9 um (west channel); wider gaps hold top logic |
-| Global route | no overflow | partition none at any stage; top 1 track after placement, 6 at the floorplan stage, 7 before detailed routing |
-| Scan chains | 1,000 registers | partition 8 chains, top 16 of at most 859, every chain flushed |
-| Static IR drop | 1.0% (partition), 2.0% (top) | not yet measured at the new outline (sign-off's check had not ended) |
-| Idle power | 15% of full load | 6.09% of the workload's standard-cell power |
+| Global route | no overflow | none before detailed routing at either level and none at the top's floorplan stage; after placement 4 tracks in the partition and 1 in the top (listed) |
+| Scan chains | 1,000 registers | partition 8 chains of at most 464, top 16 of at most 859, every chain flushed |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.121% VDD, 0.108% VSS; top not ended |
+| Idle power | 15% of full load | 6.10% of the workload's standard-cell power |
 | Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
-| DRC and LVS | no marker | partition LVS clean (run 27); DRC of both levels and the top's LVS had not ended |
-| Coverage | 90% of lines and branches | had not ended |
-| Mutants | 85% of 30, 70% of 20 | had not ended |
-| Sign-off | SIGNOFF PASS | not yet recorded at the new outline; run 23 passed at both levels on the earlier outline |
+| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker, LVS clean; top not ended |
+| Coverage | 90% of lines and branches | partition 98.1% of lines, 96.0% of branches; top not ended |
+| Mutants | 85% of 30, 70% of 20 | partition 93.3% of 30, 80.0% of 20 (six survivors listed in run 28); top not ended |
+| Sign-off | SIGNOFF PASS | partition `SIGNOFF PASS`; top not recorded at this outline (run 23 passed on the earlier outline) |
 
 Flat timing, the scan flush, idle power and the reset checks are the
 project's own checks (`make flat-timing`, `make scan`, `make idle-power`,
-`make reset-x`, `make reset-x-netlist`). A rebuild of both levels from a
-clean tree of commit 574d4d4 at the default thread counts gave the same DEFs.
-`make signoff` was not run from a clean checkout in run 27.
+`make reset-x`, `make reset-x-netlist`). `make signoff` was run once from a
+clean checkout of commit 96d5f65, where its partition run failed on DRC
+(NW.b1) and the top was laid out twice in the one call (run 28; both fixed
+since). At commit ee4c18e its steps were run one by one in a clean clone, the
+two whole runs side by side with the top's started 24 minutes after the
+partition's. A rebuild at the same checkout path repeats every stage exactly;
+at another path the top's ECO stage places its antenna diodes and repair
+cells differently (run 28).
 
 ## Open items
 
 Every miss that the project knows of stands in `signoff/pending` with its
 figure. The main open items are listed below.
 
-- The kit's extra DRC rules have not given a result on the top: they are
-  left out of its whole run, as a release of over 10,000 cells leaves them
-  out, and a drc-only run with them on the run-23 GDS was stopped by the
-  command's time-out after 180 minutes without a result (run 23). They were
-  not tried on the GDS of run 27. The partition's run includes them.
-- The top keeps 1 track of global-route overflow after placement, 6 at the
-  floorplan stage and 7 before detailed routing, in gcells that u_link2's
-  south edge cuts beside its pin corner and at the west channel's mouth
-  (runs 26 and 27). The router closes them with no violation.
-- The partition's port budgets were derived for the first outline (routes of
-  450 um); the routes of the new outline reach about 1,500 um, and some
-  partition outputs enter top logic before a register. Flat timing passes
-  every boundary path (runs/port_budgets.rst).
+- The kit's extra DRC rules have not given a result on the top. The top's
+  whole run leaves them out, as a release of over 10,000 cells leaves them
+  out. A drc-only run with them (`make drc-extra-top`, patience 4, two jobs)
+  on the GDS of commit 96d5f65 passed the main decks, but the extra rules'
+  session grew to 27.7 GB in 45 minutes beside the partition's whole run and
+  was stopped when the machine had under 4 GB left (run 28). The partition's
+  run includes them.
+- The partition's port budgets were derived for the first outline. At the
+  four placements of run 28 the top's share exceeds every data budget, by up
+  to 1.53 ns for an input and 3.01 ns for an output, and that of `core_rst_n`
+  at u_link2 and u_link3; per-family budgets would cover them and the
+  partition meets those, but the budgets are not changed yet. Flat timing
+  passes every boundary path (runs/port_budgets.rst, section 6).
+- After placement the top keeps 1 track of overflow below u_link2's pin
+  corner and the partition 4; neither has any before detailed routing.
 - The `frames` run with seed 3 fails on the frame start after a pulse with
   preset word 50 (474.3 cycles against 453.0), on the earlier and the changed
   RTL; sign-off runs seed 1 (run 24). Stages added inside the partition are
@@ -103,9 +109,14 @@ figure. The main open items are listed below.
   bench cannot hold, not by the sign-off bench.
 - The DRC of the top notes that density was not checked, and treats the
   partition as a black box taken from its own passing run.
-- The integration datasheet (`doc/integration.rst`) still gives the figures of
-  runs 23 and 25; the hand-off views were built again on the layouts of run
-  27 and read back with a largest difference of 26 ps (run 27).
+- The top's whole run at ee4c18e has not given a verdict (above); its
+  recorded figures in `runs/signoff.csv` are still those of run 23.
+- `make signoff` as one call was run at 96d5f65 only; at ee4c18e its steps
+  were run one by one (run 28).
+- No release run (`signoff run --release`) has been made; it needs both
+  levels' recorded figures committed first.
+- Six mutants survive in the partition's run (2 of 30, 4 of the 20 control
+  mutants), listed in run 28; they want better tests.
 - The partition is about 36% under its size estimate at the largest
   `SLOT_RULES`, and the top's own logic is about three times its estimate,
   with the same function (specification, section on sizes).
