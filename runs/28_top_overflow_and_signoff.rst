@@ -262,10 +262,10 @@ It was stopped, and the top's run was started again once the partition had
 passed.
 The second run of the top, ``signoff run signoff/rp3a_top.toml -D
 partition_views=finish -j 8 --record`` from the same clone, started at once
-after the partition's pass. When this record was written, 80 minutes in, it
+after the partition's pass. When this record was written, 94 minutes in, it
 had passed lock, design, size, structure, equivalence (6 items), crossings (8
-items) and antenna, with its simulator builds still running, and it had not
-ended at the stop. So the top has no verdict at this outline; the project's
+items), antenna and rtl (6 items), with its simulator builds still running,
+and it had not ended at the stop. So the top has no verdict at this outline; the project's
 checks above pass on the same layout, and the top's recorded figures in
 ``runs/signoff.csv`` are still those of run 23.
 

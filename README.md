@@ -35,8 +35,8 @@ verdict at this outline yet: its first whole run at ee4c18e passed every
 check that ended but asked for the partition's verdict in LVS 45 seconds
 before it was written, and was stopped; the second, started after the
 partition's pass, had passed lock, design, size, structure, equivalence,
-crossings and antenna when this status was written and had not ended at the
-stop. The last recorded pass of the top is that of run 23, on the earlier
+crossings, antenna and rtl when this status was written and had not ended at
+the stop. The last recorded pass of the top is that of run 23, on the earlier
 outline. Every known miss is listed in `signoff/pending`.
 
 | Level | Synthesis | Layout | Whole sign-off run |
