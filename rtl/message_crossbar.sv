@@ -118,6 +118,7 @@ module message_crossbar #(
   logic [PORTS-1:0][PORTS-1:0] dropped;
   logic [PORTS-1:0]            pop;
   logic [PORTS-1:0]            overflow;
+  logic [3:0]                  bb_head_lost;
 
   assign in_valid = {bb_in_valid, egress_stage_valid};
   assign in_data  = {bb_in_data, egress_stage_data};
@@ -190,6 +191,35 @@ module message_crossbar #(
       assign bb_in_count = fill;
     end
 
+    // Links inactive while a baseband entry waited
+    if (i == BB) begin : g_lost
+      logic [DEPTH-1:0][3:0] entry_lost;
+
+      // A baseband message can wait behind a blocked head through a whole
+      // disable and restart of a link. Its copy for that link is marked
+      // here and dropped at the head, as only the head's mask is pruned.
+      for (genvar k = 0; k < DEPTH; k++) begin : g_entry_lost
+        always_ff @(posedge xbar_clk or negedge core_rst_n) begin
+          if (!core_rst_n) begin
+            entry_lost[k] <= '0;
+          end else if (accept && write_entry[k]) begin
+            entry_lost[k] <= ~active;
+          end else begin
+            entry_lost[k] <= entry_lost[k] | ~active;
+          end
+        end
+      end
+
+      always_comb begin
+        bb_head_lost = '0;
+        for (int k = 0; k < DEPTH; k++) begin
+          if (read_entry[k]) begin
+            bb_head_lost = bb_head_lost | entry_lost[k];
+          end
+        end
+      end
+    end
+
     assign head_valid[i]   = fill != '0;
     assign head_message[i] = head_data[154:0];
 
@@ -242,12 +272,15 @@ module message_crossbar #(
   logic [3:0]                  class_almost_full;
   logic                        baseband_blocked;
   logic [PORTS-1:0][PORTS-1:0] request;
+  logic [3:0]                  bb_live;
 
   for (genvar o = 0; o < 4; o++) begin : g_class_full
     assign class_almost_full[o] = queue_almost_full[o][head_message[BB][154:152]];
   end
 
-  assign baseband_blocked = |(pending[BB][3:0] & active & class_almost_full)
+  assign bb_live = active & ~bb_head_lost;
+
+  assign baseband_blocked = |(pending[BB][3:0] & bb_live & class_almost_full)
                           | (pending[BB][BB] & output_full);
 
   for (genvar i = 0; i < 4; i++) begin : g_link_request
@@ -255,8 +288,8 @@ module message_crossbar #(
     assign dropped[i]    = pending[i] & {output_full, ~active};
   end
 
-  assign request[BB] = baseband_blocked ? '0 : pending[BB] & {!output_full, active};
-  assign dropped[BB] = {1'b0, pending[BB][3:0] & ~active};
+  assign request[BB] = baseband_blocked ? '0 : pending[BB] & {!output_full, bb_live};
+  assign dropped[BB] = {1'b0, pending[BB][3:0] & ~bb_live};
 
   // ==========================================================================
   // Round-robin arbiters

@@ -603,7 +603,7 @@
   endtask
 
   // ==========================================================================
-  // enable: disable at each cycle offset, idle a link for two frames
+  // enable: disable at each cycle offset, idle a link, restart behind a wait
   // ==========================================================================
   task automatic test_enable();
     logic [1:0] rates [4];
@@ -653,6 +653,48 @@
     rx_quiet(4'hF);
     drain(6000);
     account("enable and disable");
+
+    restart_behind_waiting_head();
+  endtask
+
+  // Baseband messages for links 0 and 1 are accepted while link 1 is
+  // disabled and wait behind a head held by link 0 class 3 at almost-full.
+  // Link 1 runs again before they move, and their copies for it must still
+  // be dropped and counted.
+  task automatic restart_behind_waiting_head();
+    localparam int WAITING = 4;
+
+    link_down(1);
+
+    // Classes 7 to 5 just below almost-full, then class 3 at it
+    for (int c = 7; c >= 5; c--)
+      repeat (ALMOST_FULL)
+        bb_send(5'b00001, 3'(c));
+    repeat (ALMOST_FULL)
+      bb_send(5'b00001, 3'd3);
+    while (bb_queue.size() > 0)
+      cycles(1);
+
+    // The flag is given time to reach the arbiter, so none of these slips in.
+    cycles(10);
+    repeat (WAITING)
+      bb_send(5'b00011, 3'd3);
+    while (bb_queue.size() > 0)
+      cycles(1);
+
+    // The framer sends the higher classes first, so class 3 stays at
+    // almost-full for about 60 message times, longer than the restart.
+    links_up(4'b0010);
+    if (board.pending[0][BASEBAND][3].size() != ALMOST_FULL + WAITING)
+      fail($sformatf("bench fault: %0d class 3 copies reached link 0 before link 1 ran again, so the head did not wait",
+                     ALMOST_FULL + WAITING - board.pending[0][BASEBAND][3].size()));
+
+    rx_quiet(4'b0010);
+    drain(2000);
+    account("link 1 restarted behind a waiting baseband head");
+    if (xbar_drop[4] != WAITING)
+      fail($sformatf("XBAR_DROP 4 reads %0d, but %0d copies for link 1 were accepted while it was disabled",
+                     xbar_drop[4], WAITING));
   endtask
 
   // ==========================================================================
