@@ -36,5 +36,11 @@ foreach name [dict get $plan routing_regions] {
     create_blockage -region [dict get $plan regions $name] -soft
 }
 
+# Legalization still pushed register-port logic, its flops and clock buffers
+# into the last 300 um of the channel, and Metal3 there ran one track over.
+# That end is closed to cells.
+lassign [dict get $plan regions channel] channel_x0 channel_y0 channel_x1 channel_y1
+create_blockage -region [list [expr {$channel_x1 - 300.0}] $channel_y0 $channel_x1 $channel_y1]
+
 write_db  $::env(LAYOUT_OUT)/macros.odb
 write_def $::env(LAYOUT_OUT)/macros.def
