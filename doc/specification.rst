@@ -1336,6 +1336,16 @@ The transmit FIFOs add 4 x 8 x 37 = 1,184 registers to the top and the other
 changes about 200 more, mostly the two pipeline stages of ``ft_group_load``.
 The partition gains 14 input pins and about 30 registers.
 
+A fifth change was made after freeze, at commit f81954a, in
+``rtl/message_crossbar.sv``. Each entry of the baseband input buffer marks the
+links that were inactive at any time while it waited, and its copies for them
+are dropped and counted in ``XBAR_DROP`` 4 when it reaches the head (section
+10, rule a). Reason: the ``enable`` test failed with other stimulus seeds,
+because a message accepted while a link was disabled and held behind a blocked
+head until the link ran again was still sent to that link, as only the head's
+mask was pruned (run 29). The change adds 24 registers to the top, and the
+``enable`` test now restarts link 1 behind such a head at every seed.
+
 The outline was set once more after these changes, from the utilization
 targets (section 5.3), and stays fixed from commit 574d4d4 on: the floorplan
 holds the partition at its core width of 1,090.56 um and stops if a netlist
