@@ -109,14 +109,19 @@ and the table below names the runs that test it.
 +------+--------------------------------+----------+--------------------------+------------------+--------------------------+
 | Case | Failing case                   | Severity | Fix                      | Test             | Status                   |
 +======+================================+==========+==========================+==================+==========================+
-| a    | A baseband message to links 1  | High     | Copies for a disabled    | multicast        | Closed (run multicast    |
-|      | and 2 waits because link 2's   |          | link are discarded and   |                  | passes, commit e309d5b)  |
-|      | class queue is almost full,    |          | counted, also while      |                  |                          |
-|      | and link 2 is then disabled.   |          | waiting at an input, and |                  |                          |
-|      | Its gated partition keeps the  |          | its flags are ignored    |                  |                          |
-|      | flag high, so the head and     |          | until its restart ends   |                  |                          |
-|      | every baseband message behind  |          |                          |                  |                          |
-|      | it wait for good               |          |                          |                  |                          |
+| a    | A baseband message to links 1  | High     | Copies for a disabled    | multicast, enable| Reopened and fixed: run  |
+|      | and 2 waits because link 2's   |          | link are discarded and   |                  | 29 found a message       |
+|      | class queue is almost full,    |          | counted, also while      |                  | accepted while link 1    |
+|      | and link 2 is then disabled.   |          | waiting at an input, and |                  | was disabled and held    |
+|      | Its gated partition keeps the  |          | its flags are ignored    |                  | behind the head until    |
+|      | flag high, so the head and     |          | until its restart ends   |                  | link 1 ran again still   |
+|      | every baseband message behind  |          |                          |                  | sent to it; fixed at     |
+|      | it wait for good               |          |                          |                  | commit f81954a (entries  |
+|      |                                |          |                          |                  | marked for links         |
+|      |                                |          |                          |                  | inactive while they      |
+|      |                                |          |                          |                  | wait). Runs multicast    |
+|      |                                |          |                          |                  | and enable pass (run 29, |
+|      |                                |          |                          |                  | commit 0d536b3)          |
 +------+--------------------------------+----------+--------------------------+------------------+--------------------------+
 | b    | Three links send a stream to   | High     | Link messages dropped at | overflow         | Closed (run overflow     |
 |      | one class of a 4x link. With   |          | 16 entries, below the    |                  | passes, commit e309d5b)  |
@@ -308,7 +313,7 @@ run 26). The table below gives the findings.
      - Closed (commit 3e39d1b)
 
 ----------------------------
-Changes after freeze, a to d
+Changes after freeze, a to e
 ----------------------------
 
 .. list-table::
@@ -338,3 +343,11 @@ Changes after freeze, a to d
      - Every ``scan_out`` port gated with ``scan_mode`` in the layout
      - Run 27: four-state reset check on the final netlists, 12 of 12 control
        outputs known; scan flush of all 48 chains passes
+   * - e
+     - Each baseband input entry marks the links that were inactive while it
+       waited, and their copies are dropped and counted at the head (commit
+       f81954a; further case a)
+     - Run 29: ``enable`` failed with other seeds on the earlier RTL, and its
+       new step (link 1 restarted behind a waiting head) failed at seeds 1
+       to 4; on the changed RTL the step passes at those seeds and the whole
+       runs' benches pass (commit 0d536b3)

@@ -46,9 +46,11 @@ depend on the orientation. Note that the block's abstract carries no
 ``SYMMETRY`` statement, so the chip's placer must be checked to accept MY
 before the second instance is mirrored.
 
-Figures in this datasheet are from run 28, on the final layouts of both levels
-built at commit ee4c18e, and from the hand-off views built from those
-layouts.
+Figures in this datasheet are from run 29, on the final layouts of both levels
+built at commit 0d536b3, and from the hand-off views built from those
+layouts. The whole sign-off runs at 0d536b3 have not ended, so the power
+drawn, the IR drop and the sign-off results are still those of run 28 at
+commit ee4c18e.
 
 -------------
 Pins by edge
@@ -57,7 +59,7 @@ Pins by edge
 Signal pins are 1.0 um deep and 0.2 um wide on the top's routing tracks,
 except the serial pins. On the west, east and north edges each track position
 carries two pins, one on each of the edge's two layers. The table gives the
-pins of each edge with their layers (final layout of run 28). Positions are
+pins of each edge with their layers (final layout of run 29). Positions are
 the centres of the first and last pin, measured from the block's origin.
 
 +--------+------------------------------------------------+------+----------------------+--------------------------+
@@ -80,7 +82,7 @@ the centres of the first and last pin, measured from the block's origin.
 +--------+------------------------------------------------+------+----------------------+--------------------------+
 
 The south pins, which the chip joins to the pads, are listed below by lane
-(pin centres in x, final layout of run 28). The four pins of a lane are 12 um
+(pin centres in x, final layout of run 29). The four pins of a lane are 12 um
 apart.
 
 +-----------+----------------------------------------------------------+
@@ -135,26 +137,26 @@ words a second at 4x and use up its margin in about 26 ms (specification,
 section on crossing FIFOs).
 
 The budgets count from the block's registers, and the clock reaches them late.
-The table gives the arrival of the rising edge at the register nearest the
-mean arrival of each clock, after the edge at the block's pin, and the mean of
-its early and late figures (hand-off views of run 28). The chip should clock
-its own registers on these interfaces with about the same latency, or meet the
-budgets at the pins in section 5.
+The table gives the early and late arrival of the rising edge at the register
+nearest the mean arrival of each clock, after the edge at the block's pin, and
+that mean arrival over the clock's registers (hand-off views of run 29). The
+chip should clock its own registers on these interfaces with about the same
+latency, or meet the budgets at the pins in section 5.
 
 +--------+--------------+---------------------+---------------------+
 | Corner | Clock        | Early, late (ns)    | Mean (ns)           |
 +========+==============+=====================+=====================+
-| slow   | ``core_clk`` | 5.406, 5.975        | 5.691               |
+| slow   | ``core_clk`` | 3.145, 3.476        | 3.310               |
 +--------+--------------+---------------------+---------------------+
-| slow   | ``axi_clk``  | 5.603, 6.193        | 5.899               |
+| slow   | ``axi_clk``  | 2.957, 3.268        | 3.107               |
 +--------+--------------+---------------------+---------------------+
-| typ    | ``core_clk`` | 3.358, 3.711        | 3.534               |
+| typ    | ``core_clk`` | 1.933, 2.137        | 2.035               |
 +--------+--------------+---------------------+---------------------+
-| typ    | ``axi_clk``  | 3.500, 3.868        | 3.684               |
+| typ    | ``axi_clk``  | 1.845, 2.039        | 1.938               |
 +--------+--------------+---------------------+---------------------+
-| fast   | ``core_clk`` | 2.259, 2.497        | 2.378               |
+| fast   | ``core_clk`` | 1.254, 1.386        | 1.320               |
 +--------+--------------+---------------------+---------------------+
-| fast   | ``axi_clk``  | 2.371, 2.620        | 2.495               |
+| fast   | ``axi_clk``  | 1.241, 1.372        | 1.305               |
 +--------+--------------+---------------------+---------------------+
 
 ------
@@ -164,7 +166,7 @@ Resets
 The three resets are active low and asynchronous. Each asserts at once and is
 released through a two-stage synchronizer in its own domain, so the chip need
 not time their release. Inside the block, assertion reaches every register
-within 6.0 ns of the pin, which flat timing of run 28 meets. A reset counts
+within 6.0 ns of the pin, which flat timing of run 29 meets. A reset counts
 only while the clock of its domain runs. The minimum lengths and the effect of
 each reset alone are listed below (specification, section on resets).
 
@@ -200,31 +202,31 @@ each input and take each output within them. Every input is assumed driven by
 ``sg13g2_buf_4`` and every output loaded with 20 fF. The same budgets are
 given as delays at the block's pins for each corner in the generated port
 SDC, which the chip can apply with the block's Liberty views as they stand.
-The figures at the pins are those of the hand-off views of run 28.
+The figures at the pins are those of the hand-off views of run 29.
 
 +------------------------------+--------------+----------+----------------------+----------------------+
 | Ports                        | Clock        | Budget   | At the pins, slow:   | At the pins, fast:   |
 |                              |              | max, min | max, min (ns)        | max, min (ns)        |
 |                              |              | (ns)     |                      |                      |
 +==============================+==============+==========+======================+======================+
-| ``frame_pulse``              | ``core_clk`` | 3.0, 0   | in 8.975, 5.406      | in 5.497, 2.259      |
+| ``frame_pulse``              | ``core_clk`` | 3.0, 0   | in 6.476, 3.145      | in 4.386, 1.254      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``s_axi_*`` inputs           | ``axi_clk``  | 6.0, 0   | in 12.193, 5.603     | in 8.620, 2.371      |
+| ``s_axi_*`` inputs           | ``axi_clk``  | 6.0, 0   | in 9.268, 2.957      | in 7.372, 1.241      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``s_axi_*`` outputs          | ``axi_clk``  | 6.0, 0   | out 0.397, -6.193    | out 3.629, -2.620    |
+| ``s_axi_*`` outputs          | ``axi_clk``  | 6.0, 0   | out 3.043, -3.268    | out 4.759, -1.372    |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``bb_in_data``,              | ``core_clk`` | 2.7, 0   | in 8.675, 5.406      | in 5.197, 2.259      |
+| ``bb_in_data``,              | ``core_clk`` | 2.7, 0   | in 6.176, 3.145      | in 4.086, 1.254      |
 | ``bb_in_valid``,             |              |          |                      |                      |
 | ``bb_out_ready``             |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``bb_out_data``,             | ``core_clk`` | 2.7, 0   | out -2.706, -5.975   | out 0.441, -2.497    |
+| ``bb_out_data``,             | ``core_clk`` | 2.7, 0   | out -0.445, -3.476   | out 1.446, -1.386    |
 | ``bb_out_valid``,            |              |          |                      |                      |
 | ``bb_in_ready``              |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``scan_in``, ``scan_en``,    | ``core_clk`` | 1.667, 0 | in 7.642, 5.406      | in 4.164, 2.259      |
+| ``scan_in``, ``scan_en``,    | ``core_clk`` | 1.667, 0 | in 5.143, 3.145      | in 3.053, 1.254      |
 | ``scan_mode``                |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``scan_out``                 | ``core_clk`` | 1.667, 0 | out -3.739, -5.975   | out -0.592, -2.497   |
+| ``scan_out``                 | ``core_clk`` | 1.667, 0 | out -1.478, -3.476   | out 0.413, -1.386    |
 +------------------------------+--------------+----------+----------------------+----------------------+
 
 In scan shift every port has 5.0 ns, 25% of the 20 ns period, counted from
@@ -235,7 +237,7 @@ address bits 1 and 0, and both protection fields).
 
 Note that an output's budget at the pins is tighter than inside the block by
 the clock reconvergence credit between the launching register and the
-reference register, up to 0.59 ns at the slow corner (AXI outputs, run 28),
+reference register, up to 0.32 ns at the slow corner (AXI outputs, run 29),
 because the chip cannot take that credit. The chip's timing must apply the
 block's derates (5% early and late on cells and nets) to the views, because
 their clock-to-output arcs are nominal while their setup and hold arcs already
@@ -256,7 +258,7 @@ west edge only. The abstract also lists the ends of the top's Metal1 rails at
 the west edge (channel and north-west region) and the east edge (corridor) as
 supply pins. The PHY's analog supply is never joined to the core grid.
 
-The top's grid layers are listed below (final layout of run 28). Positions are
+The top's grid layers are listed below (final layout of run 29). Positions are
 strap centres from the block's origin.
 
 +-------------+------------+-----------+------------------+----------------------------------------+
@@ -293,8 +295,8 @@ not given yet.
 The drop limit of 3% per rail is shared out as 1.0% inside a partition and
 2.0% in the top, with the supply taken at the block's straps. The chip's own
 drop up to the strap ends comes on top of the measured figures. At idle the
-standard-cell power of the routed netlists is 12.5 mW against 204.7 mW at the
-workload, 6.10% at the typical corner (run 28, limit 15%).
+standard-cell power of the routed netlists is 10.5 mW against 197.9 mW at the
+workload, 5.28% at the typical corner (run 29, limit 15%).
 
 The serial lines and the analog supply run straight down from the PHY's south
 edge on TopMetal2 through its 30 um ring to the block's south edge. The chip
@@ -317,8 +319,8 @@ Test
 ----
 
 Every register is on a scan chain, shifted on ``core_clk`` at 50 MHz. The
-chains are listed below (final layouts of run 28). The scan flush of run 28
-passes on all 48 chains, with 13,730 registers of the top and 3,708 in each
+chains are listed below (final layouts of run 29). The scan flush of run 29
+passes on all 48 chains, with 13,754 registers of the top and 3,708 in each
 partition.
 
 +------------------------+----------------------------------+---------------------------+
@@ -327,11 +329,11 @@ partition.
 | 8 in each partition    | ``scan_in`` and ``scan_out``     | 464 registers             |
 |                        | [8n+7:8n] for ``u_link`` n       |                           |
 +------------------------+----------------------------------+---------------------------+
-| 16 of the top          | ``scan_in`` and ``scan_out``     | 859 registers             |
+| 16 of the top          | ``scan_in`` and ``scan_out``     | 860 registers             |
 |                        | [47:32]                          |                           |
 +------------------------+----------------------------------+---------------------------+
 
-Shifting the longest chain takes 859 cycles of 20 ns, or 17.2 us. The
+Shifting the longest chain takes 860 cycles of 20 ns, or 17.2 us. The
 test-mode settings are listed below.
 
 +---------------+---------------+-----------------+-----------------------------------------+
@@ -364,8 +366,8 @@ Views and modes
 
 ``make handoff`` collects the views of both levels in one folder per level,
 with a manifest that gives the size and sha256 of every file, the commit of
-the checkout and the stamps of the final layouts. In run 28 it collected 33
-files (737 MB) from commit ee4c18e with a clean working tree. The views and
+the checkout and the stamps of the final layouts. In run 29 it collected 33
+files (711 MB) from commit 0d536b3 with a clean working tree. The views and
 the constraints that go with them are listed below.
 
 +-------------------------------+-------------------------------------+-------------------------------+
@@ -396,12 +398,12 @@ reference register through a helper of the sign-off command, so they run only
 where it is installed. The port SDC at the pins needs nothing else.
 
 Read into a bare wrapper with the port SDC, the top's slow and fast views gave
-the same slack as flat timing within 30 ps at every constrained port (run 28,
-tolerance 50 ps, ``make handoff-readback``). The largest differences were on
-``scan_in[38]`` setup, +2.817 ns against +2.848 ns at the slow corner and
-+3.978 ns against +4.000 ns at the fast corner. The resets were not judged
-there, nor the scan outputs, which ``scan_mode`` holds low in functional mode.
-The typical view was not read back.
+the same slack as flat timing within 33 ps at every constrained port (run 29,
+tolerance 50 ps, ``make handoff-readback``). The largest differences were in
+setup, on ``scan_in[24]`` at the slow corner (+2.664 ns against +2.697 ns)
+and on ``scan_in[31]`` at the fast corner (+3.912 ns against +3.932 ns). The
+resets were not judged there, nor the scan outputs, which ``scan_mode`` holds
+low in functional mode. The typical view was not read back.
 
 ----------
 Sign-off
@@ -453,19 +455,22 @@ The items below are not signed off at the top.
 The sign-off configuration's pending list holds the misses below, each
 accepted with its figure.
 
-* The top keeps 1 track of global-route overflow after placement (run 28), in
-  the spine's last column of router cells just below u_link2's pin corner (x
-  2,066.4 to 2,073.6 um, y 1,332 to 1,339.2 um). It has none at the
-  floorplan-stage route and none before detailed routing.
-* The partition keeps 4 tracks of global-route overflow after placement (run
-  28), and none at the later stages.
+* The top's floorplan-stage route keeps 17 tracks of global-route overflow
+  on the spine's east edge beside the corridor (x 2,030 to 2,081 um, y 1,087
+  to 1,318 um, run 29). After placement the router's last overflow line reads
+  3 tracks, and before detailed routing 1 track, with two router cells beside
+  u_link2's pin corner each one track over. The final congestion report of
+  both steps shows none.
+* The partition keeps 4 tracks of global-route overflow in the router's last
+  line after placement (run 29), and none in the final congestion reports
+  after placement and before detailed routing.
 * The partition's setup slack after placement is -0.10 ns at the slow corner
-  (run 28). The clock-tree stage repairs it with a margin of 0.6 ns.
+  (run 29). The clock-tree stage repairs it with a margin of 0.6 ns.
 
-The router closes both levels with no violation. One bench run is also left
-open. The ``frames`` test with seed 3 misses the frame start after a pulse
-with preset word 50 (474.3 cycles against 453.0, run 24), and sign-off runs
-seed 1.
+The router closes both levels with no violation (run 29). One bench run is
+also left open. The ``frames`` test with seed 3 misses the frame start after
+a pulse with preset word 50 (474.3 cycles against 453.0, run 24), and
+sign-off runs seed 1.
 
 ------------
 Known limits
@@ -477,11 +482,12 @@ Known limits
   ``core_rst_n`` reaches 2.834 ns against its 2.5 ns at u_link2. In hold,
   ``egress_data`` lies up to 56 ps below the output minimum of 0 ns. The
   paths do not fail, because the partition's own side of each is shorter
-  than its budget leaves it. Flat timing across both levels passes (setup
-  +0.050 ns, hold +0.094 ns, every partition boundary at least +0.467 ns
-  setup and +0.162 ns hold). Timing the partition alone against its present
-  budgets therefore does not cover these placements, and only flat timing
-  across both levels does (Port budgets of the link partition, section 6).
+  than its budget leaves it. Flat timing across both levels passes (run 29,
+  setup +0.050 ns, hold +0.102 ns, every partition boundary at least +0.825
+  ns setup and +0.214 ns hold). Timing the partition alone against its
+  present budgets therefore does not cover these placements, and only flat
+  timing across both levels does (Port budgets of the link partition,
+  section 6).
 * A build of the top's final floorplan (commit 96d5f65) at another checkout
   path gave the same floorplan, placement, clock-tree and route layouts, but
   its ECO stage placed the antenna diodes and repair cells elsewhere (run 28).

@@ -1189,9 +1189,12 @@ the RTL follows and the testbench checks.
 a. **Copies for a disabled link.** A copy for a link whose enable bit is low,
    or whose ``link_running`` is low, is removed from the message's mask and
    counted in ``XBAR_DROP`` of the input that holds it. This applies also to
-   copies already waiting at an input when the enable bit falls. The link's
-   almost-full flags are ignored from the fall of its enable bit until its
-   restart ends. A gated partition's flags are frozen, and a baseband head
+   copies already waiting at an input when the enable bit falls, and to the
+   copies of a baseband message that waited in the baseband input buffer
+   while the link was inactive at any time, even if the link runs again
+   before the message reaches the head: such a message was accepted for a
+   link that could not take it. The link's almost-full flags are ignored
+   from the fall of its enable bit until its restart ends. A gated partition's flags are frozen, and a baseband head
    waiting on them would otherwise stop the baseband input for good.
 
 b. **Link limit below the almost-full level.** A message from a link input is

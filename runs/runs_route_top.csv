@@ -43,3 +43,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 28_top_overflow_and_signoff,rp3a_top,global_route,n/r,n/r,n/r,0,n/a,n/r
 28_top_overflow_and_signoff,rp3a_top,route,0.26,0,0.03,n/r,0,6669515
 28_top_overflow_and_signoff,rp3a_top,eco,0.21,0,0.11,n/r,0,6698930
+29_restart_behind_waiting_head,rp3a_top,place,0.90,0,-0.20,0,n/a,6594790
+29_restart_behind_waiting_head,rp3a_top,cts,0.99,0,0.05,n/r,n/a,6630563
+29_restart_behind_waiting_head,rp3a_top,global_route,n/r,n/r,n/r,0,n/a,n/r
+29_restart_behind_waiting_head,rp3a_top,route,0.89,0,0.01,n/r,0,6644525
+29_restart_behind_waiting_head,rp3a_top,eco,0.89,0,0.12,n/r,0,6652973
