@@ -48,9 +48,7 @@ before the second instance is mirrored.
 
 Figures in this datasheet are from run 29, on the final layouts of both levels
 built at commit 0d536b3, and from the hand-off views built from those
-layouts. The whole sign-off runs at 0d536b3 have not ended, so the power
-drawn, the IR drop and the sign-off results are still those of run 28 at
-commit ee4c18e.
+layouts, including the whole sign-off runs of both levels.
 
 -------------
 Pins by edge
@@ -275,21 +273,19 @@ strap centres from the block's origin.
 +-------------+------------+-----------+------------------+----------------------------------------+
 
 The supplies are listed below with the power drawn and the static IR drop of
-the whole sign-off runs of run 28. The top's whole run had not ended when
-this datasheet was written, so the block's own power and the top's drop are
-not given yet.
+the whole sign-off runs of run 29.
 
 +-----------------+---------------------------+------------------------------------+--------------------------------+
 | Supply          | Pins                      | Drawn at the workload, typical     | Static IR drop (limit)         |
-|                 |                           | corner (run 28)                    | (run 28)                       |
+|                 |                           | corner (run 29)                    | (run 29)                       |
 +=================+===========================+====================================+================================+
-| ``VDD``,        | TopMetal2 straps, west    | One partition 34.7 mW (its own     | Partition 0.121% ``VDD``,      |
-| ``VSS``         | and east edges            | run); the block's total not        | 0.108% ``VSS`` (1.0%). Top not |
-|                 |                           | measured yet. The PHY's digital    | measured yet (2.0%)            |
-|                 |                           | supply draws 40 mA                 |                                |
+| ``VDD``,        | TopMetal2 straps, west    | Block 351.2 mW, of which one       | Partition 0.121% ``VDD``,      |
+| ``VSS``         | and east edges            | partition 34.7 mW (its own run).   | 0.108% ``VSS`` (1.0%). Top     |
+|                 |                           | The PHY's digital supply draws     | 0.227% ``VDD``, 0.235% ``VSS`` |
+|                 |                           | 40 mA                              | (2.0%)                         |
 +-----------------+---------------------------+------------------------------------+--------------------------------+
-| ``AVDD``,       | Three TopMetal2 pins each | Given by the PHY's supplier, not   | Not measured (the top's run    |
-| ``AVSS``        | on the south edge         | by these views                     | had not ended)                 |
+| ``AVDD``,       | Three TopMetal2 pins each | Given by the PHY's supplier, not   | 0.039% each (2.0%)             |
+| ``AVSS``        | on the south edge         | by these views                     |                                |
 +-----------------+---------------------------+------------------------------------+--------------------------------+
 
 The drop limit of 3% per rail is shared out as 1.0% inside a partition and
@@ -409,44 +405,36 @@ low in functional mode. The typical view was not read back.
 Sign-off
 ----------
 
-Each level is signed off by a whole run of the sign-off command on the
-layouts of run 28, from a clean clone of commit ee4c18e. The partition is
-signed off. The top is not signed off at this outline yet: its run reads the
-partition's passing run for its DRC and LVS; the first, started 24 minutes
-after the partition's, looked for it before it was written, and the second
-had not ended when this datasheet was written. The top's last passing run is
-that of run 23, on the earlier outline of 8.913 mm2.
-
-``make signoff`` builds the layouts, runs the project's checks and then both
-whole runs in one call. It was run at commit 96d5f65, where the partition's
-run failed DRC on rule NW.b1 above the route-table memory, and commit ee4c18e
-fixes the partition's rows there. At ee4c18e the steps of ``make signoff``
-were run one by one.
+Each level is judged by a whole run of the sign-off command on the layouts
+of run 29, made by one ``make signoff`` call from a clean clone of commit
+0d536b3. The partition is signed off. The top is not: every check of its run
+passed except the mutant count of its testbench (25 of 30 caught against 26
+needed), which is listed. Its layout, timing, power, IR drop, DRC without the
+extra rules, LVS and gate-level simulation passed in that run.
 
 +---------------+----------------------------------------------+----------------------------------+
-| Level         | Command (commit)                             | Result (run 28)                  |
+| Level         | Command (commit)                             | Result (run 29)                  |
 +===============+==============================================+==================================+
 | ``rp3a_link`` | ``signoff run signoff/rp3a_link.toml -j 8    | ``SIGNOFF PASS``, 28 checks      |
-|               | --record`` (ee4c18e)                         | passed. 862 DRC rules, extra     |
+|               | --record`` (0d536b3)                         | passed. 862 DRC rules, extra     |
 |               |                                              | rules included, no marker; LVS   |
 |               |                                              | clean                            |
 +---------------+----------------------------------------------+----------------------------------+
-| ``rp3a_top``  | ``signoff run signoff/rp3a_top.toml          | No verdict. The first run passed |
-|               | -D partition_views=finish -j 8 --record``    | every check that ended, but its  |
-|               | (ee4c18e)                                    | LVS looked for the partition's   |
-|               |                                              | verdict before it was written;   |
-|               |                                              | the second had not ended         |
+| ``rp3a_top``  | ``signoff run signoff/rp3a_top.toml          | ``SIGNOFF FAIL`` on mutants      |
+|               | -D partition_views=finish -j 8 --record``    | alone (83.3% of 30, limit 85%);  |
+|               | (0d536b3)                                    | 29 checks passed, 590 DRC rules  |
+|               |                                              | without a marker, LVS clean      |
 +---------------+----------------------------------------------+----------------------------------+
 
 The items below are not signed off at the top.
 
 * The kit's extra DRC rules. They are left out of the top's whole run, as a
   release of over 10,000 cells leaves them out. A drc-only run with them on
-  the GDS of commit 96d5f65 (``make drc-extra-top``, a time-out patience of
-  4 and two jobs) passed the front-end, back-end and well decks, but the
-  extra rules' KLayout session grew to 27.7 GB in 45 minutes, beside the
-  partition's whole run, and was stopped when the machine had under 4 GB of
-  memory left (run 28). They have no verdict at the top.
+  the GDS of commit 0d536b3 (``make drc-extra-top``, a time-out patience of
+  8 and one job) held about 9.5 GB in the extra rules' session and had not
+  ended after more than two hours, when it was stopped (run 29). On the GDS
+  of commit 96d5f65 the same session grew to 27.7 GB in 45 minutes with two
+  jobs (run 28). They have no verdict at the top.
 * Density, which the top's DRC notes as not checked. The chip's fill must
   meet it.
 * The partition inside the top's DRC, which is taken from its own passing
