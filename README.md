@@ -14,112 +14,102 @@ quad SerDes PHY (`serdes_phy`, 750 x 600 um). The design contains 24 SRAMs.
 
 ![Routed top level](runs/rp3a_top_route.png)
 
+The picture shows the routed top of run 28 (commit ee4c18e); the layout of
+run 29 differs by the crossbar change and the closed end of the west channel.
+
 The datasheet is `doc/specification.rst`, the port and register reference
 `doc/interface.rst`, and the review table `doc/design_review.rst`.
 
 ## Status
 
 The RTL is frozen at commit a2050d7 (specification, section on RTL freeze).
-Four changes were made after freeze, each with its reason there: the
-partition's root gate open in reset (b5d0418, run 23), and the 16-word
-transmit FIFO with a receive overflow flag, the framer's first slot 0 after a
-preset load and the latency monitors at their strobes (6717dc9, run 24). The
-outline was set from the utilization targets in run 26 and the top's
-floorplan closed its global-route overflow in run 28 (commit 96d5f65): die
-7.726 mm2 against the goal of at most 7.75 mm2. A DRC fault of the partition
-found by its whole run (rule NW.b1 above the route-table memory) was fixed in
-commit ee4c18e. Both levels are laid out from commit ee4c18e, and the figures
-below come from that commit (run 28). The partition has `SIGNOFF PASS` from a
-whole run at ee4c18e, the kit's extra DRC rules included. The top has no
-verdict at this outline yet: its first whole run at ee4c18e passed every
-check that ended but asked for the partition's verdict in LVS 45 seconds
-before it was written, and was stopped; the second, started after the
-partition's pass, had passed lock, design, size, structure, equivalence,
-crossings, antenna and rtl when this status was written and had not ended at
-the stop. The last recorded pass of the top is that of run 23, on the earlier
-outline. Every known miss is listed in `signoff/pending`.
+Five changes were made after freeze, each with its reason there: the
+partition's root gate open in reset (b5d0418, run 23); the 16-word transmit
+FIFO with a receive overflow flag, the framer's first slot 0 after a preset
+load and the latency monitors at their strobes (6717dc9, run 24); and the
+crossbar's drop of a baseband copy for a link that was inactive while the
+message waited (f81954a, run 29). The outline was set from the utilization
+targets in run 26: die 7.726 mm2 against the goal of at most 7.75 mm2. After
+the crossbar change the floorplan closes the west channel's last 300 um to
+cells (9757d50, run 29).
+
+Both levels were laid out and judged by one `make signoff` call from a clean
+checkout of commit 0d536b3 (run 29), and the figures below come from that
+run. The partition has `SIGNOFF PASS`, the kit's extra DRC rules included.
+The top's whole run passed 29 checks and failed on mutants alone (25 of 30
+caught, 26 needed), so the top is not signed off; the miss is listed in
+`signoff/pending`. Every known miss is listed there.
 
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
-| `rp3a_link` | 18,255 cells | 1,100.16 x 1,092.42 um, 63.6% utilization, no global-route overflow before detailed routing, 0 router DRC (run 28) | `SIGNOFF PASS` from ee4c18e (run 28): 28 checks, the kit's extra DRC rules included |
-| `rp3a_top` | 55,906 cells of its own logic | 3,173.76 x 2,434.32 um, 60.8% top-logic utilization, no global-route overflow before detailed routing, 0 router DRC (run 28) | no verdict: first run at ee4c18e stopped on the partition's LVS evidence (every other check that ended passed), second run not ended at the stop (run 28) |
+| `rp3a_link` | 18,255 cells | 1,100.16 x 1,092.42 um, 63.6% utilization, no global-route overflow before detailed routing, 0 router DRC (run 29) | `SIGNOFF PASS` from 0d536b3 (run 29): 28 checks, the kit's extra DRC rules included |
+| `rp3a_top` | 56,070 cells of its own logic | 3,173.76 x 2,434.32 um, 58.9% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 29) | `SIGNOFF FAIL` from 0d536b3 (run 29): mutants 83.3% of 30 (limit 85%), every other check passed |
 
 ## Targets against measured results
 
-Figures are from run 28, commit ee4c18e: the project's checks on the final
-layouts and the whole sign-off runs of both levels in a clean clone.
+Figures are from run 29, commit 0d536b3: one `make signoff` call in a clean
+clone, with the project's checks on the final layouts and the whole sign-off
+runs of both levels.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock at the slow corner | 150 MHz (6.667 ns) | partition +0.040 ns (sign-off); top not ended; +0.050 ns flat across both levels |
-| Hold, every mode and corner | 0 ns | partition +0.077 ns (sign-off); top not ended; +0.094 ns flat |
-| PHY receive and transmit pins | setup and hold met | receive hold +0.483 ns, transmit hold +1.087 ns, setup 2.536 ns or more, flat |
-| Sustained throughput, four links at 4x | 9.31 cycles a message | 9.3006 (partition's run, through the top's bench) |
+| Core clock at the slow corner | 150 MHz (6.667 ns) | partition +0.040 ns, top +0.452 ns (sign-off); +0.050 ns flat across both levels |
+| Hold, every mode and corner | 0 ns | partition +0.077 ns, top +0.100 ns (sign-off); +0.102 ns flat |
+| PHY receive and transmit pins | setup and hold met | receive hold +0.423 ns, transmit hold +0.165 ns, setup 2.503 ns or more, flat |
+| Sustained throughput, four links at 4x | 9.31 cycles a message | 9.3006 |
 | Frame-timing latency | 12 core cycles | 10 |
 | Crossbar latency | 9 core cycles | 8 |
 | Die | at most 7.75 mm2 (goal) | 7.726 mm2, 3,173.76 x 2,434.32 um, 1.304:1, PHY centred south |
 | Partition utilization | 62% (+-2) | 63.6% of its area less the memories |
-| Top-logic utilization | 60% (+-2) | 60.8% overall |
+| Top-logic utilization | 60% (+-2) | 58.9% overall |
 | Channels between partitions | 40 um | 39.9 um (west channel); wider gaps hold top logic |
-| Global route | no overflow | none before detailed routing at either level and none at the top's floorplan stage; after placement 4 tracks in the partition and 1 in the top (listed) |
-| Scan chains | 1,000 registers | partition 8 chains of at most 464, top 16 of at most 859, every chain flushed |
-| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.121% VDD, 0.108% VSS; top not ended |
-| Idle power | 15% of full load | 6.10% of the workload's standard-cell power |
+| Global route | no overflow | none in either level's final congestion report before detailed routing; the router's last overflow line reads 1 track at the top, and the floorplan-stage route of the top keeps 17 (listed) |
+| Scan chains | 1,000 registers | partition 8 chains of at most 464, top 16 of at most 860, every chain flushed |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.121% VDD, 0.108% VSS; top 0.227% VDD, 0.235% VSS |
+| Idle power | 15% of full load | 5.28% of the workload's standard-cell power |
 | Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
-| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker, LVS clean; top not ended |
-| Coverage | 90% of lines and branches | partition 98.1% of lines, 96.0% of branches; top not ended |
-| Mutants | 85% of 30, 70% of 20 | partition 93.3% of 30, 80.0% of 20 (six survivors listed in run 28); top not ended |
-| Sign-off | SIGNOFF PASS | partition `SIGNOFF PASS`; top not recorded at this outline (run 23 passed on the earlier outline) |
+| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules without the extra ones, no marker; LVS clean at both |
+| Coverage | 90% of lines and branches | partition 98.1% / 96.0%, top 97.9% / 96.5% |
+| Mutants | 85% of 30, 70% of 20 | partition 93.3% / 80.0%; top 83.3% / 75.0% (missed, listed) |
+| Sign-off | SIGNOFF PASS | partition `SIGNOFF PASS`; top `SIGNOFF FAIL` on mutants only |
 
 Flat timing, the scan flush, idle power and the reset checks are the
 project's own checks (`make flat-timing`, `make scan`, `make idle-power`,
-`make reset-x`, `make reset-x-netlist`). `make signoff` was run once from a
-clean checkout of commit 96d5f65, where its partition run failed on DRC
-(NW.b1) and the top was laid out twice in the one call (run 28; both fixed
-since). At commit ee4c18e its steps were run one by one in a clean clone, the
-two whole runs side by side with the top's started 24 minutes after the
-partition's. A rebuild at the same checkout path repeats every stage exactly;
-at another path the top's ECO stage places its antenna diodes and repair
-cells differently (run 28).
+`make reset-x`, `make reset-x-netlist`). The hand-off views of both levels
+were built and read back in the same clone (`make handoff`,
+`make handoff-readback`): the top's views agree with flat timing within 33 ps.
 
 ## Open items
 
 Every miss that the project knows of stands in `signoff/pending` with its
 figure. The main open items are listed below.
 
-- The kit's extra DRC rules have not given a result on the top. The top's
-  whole run leaves them out, as a release of over 10,000 cells leaves them
-  out. A drc-only run with them (`make drc-extra-top`, patience 4, two jobs)
-  on the GDS of commit 96d5f65 passed the main decks, but the extra rules'
-  session grew to 27.7 GB in 45 minutes beside the partition's whole run and
-  was stopped when the machine had under 4 GB left (run 28). The partition's
-  run includes them.
-- The partition's port budgets were derived for the first outline. At the
-  four placements of run 28 the top's share exceeds every data budget, by up
-  to 1.53 ns for an input and 3.01 ns for an output, and that of `core_rst_n`
-  at u_link2 and u_link3; per-family budgets would cover them and the
-  partition meets those, but the budgets are not changed yet. Flat timing
-  passes every boundary path (runs/port_budgets.rst, section 6).
-- After placement the top keeps 1 track of overflow below u_link2's pin
-  corner and the partition 4; neither has any before detailed routing.
+- The top's mutant count: 25 of 30 caught on the draw of run 29 against 26
+  needed. Survivors 0, 14, 15, 28 and 29 (and control mutants 95, 96, 99,
+  100 and 102) want better tests; none has been added yet (run 29). The
+  partition keeps six survivors of its own (run 28), also without new tests.
+- The kit's extra DRC rules have no result on the top. A drc-only run with
+  them (`make drc-extra-top`, patience 8, one job) on the GDS of 0d536b3 held
+  about 9.5 GB and had not ended after more than two hours, when it was
+  stopped (run 29). The partition's run includes them.
+- The partition's port budgets were derived for the first outline; the top's
+  share exceeds them at the four placements, and per-family budgets would
+  cover them. Flat timing passes every boundary path (runs/port_budgets.rst,
+  section 6).
+- After placement the partition keeps 4 tracks of overflow and the top's
+  router reports 3 in its last line; the top's floorplan-stage route keeps 17
+  beside the corridor. Neither level has any in the final report before
+  detailed routing.
 - The `frames` run with seed 3 fails on the frame start after a pulse with
-  preset word 50 (474.3 cycles against 453.0), on the earlier and the changed
-  RTL; sign-off runs seed 1 (run 24). Stages added inside the partition are
-  caught by the segment assertions in `tests/latency/`, which the sign-off
-  bench cannot hold, not by the sign-off bench.
+  preset word 50 (run 24). Sign-off runs each test at one seed; the `enable`
+  fault of run 29 was found with other seeds.
 - The DRC of the top notes that density was not checked, and treats the
   partition as a black box taken from its own passing run.
-- The top's whole run at ee4c18e has not given a verdict (above); its
-  recorded figures in `runs/signoff.csv` are still those of run 23.
-- `make signoff` as one call was run at 96d5f65 only; at ee4c18e its steps
-  were run one by one (run 28).
 - No release run (`signoff run --release`) has been made; it needs both
-  levels' recorded figures committed first.
-- Six mutants survive in the partition's run (2 of 30, 4 of the 20 control
-  mutants), listed in run 28; they want better tests.
-- The partition is about 36% under its size estimate at the largest
-  `SLOT_RULES`, and the top's own logic is about three times its estimate,
-  with the same function (specification, section on sizes).
+  levels signed off.
+- The top's clock arrival at the budgets' reference register fell from 5.69
+  to 3.31 ns (slow, mean) between runs 28 and 29; the cause has not been
+  read.
 
 ## Building and testing
 
