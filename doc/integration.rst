@@ -431,10 +431,10 @@ The items below are not signed off at the top.
 * The kit's extra DRC rules. They are left out of the top's whole run, as a
   release of over 10,000 cells leaves them out. A drc-only run with them on
   the GDS of commit 0d536b3 (``make drc-extra-top``, a time-out patience of
-  8 and one job) held about 9.5 GB in the extra rules' session and had not
-  ended after more than two hours, when it was stopped (run 29). On the GDS
-  of commit 96d5f65 the same session grew to 27.7 GB in 45 minutes with two
-  jobs (run 28). They have no verdict at the top.
+  8 and one job) ran the extra rules' deck to its end in 8,820 s at 9.8 GB
+  with 0 errors in the deck's own log, but was stopped before its front-end
+  and back-end decks ended, so sign-off gave no verdict (run 29). They are
+  not signed off at the top.
 * Density, which the top's DRC notes as not checked. The chip's fill must
   meet it.
 * The partition inside the top's DRC, which is taken from its own passing

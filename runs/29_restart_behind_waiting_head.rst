@@ -282,9 +282,16 @@ The kit's extra DRC rules on the top
 
 ``make drc-extra-top DRC_EXTRA_JOBS=1 DRC_EXTRA_PATIENCE=8`` was started on
 the top's GDS of 0d536b3 at 11:48 UTC, after the partition's pass, beside the
-top's whole run, with a watch that stops it below 3.5 GB of free memory. The
-extra rules' session held about 9.5 GB and had not ended after more than two
-hours, when it was stopped for the end of the session. An earlier attempt in
+top's whole run, with a watch that stops it below 3.5 GB of free memory.
+The extra rules' deck ran to its end on one thread in 8,820 s (11:53 to 14:20
+UTC) at a peak of 9.8 GB, and its log reads::
+
+   Number of DRC errors for maximum rule set: 0
+
+The well deck then ended with no marker as well. The run was stopped at 14:38
+UTC for the end of the session, while its back-end deck was running and
+before the front-end deck, so sign-off gave no verdict and counted no
+marker. The extra rules are therefore not signed off at the top; the kit's
+own deck found no error on the top's GDS of 0d536b3. An earlier attempt in
 the same way on the GDS of ee4c18e ran 62 minutes in the extra group at
-about 7.7 GB and ended with the machine. The extra rules have no verdict at
-the top.
+about 7.7 GB and ended with the machine.

@@ -88,10 +88,12 @@ figure. The main open items are listed below.
   needed. Survivors 0, 14, 15, 28 and 29 (and control mutants 95, 96, 99,
   100 and 102) want better tests; none has been added yet (run 29). The
   partition keeps six survivors of its own (run 28), also without new tests.
-- The kit's extra DRC rules have no result on the top. A drc-only run with
-  them (`make drc-extra-top`, patience 8, one job) on the GDS of 0d536b3 held
-  about 9.5 GB and had not ended after more than two hours, when it was
-  stopped (run 29). The partition's run includes them.
+- The kit's extra DRC rules are not signed off at the top. In a drc-only run
+  with them (`make drc-extra-top`, patience 8, one job) on the GDS of 0d536b3
+  the extra rules' deck ended after 8,820 s at 9.8 GB with 0 errors in its
+  own log, and the well deck with none; the run was stopped before its
+  front-end and back-end decks ended, so sign-off gave no verdict (run 29).
+  The partition's run includes them.
 - The partition's port budgets were derived for the first outline; the top's
   share exceeds them at the four placements, and per-family budgets would
   cover them. Flat timing passes every boundary path (runs/port_budgets.rst,
