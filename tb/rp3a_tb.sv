@@ -921,6 +921,12 @@ module rp3a_tb;
         far[n].generate_group(word_ns(n), period_ns);
         serdes_phy_pkg::far_end_on[n] = 1'b1;
       end
+    links_start(links);
+    links_sync(links, wait_transmit);
+  endtask
+
+  // Power up and enable, then wait for running, whatever the far end sends
+  task automatic links_start(logic [3:0] links);
     write_link_ctrl(reg_enable, reg_power_down & ~links);
     cycles(40);
     for (int n = 0; n < 4; n++)
@@ -940,6 +946,9 @@ module rp3a_tb;
         tx[n].live              = 1'b1;
         tx[n].strict_next_frame = 1'b1;
       end
+  endtask
+
+  task automatic links_sync(logic [3:0] links, bit wait_transmit = 1'b0);
     for (int n = 0; n < 4; n++)
       if (links[n])
         wait_group_sync(n);

@@ -1012,6 +1012,22 @@
     expect_register(route_address(link, 17), written[17] & 32'h80FF);
   endtask
 
+  // Group sync needs two idle bytes 100 words apart, and the restart makes
+  // the deframer hunt. A link whose far end stayed silent since its restart,
+  // or one read sooner than 100 words after the enable write, shows no sync.
+  task automatic expect_no_group_sync(int link, string phase, bit running, realtime since = -1.0);
+    logic [31:0] status;
+    read_register(link_address(link, LINK_STATUS), status);
+    if (status[3] !== running || status[2] !== 1'b1)
+      fail($sformatf("%s: link %0d STATUS reads %01h, expected running %0b and route sweep done", phase, link,
+                     status[3:0], running));
+    if (since >= 0.0 && $realtime >= since + WORDS_PER_GROUP * word_ns(link))
+      return;
+    if (status[0] !== 1'b0)
+      fail($sformatf("%s: link %0d STATUS reads %01h, group sync set with no two idle bytes received since the restart",
+                     phase, link, status[3:0]));
+  endtask
+
   task automatic test_registers();
     logic [1:0]  rates [4];
     logic [1:0]  response;
@@ -1123,10 +1139,29 @@
         write_rule(n, r, '0);
     for (int n = 0; n < 4; n++)
       write_register(REG_FRAME_PRESET + 16'(4 * n), 32'd0);
+
+    // Silent far ends, enabled and then disabled
+    links_start(4'hF);
     for (int n = 0; n < 4; n++)
+      expect_no_group_sync(n, "enabled with a silent far end", 1'b1);
+    cycles(2 * WORDS_PER_GROUP * 8);
+    for (int n = 0; n < 4; n++)
+      expect_no_group_sync(n, "running with a silent far end", 1'b1);
+    for (int n = 0; n < 4; n++)
+      link_down(n);
+    for (int n = 0; n < 4; n++)
+      expect_no_group_sync(n, "disabled after a silent far end", 1'b0);
+
+    // The lanes are already powered, so each far end has words ready
+    for (int n = 0; n < 4; n++) begin
+      far[n].generate_group(word_ns(n), period_ns);
       serdes_phy_pkg::far_end_on[n] = 1'b1;
+    end
     clear_receive_counters(4'hF);
-    links_up(4'hF);
+    links_start(4'hF);
+    for (int n = 0; n < 4; n++)
+      expect_no_group_sync(n, "enable", 1'b1, link_enabled_at[n]);
+    links_sync(4'hF);
     cycles(2 * PULSE_SPACING);
     rx_quiet(4'hF);
     drain(8000);
