@@ -48,7 +48,10 @@ before the second instance is mirrored.
 
 Figures in this datasheet are from run 29, on the final layouts of both levels
 built at commit 0d536b3, and from the hand-off views built from those
-layouts, including the whole sign-off runs of both levels.
+layouts, including the whole sign-off runs of both levels. Release 1.0
+(commit b8233d1, run 30) rebuilt the same layouts, with the same DEF at both
+levels, and its release runs and hand-off views are given in the sign-off
+section.
 
 -------------
 Pins by edge
@@ -362,8 +365,9 @@ Views and modes
 
 ``make handoff`` collects the views of both levels in one folder per level,
 with a manifest that gives the size and sha256 of every file, the commit of
-the checkout and the stamps of the final layouts. In run 29 it collected 33
-files (711 MB) from commit 0d536b3 with a clean working tree. The views and
+the checkout and the stamps of the final layouts. In run 30 it collected 33
+files (711 MiB) from commit b8233d1 with a clean working tree, the same count
+and size as in run 29 at commit 0d536b3. The views and
 the constraints that go with them are listed below.
 
 +-------------------------------+-------------------------------------+-------------------------------+
@@ -405,26 +409,28 @@ low in functional mode. The typical view was not read back.
 Sign-off
 ----------
 
-Each level is judged by a whole run of the sign-off command on the layouts
-of run 29, made by one ``make signoff`` call from a clean clone of commit
-0d536b3. The partition is signed off. The top is not: every check of its run
-passed except the mutant count of its testbench (25 of 30 caught against 26
-needed), which is listed. Its layout, timing, power, IR drop, DRC without the
-extra rules, LVS and gate-level simulation passed in that run.
+Release 1.0 is commit b8233d1. Each level is judged by a release run of the
+sign-off command, a whole run with the release bars that compares its
+figures with the recorded ones, made by one ``make signoff
+SIGNOFF_ARGS=--release`` call from a clean clone of that commit (run 30). Its
+layouts are those of run 29, with the same DEF at both levels, and its
+figures lie within the record's tolerance of those recorded in run 29.
 
 +---------------+----------------------------------------------+----------------------------------+
-| Level         | Command (commit)                             | Result (run 29)                  |
+| Level         | Command (commit)                             | Result (run 30)                  |
 +===============+==============================================+==================================+
-| ``rp3a_link`` | ``signoff run signoff/rp3a_link.toml -j 8    | ``SIGNOFF PASS``, 28 checks      |
-|               | --record`` (0d536b3)                         | passed. 862 DRC rules, extra     |
-|               |                                              | rules included, no marker; LVS   |
-|               |                                              | clean                            |
+| ``rp3a_link`` | ``signoff run signoff/rp3a_link.toml -j 8    | ``SIGNOFF PASS``, 29 checks      |
+|               | --release -j 11`` (b8233d1)                  | passed, the record included.     |
+|               |                                              | DRC without the extra rules, no  |
+|               |                                              | marker; LVS clean                |
 +---------------+----------------------------------------------+----------------------------------+
-| ``rp3a_top``  | ``signoff run signoff/rp3a_top.toml          | ``SIGNOFF FAIL`` on mutants      |
-|               | -D partition_views=finish -j 8 --record``    | alone (83.3% of 30, limit 85%);  |
-|               | (0d536b3)                                    | 29 checks passed, 590 DRC rules  |
-|               |                                              | without a marker, LVS clean      |
+| ``rp3a_top``  | ``signoff run signoff/rp3a_top.toml          | ``SIGNOFF PASS``, 31 checks      |
+|               | -D partition_views=finish -j 8 --release     | passed, the record included.     |
+|               | -j 11`` (b8233d1)                            | Mutants 86.7% of 30; LVS clean   |
 +---------------+----------------------------------------------+----------------------------------+
+
+The partition's whole run of run 29, with the kit's extra DRC rules
+included, passed as well (862 rules, no marker).
 
 The items below are not signed off at the top.
 

@@ -14,8 +14,8 @@ quad SerDes PHY (`serdes_phy`, 750 x 600 um). The design contains 24 SRAMs.
 
 ![Routed top level](runs/rp3a_top_route.png)
 
-The picture shows the routed top of run 28 (commit ee4c18e); the layout of
-run 29 differs by the crossbar change and the closed end of the west channel.
+The picture shows the routed top of release 1.0 (commit b8233d1, run 30),
+whose layout is the same as that of run 29.
 
 The datasheet is `doc/specification.rst`, the port and register reference
 `doc/interface.rst`, and the review table `doc/design_review.rst`.
@@ -33,23 +33,28 @@ targets in run 26: die 7.726 mm2 against the goal of at most 7.75 mm2. After
 the crossbar change the floorplan closes the west channel's last 300 um to
 cells (9757d50, run 29).
 
-Both levels were laid out and judged by one `make signoff` call from a clean
-checkout of commit 0d536b3 (run 29), and the figures below come from that
-run. The partition has `SIGNOFF PASS`, the kit's extra DRC rules included.
-The top's whole run passed 29 checks and failed on mutants alone (25 of 30
-caught, 26 needed), so the top is not signed off; the miss is listed in
-`signoff/pending`. Every known miss is listed there.
+Release 1.0 is commit b8233d1. Both levels were laid out and judged by one
+`make signoff SIGNOFF_ARGS=--release` call from a clean checkout of that
+commit (run 30), which runs each level's whole sign-off run with the release
+bars and compares its figures with `runs/signoff.csv`. Both levels have `SIGNOFF PASS` with the release bars: the partition with
+29 checks and the top with 31. The layouts
+of run 30 are those of run 29 (the same DEF at both levels, checked by
+sha256), and the recorded figures of run 29 at commit 0d536b3 were held
+within the record's tolerance. Every known miss is listed in
+`signoff/pending`.
 
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
-| `rp3a_link` | 18,255 cells | 1,100.16 x 1,092.42 um, 63.6% utilization, no global-route overflow before detailed routing, 0 router DRC (run 29) | `SIGNOFF PASS` from 0d536b3 (run 29): 28 checks, the kit's extra DRC rules included |
-| `rp3a_top` | 56,070 cells of its own logic | 3,173.76 x 2,434.32 um, 58.9% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 29) | `SIGNOFF FAIL` from 0d536b3 (run 29): mutants 83.3% of 30 (limit 85%), every other check passed |
+| `rp3a_link` | 18,255 cells | 1,100.16 x 1,092.42 um, 63.6% utilization, no global-route overflow before detailed routing, 0 router DRC (run 29) | `SIGNOFF PASS` with the release bars from b8233d1 (run 30): 29 checks; the extra DRC rules included in the whole run of run 29 |
+| `rp3a_top` | 56,070 cells of its own logic | 3,173.76 x 2,434.32 um, 58.9% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 29) | `SIGNOFF PASS` with the release bars from b8233d1 (run 30): 31 checks |
 
 ## Targets against measured results
 
 Figures are from run 29, commit 0d536b3: one `make signoff` call in a clean
 clone, with the project's checks on the final layouts and the whole sign-off
-runs of both levels.
+runs of both levels. The release run of run 30 (commit b8233d1) rebuilt the
+same layouts and held every recorded figure; its mutant and verdict
+figures are given where they differ.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
@@ -70,30 +75,38 @@ runs of both levels.
 | Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
 | DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules without the extra ones, no marker; LVS clean at both |
 | Coverage | 90% of lines and branches | partition 98.1% / 96.0%, top 97.9% / 96.5% |
-| Mutants | 85% of 30, 70% of 20 | partition 93.3% / 80.0%; top 83.3% / 75.0% (missed, listed) |
-| Sign-off | SIGNOFF PASS | partition `SIGNOFF PASS`; top `SIGNOFF FAIL` on mutants only |
+| Mutants | 85% of 30, 70% of 20 | partition 93.3% / 80.0%; top 86.7% / 75.0% (run 30) |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` at both levels with the release bars (run 30) |
 
 Flat timing, the scan flush, idle power and the reset checks are the
 project's own checks (`make flat-timing`, `make scan`, `make idle-power`,
 `make reset-x`, `make reset-x-netlist`). The hand-off views of both levels
 were built and read back in the same clone (`make handoff`,
 `make handoff-readback`): the top's views agree with flat timing within 33 ps.
+Both were built again at b8233d1 in run 30, with the same result.
 
 ## Open items
 
 Every miss that the project knows of stands in `signoff/pending` with its
 figure. The main open items are listed below.
 
-- The top's mutant count: 25 of 30 caught on the draw of run 29 against 26
-  needed. Survivors 0, 14, 15, 28 and 29 (and control mutants 95, 96, 99,
-  100 and 102) want better tests; none has been added yet (run 29). The
-  partition keeps six survivors of its own (run 28), also without new tests.
+- Surviving mutants. The `registers` run now catches the restart fault in
+  group sync (mutant 0 of the top's draw), which brings the top to 26 of
+  30 (86.7%, run 30).
+  Top survivors 14, 15, 28 and 29 and control mutants 95, 96, 99, 100 and
+  102 have no test that catches them: 29 and 102 were judged equivalent at
+  the ports by reading, not proved, and 15, 28, 95, 99 and 100 change only
+  timing or order that the specification leaves free; 14 and 96 were not
+  read further (run 30). The partition keeps six survivors of its own
+  (run 28), also without new tests.
 - The kit's extra DRC rules are not signed off at the top. In a drc-only run
   with them (`make drc-extra-top`, patience 8, one job) on the GDS of 0d536b3
   the extra rules' deck ended after 8,820 s at 9.8 GB with 0 errors in its
   own log, and the well deck with none; the run was stopped before its
   front-end and back-end decks ended, so sign-off gave no verdict (run 29).
-  The partition's run includes them.
+  The release run leaves them out at both levels, as a release of over
+  10,000 cells does; the partition's whole run of run 29 included them and
+  passed.
 - The partition's port budgets were derived for the first outline; the top's
   share exceeds them at the four placements, and per-family budgets would
   cover them. Flat timing passes every boundary path (runs/port_budgets.rst,
@@ -107,8 +120,6 @@ figure. The main open items are listed below.
   fault of run 29 was found with other seeds.
 - The DRC of the top notes that density was not checked, and treats the
   partition as a black box taken from its own passing run.
-- No release run (`signoff run --release`) has been made; it needs both
-  levels signed off.
 - The top's clock arrival at the budgets' reference register fell from 5.69
   to 3.31 ns (slow, mean) between runs 28 and 29; the cause has not been
   read.
