@@ -36,12 +36,16 @@ cells (9757d50, run 29).
 Release 1.0 is commit b8233d1. Both levels were laid out and judged by one
 `make signoff SIGNOFF_ARGS=--release` call from a clean checkout of that
 commit (run 30), which runs each level's whole sign-off run with the release
-bars and compares its figures with `runs/signoff.csv`. Both levels have `SIGNOFF PASS` with the release bars: the partition with
-29 checks and the top with 31. The layouts
-of run 30 are those of run 29 (the same DEF at both levels, checked by
-sha256), and the recorded figures of run 29 at commit 0d536b3 were held
-within the record's tolerance. Every known miss is listed in
-`signoff/pending`.
+bars and compares its figures with `runs/signoff.csv`. Both levels have
+`SIGNOFF PASS` with the release bars: the partition with 29 checks and the
+top with 31. The layouts of run 30 are those of run 29 (the same DEF at both
+levels, checked by sha256), and the recorded figures of run 29 at commit
+0d536b3 were held within the record's tolerance.
+
+Closed in release 1.0: the outline at the utilization targets, sign-off of
+both levels, the project's checks on the final layouts, and the hand-off
+views with their read-back and the integration notes. Open: the items
+below, each miss also listed in `signoff/pending`.
 
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
