@@ -202,10 +202,10 @@ Link partition
 
 
 ``rp3a_link`` runs on ``core_clk`` alone and has the parameter ``SLOT_RULES``
-(32 as planned). Every signal port except ``core_clk``, ``core_rst_n`` and the
-scan ports is registered inside next to its pin. All pins lie on the east edge
-in a band of 331 um from the port corner, north-east in the partition's own
-frame, alternating between Metal3 and Metal5 on every third track. The north
+(8 to 36, set to 36). Every signal port except ``core_clk``, ``core_rst_n`` and
+the scan ports is registered inside next to its pin. All pins lie on the east
+edge, starting from the port corner, north-east in the partition's own frame
+(specification, section 5.4). The north
 edge of the western partitions faces the 40 um channel, which the top's
 west-edge signals fill, so no pin stands there. From the corner come the
 clock, reset and enable pins, the lane words (``rx_*`` and ``tx_*``), the scan
@@ -268,7 +268,10 @@ corner so that they lie nearest the PHY in the northern partitions too.
 | ``egress_data``       | out  | 160    | ``core_clk`` | east    | Received message as crossbar    |
 |                       |      |        |              |         | word, field = destination mask  |
 +-----------------------+------+--------+--------------+---------+---------------------------------+
-| ``egress_valid``      | out  | 1      | ``core_clk`` | east    | Message valid, never stalled    |
+| ``egress_valid``      | out  | 1      | ``core_clk`` | east    | Message valid, never stalled. A |
+|                       |      |        |              |         | message, its counts and a       |
+|                       |      |        |              |         | change of ``STATUS`` follow the |
+|                       |      |        |              |         | lane word after its last byte   |
 +-----------------------+------+--------+--------------+---------+---------------------------------+
 | ``ingress_data``      | in   | 160    | ``core_clk`` | east    | Crossbar delivery, field =      |
 |                       |      |        |              |         | one-hot source, written to      |
@@ -489,7 +492,8 @@ Top registers
 ~~~~~~~~~~~~~
 
 
-The top's registers are listed below. Offsets are from 0x0000.
+The top's registers are listed below. Offsets are from 0x0000. Offsets not
+listed are unmapped.
 
 +------------+----------------------+--------+--------------+--------------------------------+
 | Offset     | Name                 | Access | Reset        | Fields                         |
@@ -594,6 +598,10 @@ Rule r matches slot m of group g when it is enabled, first <= m <= last and
 (g AND group mask) = group match. The lowest-numbered matching rule gives the
 slot's class.
 
+An entry leaves ``QUEUE_LEVEL``, the almost-full level and the link limit, and
+its slot is counted in ``TX_MESSAGES`` or ``TX_EMPTY``, when the word that
+holds the slot's first byte is sent.
+
 -------------------
 Concurrent requests
 -------------------
@@ -648,6 +656,9 @@ is given below.
 +------------------------------------+--------------------------------------------+
 | Route-table register access during | Waits until the sweep ends, 256 core       |
 | the route sweep                    | cycles after the core reset is released    |
++------------------------------------+--------------------------------------------+
+| Slot rule written while the framer | The slot follows the old or the new rule   |
+| decides a slot                     |                                            |
 +------------------------------------+--------------------------------------------+
 | Write that clears a counter, or    | The write wins and the update is lost      |
 | ``XBAR_LATENCY_MAX``, in the cycle |                                            |

@@ -239,7 +239,9 @@ this design. The bit formats are given in the interface specification, section
 |                        | counts it in ``RX_EMPTY``                              |
 +------------------------+--------------------------------------------------------+
 | Code error             | A received message with a K flag on any of its 19      |
-|                        | bytes. It is dropped and counted in ``SYNC_ERRORS``    |
+|                        | bytes. It is dropped and counted in ``SYNC_ERRORS``,   |
+|                        | also when its type is empty, and it is then not        |
+|                        | counted in ``RX_EMPTY``                                |
 +------------------------+--------------------------------------------------------+
 | Missing idle byte      | An expected idle position, while in group sync, that   |
 |                        | holds neither K28.5 nor K28.7. It is counted in        |
@@ -251,7 +253,9 @@ this design. The bit formats are given in the interface specification, section
 |                        | again at all four byte lanes. A loss is also counted   |
 |                        | in ``SYNC_ERRORS``                                     |
 +------------------------+--------------------------------------------------------+
-| Frame sync             | Set when K28.7 is seen while in group sync             |
+| Frame sync             | Set when an idle position in group sync holds K28.7,   |
+|                        | the idle byte that reaches group sync included.        |
+|                        | Cleared when group sync is lost and at a restart       |
 +------------------------+--------------------------------------------------------+
 
 -----
@@ -402,7 +406,7 @@ samples the port directly, so a register added anywhere between the port and
 that write adds one to the count. It is updated at the first such write after
 each pulse and reads 0 until the first. With the preset at word 0 of group 0
 it reads 10. With any other preset the frame-start word comes later and the
-register holds that longer count (at most 255), which is not subject to the
+register holds that longer count (saturating at 255), which is not subject to the
 limit.
 
 The crossbar stamps each message from a link input in the cycle in which its
@@ -1036,17 +1040,19 @@ return the block to its state after power-up.
 |                | in flight are lost       |                      | down, 1x) is sent    |
 |                |                          |                      | once                 |
 +----------------+--------------------------+----------------------+----------------------+
-| ``axi_rst_n``  | AXI port registers,      | ``s_axi_awready``,   | Transfers are        |
-|                | hand-over registers and  | ``s_axi_wready``,    | accepted within 3    |
-|                | the request tag          | ``s_axi_arready``,   | ``axi_clk`` cycles   |
-|                |                          | ``s_axi_bvalid`` and | after ``axi_rst_n``  |
-|                |                          | ``s_axi_rvalid`` low | rises. A completion  |
-|                |                          |                      | of a request handed  |
-|                |                          |                      | over before the      |
-|                |                          |                      | reset is dropped by  |
-|                |                          |                      | its tag. Traffic and |
-|                |                          |                      | the core registers   |
-|                |                          |                      | are not affected     |
+| ``axi_rst_n``  | AXI port registers,      | ``s_axi_awready``,   | A transfer offered   |
+|                | hand-over registers and  | ``s_axi_wready``,    | when ``axi_rst_n``   |
+|                | the request tag          | ``s_axi_arready``,   | rises is accepted at |
+|                |                          | ``s_axi_bvalid`` and | the sixth            |
+|                |                          | ``s_axi_rvalid`` low | ``axi_clk`` edge     |
+|                |                          |                      | after it. A          |
+|                |                          |                      | completion of a      |
+|                |                          |                      | request handed over  |
+|                |                          |                      | before the reset is  |
+|                |                          |                      | dropped by its tag.  |
+|                |                          |                      | Traffic and the core |
+|                |                          |                      | registers are not    |
+|                |                          |                      | affected             |
 +----------------+--------------------------+----------------------+----------------------+
 | ``phy_rst_n``  | Capture and launch       | ``tx_data`` and      | The current          |
 |                | registers, the           | ``tx_k`` zero,       | lane-control word is |
@@ -1115,12 +1121,14 @@ A link is enabled as follows.
    ``LINK_CTRL``.
 #. The partition registers ``link_enable`` on its ungated clock. Until the
    route sweep has ended the enable is held off.
-#. The partition holds a synchronous restart for 16 core cycles. The deframer
-   hunts, the framer is idle and the queues are empty, while the counters keep
-   their values. The top clears the lane's crossing FIFOs on both sides during
+#. The partition holds a synchronous restart for 16 core cycles. The framer
+   is idle and the queues are empty, while the counters keep their values.
+   The deframer discards lane words and hunts from the first word sampled
+   while ``link_running`` is high. The top clears the lane's crossing FIFOs on both sides during
    the restart.
-#. ``link_running`` rises. The crossbar then delivers copies to the link and
-   takes its egress messages.
+#. ``link_running`` rises 18 cycles after ``link_enable`` rises at the
+   partition pin, once the route sweep has ended. The crossbar then delivers
+   copies to the link and takes its egress messages.
 #. The framer sends from the next ``ft_frame_start``, and ``tx_valid`` stays
    low until then.
 
@@ -1144,8 +1152,9 @@ A link is disabled as follows.
 
 The drain lets the copies already granted to the link (three top pipeline
 stages) and the partition's own pipelines settle. No register then holds a
-valid when the gate closes. The queue contents are discarded at the next
-restart. An enable that returns during the drain is taken when the drain ends,
+valid when the gate closes. The queues are emptied during the drain, so
+``QUEUE_LEVEL`` reads 0 and ``queue_almost_full`` is low until the link runs
+again. An enable that returns during the drain is taken when the drain ends,
 and the link then restarts as in section 9.1.
 
 Idle
@@ -1163,7 +1172,8 @@ At idle only the frame-timing unit, the register port and the receive capture
 registers keep their clocks, and the ``link_regs`` gates open for register
 accesses. The first link enable opens the gates, and ``bb_in_ready`` rises
 once the crossbar runs. Lanes are powered down through ``LINK_CTRL`` by
-software.
+software. The time from the ``LINK_CTRL`` write to the change of ``bb_in_ready`` is
+free.
 
 Rate and power-down
 ~~~~~~~~~~~~~~~~~~~
@@ -1226,8 +1236,8 @@ e. **Lane-control toggles.** Both lane-control toggles clear when either
 f. **Register access during the route sweep.** The ``link_regs`` clock gate
    stays open until the route sweep ends, whether or not the link is enabled.
    A route-table access that arrives during the sweep waits, with
-   ``reg_ready`` low, until the sweep ends. Other link registers answer at
-   once. An acknowledged route write thus persists, since the sweep can no
+   ``reg_ready`` low, until the sweep ends. Other link registers answer
+   within 8 cycles. An acknowledged route write thus persists, since the sweep can no
    longer overwrite it.
 
 ----
