@@ -191,10 +191,12 @@ the run that shows it.
      - High
      - 16 words with a start level of 6, derived in the specification
        (section 4.5); no transmit or receive flag of a running link may rise
-     - Closed (run 24, commit 6717dc9): on the 8-word RTL ``frames`` failed
-       the flag rule at 4x (seeds 2 and 3) and -300 ppm overflowed every lane;
-       on the 16-word RTL no flag rose at 16 word-clock phases, at -300 ppm or
-       in the bench runs
+     - Closed for a word clock locked to ``core_clk`` (run 24, commit
+       6717dc9): on the 8-word RTL ``frames`` failed the flag rule at 4x
+       (seeds 2 and 3); on the 16-word RTL no flag rose at 16 word-clock
+       phases or in the bench runs. The runs at -300 ppm lasted about 130 us,
+       too short to show an offset: the FIFO carries none, and the word clock
+       must be locked at 64:125 (open, listed miss)
    * - 9
      - The first die goal left the top logic at 62% to 64%
      - High
