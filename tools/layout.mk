@@ -54,9 +54,6 @@ TOP_STAGES       := floorplan macros pins scan grid place
 EARLY_INPUT_rp3a_link := $(BUILD)/rp3a_link/place/place.def
 EARLY_INPUT_rp3a_top  := $(BUILD)/rp3a_top/place/place.def
 
-EQ_NETLIST_rp3a_link  := $(BUILD)/rp3a_link/place/place.v
-EQ_NETLIST_rp3a_top   := $(BUILD)/rp3a_top/place/place.v
-
 .PHONY: place-link place-top check-floorplan layout-pictures FORCE
 FORCE:
 

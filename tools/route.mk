@@ -15,6 +15,9 @@ LINK_FINISH     := $(BUILD)/rp3a_link/finish
 LINK_FINAL      := $(LINK_FINISH)/rp3a_link.def $(LINK_FINISH)/rp3a_link.gds $(LINK_FINISH)/rp3a_link.lef \
                    $(foreach corner,$(LAYOUT_CORNERS),$(LINK_FINISH)/rp3a_link_$(corner).lib)
 
+# The netlist handed over, after stitching, the clock tree and routing repair
+EQ_NETLIST_rp3a_link := $(LINK_FINISH)/rp3a_link.v
+
 .PHONY: route-link gds-link
 
 route-link: $(BUILD)/rp3a_link/route/route.odb

@@ -5,6 +5,9 @@
 TOP_PLACED      := $(BUILD)/rp3a_top/place/place.odb
 TOP_FINISH      := $(BUILD)/rp3a_top/finish
 
+# The netlist handed over, after stitching, the clock tree, routing repair and the ECO
+EQ_NETLIST_rp3a_top := $(TOP_FINISH)/rp3a_top.v
+
 # The partition's routed views, which replace its placement abstract from the
 # clock tree on. They are read, never made, here: another include builds them.
 TOP_LINK_VIEWS  := $(LINK_FINISH)/rp3a_link.lef $(LINK_FINISH)/rp3a_link.gds \

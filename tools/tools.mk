@@ -84,9 +84,10 @@ $(BUILD)/rp3a_top/synth/inputs.sha256: $(SYNTH_BOX_LIBS_rp3a_top)
 # Equivalence
 # ==============================================================================
 
-# The last netlist of a level and the stages that guide the proof. The layout include may name a
-# later netlist. Both sides are compared in functional mode (scan_en held low, scan_out taken off),
-# so one job serves the synthesized netlist and a netlist with stitched chains.
+# The last netlist of a level and the stages that guide the proof. The routing includes name the
+# final netlist, which is handed over, and the synthesized one stands in without them. Both sides
+# are compared in functional mode (scan_en held low, scan_out taken off), so one job serves the
+# synthesized netlist and a netlist with stitched chains.
 EQ_NETLIST_rp3a_link ?= $(BUILD)/rp3a_link/synth/synth.v
 EQ_NETLIST_rp3a_top  ?= $(BUILD)/rp3a_top/synth/synth.v
 EQ_HINTS_rp3a_link   ?= $(BUILD)/rp3a_link/synth/stages
