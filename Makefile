@@ -67,9 +67,8 @@ CI_STEPS := tool-versions \
             synth-rp3a_link synth-rp3a_top \
             place-link place-top \
             early-rp3a_link early-rp3a_top \
-            eq-rp3a_link eq-rp3a_top \
             check-floorplan check-placed \
-            gds-link gds-top check-final \
+            gds-link gds-top eq-rp3a_link eq-rp3a_top check-final \
             scan flat-timing reset-x idle-power
 
 # Placed slack and overflow, each miss either met or listed in signoff/pending
@@ -90,13 +89,14 @@ check-final:
 # Both levels from a clean checkout to GDS, the whole sign-off run of each, the
 # partition first, and the project's own checks on the final layouts. After the
 # partition's layout two lanes run side by side: the partition's whole run, and
-# the top's layout with the project's checks. The top's whole run follows, since
+# the top's layout with the project's checks, among them the equivalence proof
+# of both final netlists against the RTL. The top's whole run follows, since
 # it reads the partition's verdict. Every step runs, each step's log lands in
 # $(BUILD)/signoff-steps/, and the target fails if any of them does.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole runs.
 SIGNOFF_ARGS       ?=
 SIGNOFF_LINK_LANE  := signoff-rp3a_link
-SIGNOFF_TOP_LANE   := gds-top check-final scan flat-timing reset-x reset-x-netlist idle-power
+SIGNOFF_TOP_LANE   := gds-top eq-rp3a_link eq-rp3a_top check-final scan flat-timing reset-x reset-x-netlist idle-power
 SIGNOFF_STEP_LOGS  := $(BUILD)/signoff-steps
 
 .PHONY: signoff signoff-rp3a_link signoff-rp3a_top reset-x-netlist

@@ -88,13 +88,18 @@ reason = "the register map has no field at bit 14 or bits 31 to 29 of a write; t
 # Registers that the RTL comparison cannot pair
 # ==============================================================================
 
-# Synthesis encodes the access state and the read select anew, and names the
-# carry bits of the counter array by element, so 48 registers of u_regs find
-# no partner by name. The equivalence check of this project (make eq) proves
-# the routed netlist equal to the RTL, with these registers in it.
+# The counters of u_regs are unpacked arrays. Synthesis names their flops by
+# element (counter_carry[i], counter_low[i][j]), while the RTL comparison reads
+# each array as one vector with element 0 at its top bit. counter_low and
+# counter_high then find no partner, and each counter_carry bit is paired with
+# the flop of the mirrored element. The next states of the carries, of the read
+# select that takes the counters and of the two access-state bits that wait on
+# a pending carry therefore cannot be matched, although synthesis kept each of
+# these registers by name and polarity. The equivalence check of the project
+# (make eq) proves the final netlist equal to the RTL, with them in it.
 [[retimed]]
-registers = ["u_regs.*"]
-reason    = "the access state and read select are re-encoded and the counter carries renamed by synthesis; the project's equivalence check proves the netlist equal to the RTL"
+registers = ["u_regs.counter_carry", "u_regs.selected", "u_regs.state[1]", "u_regs.state[2]"]
+reason    = "the counter arrays are named by element in the netlist and read as one mirrored vector from the RTL, so the carries, the read select of the counters and the two access-state bits that wait on a pending carry cannot be paired; make eq proves the final netlist equal to the RTL"
 
 # ==============================================================================
 # Scan
