@@ -69,7 +69,7 @@ CI_STEPS := tool-versions \
             early-rp3a_link early-rp3a_top \
             check-floorplan check-placed \
             gds-link gds-top eq-rp3a_link eq-rp3a_top check-final \
-            scan flat-timing reset-x idle-power
+            scan flat-timing reset-x reset-race idle-power
 
 # Placed slack and overflow, each miss either met or listed in signoff/pending
 .PHONY: check-placed

@@ -511,6 +511,9 @@ module phy_adapter (
   // Rate and power-down cross as one held word announced by a toggle
   logic [11:0] control_wanted;
   logic [11:0] control_hold;
+  logic        control_load;
+  logic        control_expect;
+  logic        control_announce;
   logic        control_toggle;
   logic        control_busy;
   logic        control_sent;
@@ -519,10 +522,12 @@ module phy_adapter (
   logic        control_seen;
 
   assign control_wanted = {lane_power_down, link_rate};
+  assign control_load   = !control_busy && (!control_sent || control_wanted != control_hold);
 
+  // No reset of its own, so core_rst_n cannot end the wait for the PHY early
   sync_bit #(.RESET_VALUE(1'b0)) u_control_ack (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (control_seen),
     .q     (control_ack)
   );
@@ -530,18 +535,36 @@ module phy_adapter (
   always_ff @(posedge core_clk) begin
     if (core_clear) begin
       control_hold   <= {4'hF, 8'h00};
+      control_expect <= 1'b0;
       control_toggle <= 1'b0;
       control_busy   <= 1'b0;
       control_sent   <= 1'b0;
-    end else if (control_busy) begin
-      if (control_ack == control_toggle) begin
-        control_busy <= 1'b0;
+    end else begin
+      if (control_announce) begin
+        control_toggle <= control_expect;
       end
-    end else if (!control_sent || control_wanted != control_hold) begin
-      control_hold   <= control_wanted;
-      control_toggle <= !control_toggle;
-      control_busy   <= 1'b1;
-      control_sent   <= 1'b1;
+      if (control_busy) begin
+        if (control_ack == control_expect) begin
+          control_busy <= 1'b0;
+        end
+      end else if (control_load) begin
+        control_hold   <= control_wanted;
+        control_expect <= !control_expect;
+        control_busy   <= 1'b1;
+        control_sent   <= 1'b1;
+      end
+    end
+  end
+
+  // Rate and power-down clear at once on core_rst_n, which can upset the load of
+  // the word. The toggle therefore steps one edge later, from a flag that the
+  // reset also clears at once. A reset before the load edge has then stopped the
+  // step, and one just before the step edge finds the word settled.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      control_announce <= 1'b0;
+    end else begin
+      control_announce <= control_load && !core_clear;
     end
   end
 

@@ -113,7 +113,10 @@ module register_port (
   } axi_state_t;
 
   axi_state_t  axi_state;
+  logic        axi_live;
   logic        axi_open;
+  logic        accept_write;
+  logic        accept_read;
   logic        issue;
   logic [1:0]  request_tag;
   logic        request_write;
@@ -125,12 +128,15 @@ module register_port (
 
   // The request tag is cleared two cycles after the state machine leaves reset, and a request
   // issued in between would find the response tag equal and complete with stale data
-  assign axi_open = axi_sees_axi_reset_n;
-  assign issue    = (axi_state == AXI_WRITE_ACCEPT && s_axi_wstrb == 4'hF && !axi_clear)
-                  | (axi_state == AXI_READ_ACCEPT && !axi_clear);
+  assign axi_open     = axi_sees_axi_reset_n & axi_live;
+  assign accept_write = axi_state == AXI_IDLE && s_axi_awvalid && s_axi_wvalid && axi_open;
+  assign accept_read  = axi_state == AXI_IDLE && s_axi_arvalid && axi_open && !accept_write;
+  assign issue        = (axi_state == AXI_WRITE_ACCEPT && s_axi_wstrb == 4'hF && !axi_clear)
+                      | (axi_state == AXI_READ_ACCEPT && !axi_clear);
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
+      axi_live      <= 1'b0;
       axi_state     <= AXI_IDLE;
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
@@ -141,13 +147,14 @@ module register_port (
       s_axi_rresp   <= OKAY;
       s_axi_rdata   <= '0;
     end else begin
+      axi_live <= 1'b1;
       case (axi_state)
         AXI_IDLE: begin
-          if (s_axi_awvalid && s_axi_wvalid && axi_open) begin
+          if (accept_write) begin
             s_axi_awready <= 1'b1;
             s_axi_wready  <= 1'b1;
             axi_state     <= AXI_WRITE_ACCEPT;
-          end else if (s_axi_arvalid && axi_open) begin
+          end else if (accept_read) begin
             s_axi_arready <= 1'b1;
             axi_state     <= AXI_READ_ACCEPT;
           end
@@ -213,7 +220,11 @@ module register_port (
     end
   end
 
-  // Hand-over request, cleared on its own edge while either side is in reset
+  // Hand-over request, cleared on its own edge while either side is in reset.
+  // The request loads as the transfer is accepted, and the tag steps one edge
+  // later from a state that axi_rst_n clears at once. A reset before the load
+  // edge has then stopped the step, and one just before the step edge finds the
+  // request settled, so the core takes all of it or none.
   always_ff @(posedge axi_clk) begin
     if (axi_clear) begin
       request_tag <= '0;
@@ -223,11 +234,11 @@ module register_port (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (axi_state == AXI_WRITE_ACCEPT) begin
+    if (accept_write) begin
       request_write   <= 1'b1;
       request_address <= s_axi_awaddr;
       request_wdata   <= s_axi_wdata;
-    end else if (axi_state == AXI_READ_ACCEPT) begin
+    end else if (accept_read) begin
       request_write   <= 1'b0;
       request_address <= s_axi_araddr;
     end
@@ -241,6 +252,7 @@ module register_port (
   logic        detect;
   logic        busy;
   logic        stale;
+  logic        response_ready;
   logic        top_access;
   logic        unmapped_access;
   logic        complete;
@@ -303,21 +315,35 @@ module register_port (
     end
   end
 
+  // The response tag steps one edge after the data load, from a flag that
+  // core_rst_n clears at once, so the AXI side never takes data that the reset
+  // upset. The clear leaves an error, because an open request whose tag the
+  // cleared tag matches must end with SLVERR.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      response_ready <= 1'b0;
+    end else begin
+      response_ready <= complete && !stale && !core_clear;
+    end
+  end
+
   // A completion that began before a reset of either side is dropped
   always_ff @(posedge core_clk) begin
     if (core_clear) begin
       current_tag    <= '0;
       response_tag   <= '0;
       response_data  <= '0;
-      response_error <= 1'b0;
+      response_error <= 1'b1;
     end else begin
       if (detect) begin
         current_tag <= request_tag;
       end
       if (complete && !stale) begin
-        response_tag   <= current_tag;
         response_data  <= complete_data;
         response_error <= complete_error;
+      end
+      if (response_ready) begin
+        response_tag <= current_tag;
       end
     end
   end

@@ -139,7 +139,7 @@ command, synthesis, placement of the partition and then the top, the early
 sign-off on each placed DEF, the equivalence check of each placed netlist,
 the floorplan and placed checks, the clock trees, routing, ECO and GDS of
 both levels, the check of the final layouts, the scan flush, flat timing,
-the four-state reset check and the idle power check. It ends with a line
+the two four-state reset checks and the idle power check. It ends with a line
 `N passed, N failed`. Other targets:
 
 | Target | What it does |
@@ -151,6 +151,7 @@ the four-state reset check and the idle power check. It ends with a line
 | `make eq` | equivalence of each level's last netlist with its RTL |
 | `make bench` | the testbench of both levels through the sign-off command |
 | `make reset-x`, `make reset-x-netlist` | four-state simulation: no control output unknown after reset |
+| `make reset-race` | four-state simulation: a reset of one side inside the edge that hands a register access over starts no mixed access and answers no mixed response |
 | `make scan` | scan shift flush of every chain of both routed levels |
 | `make flat-timing` | flat timing of both levels with extracted parasitics |
 | `make idle-power` | idle against full-load standard-cell power of the routed netlists |
