@@ -29,6 +29,8 @@ module link_framer (
   input  logic [2:0]   result_class,
 
   input  logic [7:0]   nonempty,
+  input  logic [7:0]   single,
+  input  logic [7:0]   almost_full,
   output logic         read_valid,
   output logic [2:0]   read_class,
   input  logic [151:0] read_data,
@@ -161,6 +163,7 @@ module link_framer (
   logic [2:0]   next_a_class;
   logic [2:0]   next_b_class;
 
+  logic         next_a_first;
   logic         use_b;
   logic [151:0] chosen;
   logic         chosen_ready;
@@ -173,7 +176,10 @@ module link_framer (
   logic [7:0]   next_byte    [4];
   logic [7:0]   out_byte     [4];
 
-  assign use_b        = word_zero & group_loaded;
+  // Candidate a serves word 0 only when it was prefetched for slot 0 at the
+  // end of the group. After a load past that point it still holds a later
+  // slot of the old group, so candidate b is taken instead.
+  assign use_b        = word_zero & next_b_ready & (group_loaded | ~next_a_first | ~next_a_ready);
   assign chosen       = use_b ? next_b : next_a;
   assign chosen_ready = use_b ? next_b_ready : next_a_ready;
   assign chosen_empty = use_b ? next_b_empty : next_a_empty;
@@ -276,7 +282,11 @@ module link_framer (
   // ==========================================================================
 
   // A new prefetch starts at every message start and flushes older requests
-  // by changing the generation bit carried through the pipeline.
+  // by changing the generation bit carried through the pipeline. The rule of
+  // candidate b is looked up again after every tick, so it follows a new
+  // preset within a few cycles. Once a load has skipped the end of the group,
+  // the lookups stop until word 0, because candidate b then serves the group
+  // of that load and a preset written since then is for the next one.
   logic        generation;
   logic        kick;
   logic        prefetch;
@@ -284,6 +294,8 @@ module link_framer (
   logic        second_query;
   logic        result_current;
   logic [2:0]  highest;
+  logic [7:0]  available;
+  logic [7:0]  preferred;
   logic        any_nonempty;
   logic        read_target;
   logic        load_a;
@@ -293,16 +305,20 @@ module link_framer (
   assign prefetch      = commit | rehearse | (kick & ~restart);
   assign prefetch_slot = commit ? next_slot : 5'd0;
 
+  // A class at the almost-full level is one that the baseband waits on, and
+  // link traffic alone never reaches it, so it goes ahead of higher classes.
+  assign preferred = (|almost_full) ? almost_full : available;
+
   always_comb begin
     highest = 3'd0;
     for (int c = 0; c < 8; c++) begin
-      if (nonempty[c]) begin
+      if (preferred[c]) begin
         highest = 3'(c);
       end
     end
   end
 
-  assign any_nonempty   = |nonempty;
+  assign any_nonempty   = |available;
   assign result_current = result_valid & (result_tag[1] == generation);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -314,14 +330,14 @@ module link_framer (
       query_tag       <= 2'd0;
       query_slot      <= 5'd0;
       query_group     <= 13'd0;
-      next_b_group    <= 13'd0;
+      next_a_first    <= 1'b0;
     end else if (restart) begin
       kick            <= 1'b1;
       second_query    <= 1'b0;
       query_valid     <= 1'b0;
     end else begin
       kick            <= 1'b0;
-      second_query    <= 1'b0;
+      second_query    <= tick & ~(last_slot & ~next_a_first);
       query_valid     <= 1'b0;
       if (prefetch) begin
         generation   <= ~generation;
@@ -329,13 +345,13 @@ module link_framer (
         query_tag    <= {~generation, 1'b0};
         query_slot   <= prefetch_slot;
         query_group  <= (prefetch_slot == 5'd0) ? group_following : group;
-        second_query <= (prefetch_slot == 5'd0);
+        second_query <= 1'b1;
+        next_a_first <= (prefetch_slot == 5'd0);
       end else if (second_query) begin
         query_valid  <= 1'b1;
         query_tag    <= {generation, 1'b1};
         query_slot   <= 5'd0;
         query_group  <= group_load;
-        next_b_group <= group_load;
       end
     end
   end
@@ -349,6 +365,10 @@ module link_framer (
   // arrives late replaces the earlier pick. A re-read never pops, and the
   // candidate registers change only as a whole, so the commit always sees
   // one consistent candidate.
+  // Candidate b keeps its rule and its message across message starts. When
+  // the message sent was its own, it is read again in the cycle after the
+  // commit and is ready three cycles after it, since a load to word 99 can
+  // bring word 0 that soon.
   logic       rule_known_a;
   logic       rule_known_b;
   logic       rule_hit_a;
@@ -363,9 +383,33 @@ module link_framer (
   logic       stale_b;
   logic       fetch_a;
   logic       fetch_b;
+  logic       loaded_a;
+  logic       loaded_b;
+  logic [2:0] taken_class;
+  logic       keep_b;
+  logic       refresh_b;
 
-  assign wanted_a = (rule_hit_a & nonempty[rule_class_a]) ? rule_class_a : highest;
-  assign wanted_b = (rule_hit_b & nonempty[rule_class_b]) ? rule_class_b : highest;
+  // Last entry taken at a message start
+  assign loaded_a    = next_a_ready & ~next_a_empty;
+  assign loaded_b    = next_b_ready & ~next_b_empty;
+  assign taken_class = loaded_b ? next_b_class : next_a_class;
+
+  // The class that a message start may empty is known from the candidates
+  // alone, which keeps the commit off the path to the read of candidate b.
+  // Where no message leaves, the guess only delays that class to the next
+  // read.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      available[c] = nonempty[c] & ~(prefetch & (loaded_a | loaded_b) & single[c] & (taken_class == 3'(c)));
+    end
+  end
+
+  // Candidate b survives a message start unless it holds the message sent
+  assign keep_b    = loaded_b & ~(commit & chosen_full & (use_b | (next_a_class == next_b_class)));
+  assign refresh_b = ~keep_b & rule_known_b & any_nonempty;
+
+  assign wanted_a = (rule_hit_a & available[rule_class_a]) ? rule_class_a : highest;
+  assign wanted_b = (rule_hit_b & available[rule_class_b]) ? rule_class_b : highest;
 
   assign stale_a = ~next_a_ready | (next_a_empty ? any_nonempty : (next_a_class != wanted_a));
   assign stale_b = ~next_b_ready | (next_b_empty ? any_nonempty : (next_b_class != wanted_b));
@@ -381,14 +425,18 @@ module link_framer (
       rule_hit_b   <= 1'b0;
       rule_class_a <= 3'd0;
       rule_class_b <= 3'd0;
-    end else if (restart || prefetch) begin
+      next_b_group <= 13'd0;
+    end else if (restart) begin
       rule_known_a <= 1'b0;
       rule_known_b <= 1'b0;
+    end else if (prefetch) begin
+      rule_known_a <= 1'b0;
     end else if (result_current) begin
       if (result_tag[0]) begin
         rule_known_b <= 1'b1;
         rule_hit_b   <= result_hit;
         rule_class_b <= result_class;
+        next_b_group <= query_group;
       end else begin
         rule_known_a <= 1'b1;
         rule_hit_a   <= result_hit;
@@ -421,13 +469,16 @@ module link_framer (
       next_a_ready    <= 1'b0;
       next_b_ready    <= 1'b0;
     end else if (prefetch) begin
-      read_valid      <= 1'b0;
+      read_valid      <= refresh_b;
+      read_class      <= wanted_b;
+      read_target     <= 1'b1;
       fetching_a      <= 1'b0;
-      fetching_b      <= 1'b0;
+      fetching_b      <= refresh_b;
       load_a          <= 1'b0;
       load_b          <= 1'b0;
       next_a_ready    <= 1'b0;
-      next_b_ready    <= 1'b0;
+      next_b_ready    <= keep_b | (rule_known_b & ~any_nonempty);
+      next_b_empty    <= ~keep_b;
     end else begin
       read_valid <= fetch_a | fetch_b;
       load_a     <= 1'b0;
@@ -483,12 +534,14 @@ module link_framer (
     end
   end
 
-  // Memory read data goes straight into the candidate registers
+  // Memory read data goes straight into the candidate registers. A read for
+  // candidate b that lands at a message start is dropped, because the kept
+  // candidate must stay whole.
   always_ff @(posedge clk) begin
     if (load_a) begin
       next_a <= read_data;
     end
-    if (load_b) begin
+    if (load_b && !(tick && commit_point)) begin
       next_b <= read_data;
     end
   end

@@ -18,6 +18,7 @@ module link_queues (
   input  logic [2:0]   pop_class,
 
   output logic [7:0]   nonempty,
+  output logic [7:0]   single,
   output logic [47:0]  levels,
   output logic [7:0]   count_drop
 );
@@ -74,7 +75,7 @@ module link_queues (
   assign write_en   = ingress_held & admit & ~restart;
   assign drop       = ingress_held & ~admit & from_link & ~restart;
   assign write_addr = {ingress_class, tail[ingress_class]};
-  assign read_addr  = {read_class, head[read_class]};
+  assign read_addr  = {read_class, head[read_class] + 5'(pop_valid && pop_class == read_class)};
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
@@ -120,9 +121,13 @@ module link_queues (
     end
   end
 
+  // A pop is seen one cycle before the head and fill move. The framer may
+  // read in that cycle, so its read skips the entry being popped and a class
+  // losing its last entry shows empty at once.
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      nonempty[c]          = |fill[c];
+      single[c]            = (fill[c] == 6'd1);
+      nonempty[c]          = |fill[c] & ~(single[c] & pop_valid & (pop_class == 3'(c)));
       levels[6*c +: 6]     = fill[c];
     end
   end

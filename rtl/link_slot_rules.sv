@@ -27,14 +27,23 @@ module link_slot_rules #(
 );
 
   // Balanced tree over a fixed 64 leaves, which covers the largest rule count
-  localparam int LEAVES = 64;
+  localparam int LEAVES      = 64;
+  localparam int GROUPS      = 8;
+  localparam int GROUP_RULES = LEAVES / GROUPS;
+  localparam int GROUPS_USED = (SLOT_RULES + GROUP_RULES - 1) / GROUP_RULES;
 
   // ==========================================================================
-  // Rule match
+  // Rule match and lowest rule in each group of eight
   // ==========================================================================
 
+  // The classes are picked in the match cycle from the same rule words as the
+  // match, so a rule written between the two cycles counts whole, old or new.
+  // Only the group winners are held for the second cycle.
   logic [SLOT_RULES-1:0] hit;
-  logic [SLOT_RULES-1:0] hit_held;
+  logic                  node_hit     [GROUPS-1:2*LEAVES-2];
+  logic [2:0]            node_class   [GROUPS-1:2*LEAVES-2];
+  logic                  group_hit    [GROUPS_USED];
+  logic [2:0]            group_class  [GROUPS_USED];
   logic                  match_valid;
   logic [1:0]            match_tag;
 
@@ -47,39 +56,61 @@ module link_slot_rules #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hit_held    <= '0;
-      match_valid <= 1'b0;
-      match_tag   <= 2'd0;
-    end else begin
-      hit_held    <= hit;
-      match_valid <= query_valid;
-      match_tag   <= query_tag;
-    end
-  end
-
-  // ==========================================================================
-  // Lowest matching rule
-  // ==========================================================================
-
   // Heap order: node i has children 2i+1 and 2i+2, the left one lower in rule number
-  logic       node_hit   [2*LEAVES-1];
-  logic [2:0] node_class [2*LEAVES-1];
-
   always_comb begin
     for (int n = 0; n < LEAVES; n++) begin
       if (n < SLOT_RULES) begin
-        node_hit[LEAVES-1+n]   = hit_held[n];
+        node_hit[LEAVES-1+n]   = hit[n];
         node_class[LEAVES-1+n] = rule_class[3*n +: 3];
       end else begin
         node_hit[LEAVES-1+n]   = 1'b0;
         node_class[LEAVES-1+n] = 3'd0;
       end
     end
-    for (int n = LEAVES - 2; n >= 0; n--) begin
+    for (int n = LEAVES - 2; n >= GROUPS - 1; n--) begin
       node_hit[n]   = node_hit[2*n+1] | node_hit[2*n+2];
       node_class[n] = node_hit[2*n+1] ? node_class[2*n+1] : node_class[2*n+2];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < GROUPS_USED; g++) begin
+        group_hit[g]   <= 1'b0;
+        group_class[g] <= 3'd0;
+      end
+      match_valid <= 1'b0;
+      match_tag   <= 2'd0;
+    end else begin
+      for (int g = 0; g < GROUPS_USED; g++) begin
+        group_hit[g]   <= node_hit[GROUPS-1+g];
+        group_class[g] <= node_class[GROUPS-1+g];
+      end
+      match_valid <= query_valid;
+      match_tag   <= query_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Lowest matching group
+  // ==========================================================================
+
+  logic       top_hit   [2*GROUPS-1];
+  logic [2:0] top_class [2*GROUPS-1];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (g < GROUPS_USED) begin
+        top_hit[GROUPS-1+g]   = group_hit[g];
+        top_class[GROUPS-1+g] = group_class[g];
+      end else begin
+        top_hit[GROUPS-1+g]   = 1'b0;
+        top_class[GROUPS-1+g] = 3'd0;
+      end
+    end
+    for (int n = GROUPS - 2; n >= 0; n--) begin
+      top_hit[n]   = top_hit[2*n+1] | top_hit[2*n+2];
+      top_class[n] = top_hit[2*n+1] ? top_class[2*n+1] : top_class[2*n+2];
     end
   end
 
@@ -92,8 +123,8 @@ module link_slot_rules #(
     end else begin
       result_valid <= match_valid;
       result_tag   <= match_tag;
-      result_hit   <= node_hit[0];
-      result_class <= node_class[0];
+      result_hit   <= top_hit[0];
+      result_class <= top_class[0];
     end
   end
 

@@ -13,6 +13,7 @@ module message_crossbar #(
 
   input  logic [3:0]        link_enable,
   input  logic [3:0]        link_running,
+  input  logic [3:0]        frame_start,
 
   input  logic [3:0][159:0] egress_data,
   input  logic [3:0]        egress_valid,
@@ -44,12 +45,18 @@ module message_crossbar #(
   // ==========================================================================
 
   logic [3:0] active;
+  logic [3:0] sending;
 
+  // A framer sends nothing from the rise of link_running up to its first
+  // frame start. The framer samples ft_frame_start at the same edge as this
+  // register, so sending rises in the cycle that sends the first word.
   always_ff @(posedge xbar_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      active <= '0;
+      active  <= '0;
+      sending <= '0;
     end else begin
-      active <= link_enable & link_running;
+      active  <= link_enable & link_running;
+      sending <= link_enable & link_running & (sending | frame_start);
     end
   end
 
@@ -273,14 +280,18 @@ module message_crossbar #(
   logic                        baseband_blocked;
   logic [PORTS-1:0][PORTS-1:0] request;
   logic [3:0]                  bb_live;
+  logic [3:0]                  bb_take;
 
   for (genvar o = 0; o < 4; o++) begin : g_class_full
     assign class_almost_full[o] = queue_almost_full[o][head_message[BB][154:152]];
   end
 
+  // A link that is not sending yet drains nothing, so the baseband head
+  // drops its copy for an almost-full class instead of waiting for it.
   assign bb_live = active & ~bb_head_lost;
+  assign bb_take = bb_live & (sending | ~class_almost_full);
 
-  assign baseband_blocked = |(pending[BB][3:0] & bb_live & class_almost_full)
+  assign baseband_blocked = |(pending[BB][3:0] & bb_live & sending & class_almost_full)
                           | (pending[BB][BB] & output_full);
 
   for (genvar i = 0; i < 4; i++) begin : g_link_request
@@ -288,8 +299,8 @@ module message_crossbar #(
     assign dropped[i]    = pending[i] & {output_full, ~active};
   end
 
-  assign request[BB] = baseband_blocked ? '0 : pending[BB] & {!output_full, bb_live};
-  assign dropped[BB] = {1'b0, pending[BB][3:0] & ~bb_live};
+  assign request[BB] = baseband_blocked ? '0 : pending[BB] & {!output_full, bb_take};
+  assign dropped[BB] = {1'b0, pending[BB][3:0] & ~bb_take};
 
   // ==========================================================================
   // Round-robin arbiters

@@ -224,6 +224,7 @@ module rp3a_link #(
   logic         pop_valid;
   logic [2:0]   pop_class;
   logic [7:0]   nonempty;
+  logic [7:0]   single;
   logic [47:0]  levels;
   logic [7:0]   count_drop;
 
@@ -240,6 +241,7 @@ module rp3a_link #(
     .pop_valid     (pop_valid),
     .pop_class     (pop_class),
     .nonempty      (nonempty),
+    .single        (single),
     .levels        (levels),
     .count_drop    (count_drop)
   );
@@ -306,6 +308,8 @@ module rp3a_link #(
     .result_hit     (result_hit),
     .result_class   (result_class),
     .nonempty       (nonempty),
+    .single         (single),
+    .almost_full    (queue_almost_full),
     .read_valid     (read_valid),
     .read_class     (read_class),
     .read_data      (read_data),

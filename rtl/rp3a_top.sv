@@ -256,6 +256,7 @@ module rp3a_top (
     .core_rst_n        (core_reset_n),
     .link_enable       (link_enable),
     .link_running      (link_running),
+    .frame_start       (ft_frame_start),
     .egress_data       (egress_data),
     .egress_valid      (egress_valid),
     .ingress_data      (ingress_data),

@@ -721,6 +721,7 @@ module rp3a_tb;
     deadline = $realtime + 6 * serdes_phy_pkg::word_period_ns * 4 + 4 * period_ns;
     board.garbage_until = $realtime;
     drops_cleared_at    = $realtime;
+    board.clear_tallies();
     for (int d = 0; d < 5; d++) begin
       flush_dest(d, deadline);
       set_dest(d, d == BASEBAND ? TRANSITION : DEAD);
@@ -942,7 +943,7 @@ module rp3a_tb;
     check_fifo_flags("enable", links);
     for (int n = 0; n < 4; n++)
       if (links[n]) begin
-        set_dest(n, LIVE);
+        set_dest(n, WAITING);
         tx[n].live              = 1'b1;
         tx[n].strict_next_frame = 1'b1;
       end
@@ -1139,8 +1140,8 @@ module rp3a_tb;
     for (int p = 0; p < 5; p++)
       if (xbar_drop[p] != 0)
         note($sformatf("XBAR_DROP %0d: %0d", p, xbar_drop[p]));
-    lower = board.required_link_missing;
-    upper = board.required_link_missing + board.optional_missing + board.forbidden_missing + unbounded;
+    lower = board.required_link_missing + board.counted_missing;
+    upper = lower + board.optional_missing + board.forbidden_missing + unbounded;
     note($sformatf("%s: delivered %0d/%0d/%0d/%0d/%0d, missing required %0d optional %0d forbidden %0d, counted %0d (crossbar %0d, queues %0d)",
                    phase, board.delivered_count[0], board.delivered_count[1], board.delivered_count[2], board.delivered_count[3],
                    board.delivered_count[4], board.required_link_missing, board.optional_missing, board.forbidden_missing,
@@ -1151,7 +1152,8 @@ module rp3a_tb;
 
     // Per class queue: a live link copy that did not arrive was dropped at
     // the link limit. Per input: a live copy for the baseband was dropped at
-    // the full FIFO, and no input counts more than it lost.
+    // the full FIFO, a baseband copy for a waiting link was dropped, and no
+    // input counts more than it lost.
     for (int n = 0; n < 4; n++)
       for (int c = 0; c < 8; c++) begin
         lower = board.queue_missing[n][c][REQUIRED];
@@ -1161,9 +1163,9 @@ module rp3a_tb;
                          phase, n, c, queue_drop[n][c], lower, upper));
       end
     for (int p = 0; p < 5; p++) begin
-      lower = p < 4 ? board.baseband_missing[p] : 0;
+      lower = p < 4 ? board.baseband_missing[p] : board.source_missing[p][COUNTED];
       upper = board.source_missing[p][REQUIRED] + board.source_missing[p][OPTIONAL]
-              + board.source_missing[p][FORBIDDEN] + unbounded;
+              + board.source_missing[p][FORBIDDEN] + board.source_missing[p][COUNTED] + unbounded;
       if (xbar_drop[p] < lower || xbar_drop[p] > upper)
         fail($sformatf("%s: XBAR_DROP %0d reads %0d, the scoreboard allows %0d to %0d", phase, p, xbar_drop[p],
                        lower, upper));
@@ -1278,6 +1280,8 @@ module rp3a_tb;
     endcase
     finish_bench();
   end
+
+  `include "rp3a_tb_slots.svh"
 
   task automatic finish_bench();
     if (serdes_phy_pkg::lane_control_errors > 0)

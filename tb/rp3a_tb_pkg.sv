@@ -25,6 +25,7 @@ package rp3a_tb_pkg;
   localparam int DEAD       = 0;
   localparam int TRANSITION = 1;
   localparam int LIVE       = 2;
+  localparam int WAITING    = 3;
 
   // Message bytes, transmit FIFO and pipeline words behind a cut
   localparam int CUT_WORDS = 16;
@@ -36,13 +37,16 @@ package rp3a_tb_pkg;
   localparam int REQUIRED  = 0;
   localparam int OPTIONAL  = 1;
   localparam int FORBIDDEN = 2;
+  localparam int COUNTED   = 3;
 
   // ==========================================================================
   // Scoreboard
   // ==========================================================================
   // A copy is judged by the state of its source and destination when it
   // entered the crossbar: both live means it must arrive, a dead one means it
-  // must not, and near a change either is allowed.
+  // must not, and near a change either is allowed. A link that runs but has
+  // not sent its first frame start is waiting: a baseband copy for it must
+  // arrive or be counted as dropped.
   typedef struct {
     realtime at;
     int      state;
@@ -75,6 +79,7 @@ package rp3a_tb_pkg;
     int       required_link_missing;
     int       optional_missing;
     int       forbidden_missing;
+    int       counted_missing;
     int       queue_missing [4][8][4];
     int       source_missing [8][4];
     int       baseband_missing [8];
@@ -82,6 +87,7 @@ package rp3a_tb_pkg;
     int       delivered_from [5];
 
     bit       slot_check [4];
+    bit [7:0] slot_also [4];
     logic [SLOT_RULES-1:0] rules_checked [4];
     realtime  bb_message_times [$];
     int       bb_message_index [4];
@@ -115,6 +121,11 @@ package rp3a_tb_pkg;
       item.at    = $realtime;
       item.state = state;
       dest_phase[port].push_back(item);
+    endfunction
+
+    function void framer_started(int port);
+      if (dest_phase[port].size() > 0 && dest_phase[port][$].state == WAITING)
+        set_dest(port, LIVE);
     endfunction
 
     function int phase_at(bit dest, int port, realtime at, realtime margin);
@@ -180,6 +191,8 @@ package rp3a_tb_pkg;
         return FORBIDDEN;
       if (source_state == TRANSITION || dest_state == TRANSITION)
         return OPTIONAL;
+      if (dest_state == WAITING && copies[index].source == BASEBAND)
+        return COUNTED;
       return REQUIRED;
     endfunction
 
@@ -192,6 +205,8 @@ package rp3a_tb_pkg;
         queue_missing[copies[index].dest][copies[index].class_index][kind]++;
       if (copies[index].source < 4 && copies[index].dest == BASEBAND && kind == REQUIRED)
         baseband_missing[copies[index].source]++;
+      if (copies[index].source == BASEBAND && copies[index].dest < 4)
+        transmit_baseband(copies[index].dest, copies[index].id, copies[index].class_index);
       if (kind == REQUIRED && copies[index].source == BASEBAND)
         fail($sformatf("baseband message %06h to port %0d class %0d was accepted and lost",
                        copies[index].id, copies[index].dest, copies[index].class_index));
@@ -203,6 +218,8 @@ package rp3a_tb_pkg;
       end
       else if (kind == OPTIONAL)
         optional_missing++;
+      else if (kind == COUNTED)
+        counted_missing++;
       else
         forbidden_missing++;
     endfunction
@@ -316,14 +333,15 @@ package rp3a_tb_pkg;
       required_link_missing = 0;
       optional_missing      = 0;
       forbidden_missing     = 0;
+      counted_missing       = 0;
       for (int p = 0; p < 5; p++) begin
         baseband_missing[p] = 0;
-        for (int k = 0; k < 3; k++)
+        for (int k = 0; k < 4; k++)
           source_missing[p][k] = 0;
       end
       for (int d = 0; d < 4; d++)
         for (int c = 0; c < 8; c++)
-          for (int k = 0; k < 3; k++)
+          for (int k = 0; k < 4; k++)
             queue_missing[d][c][k] = 0;
     endfunction
 
@@ -356,7 +374,8 @@ package rp3a_tb_pkg;
     // order, and a head may wait there for any time on an almost-full flag,
     // so of the copies accepted before the limit only the last ones can still
     // be on their way: those of the last 6 messages accepted, which may still
-    // be in the input, and 3 more granted but not yet written.
+    // be in the input, and 3 more granted but not yet written. A class in
+    // slot_also is accepted in any slot of its lane.
     function void check_slot(int lane, deframed_t item, int class_index, realtime window);
       logic [7:0] sure;
       int rule, winner, highest;
@@ -387,10 +406,10 @@ package rp3a_tb_pkg;
                          lane, item.group, item.slot, highest));
       end else if (rule >= 0 && sure[rule]) begin
         rules_checked[lane][winner] = 1'b1;
-        if (class_index != rule)
+        if (class_index != rule && !slot_also[lane][class_index])
           fail($sformatf("link %0d slot %0d of group %0d carried class %0d, its rule gives class %0d",
                          lane, item.slot, item.group, class_index, rule));
-      end else if (highest >= 0 && class_index < highest && class_index != rule) begin
+      end else if (highest >= 0 && class_index < highest && class_index != rule && !slot_also[lane][class_index]) begin
         fail($sformatf("link %0d slot %0d of group %0d carried class %0d while class %0d held entries",
                        lane, item.slot, item.group, class_index, highest));
       end
@@ -573,6 +592,7 @@ package rp3a_tb_pkg;
     realtime   mark_from [$];
     realtime   mark_until [$];
     int        mark_group [$];
+    bit        mark_align [$];
 
     function new(int lane_index, scoreboard scores);
       lane  = lane_index;
@@ -611,11 +631,11 @@ package rp3a_tb_pkg;
       int id;
       cut_expire(item.time_ns);
       id = message_id(item.message);
-      if (cut_from.size() == 0 || item.time_ns < cut_from[0] || id < 0 || !board.sent_messages.exists(id)
-          || board.sent_messages[id] === item.message)
+      if (cut_from.size() == 0 || item.time_ns < cut_from[0] || id < 0
+          || (board.sent_messages.exists(id) && board.sent_messages[id] === item.message))
         return 1'b0;
       note($sformatf("link %0d message %06h cut on the line at %0.1f ns, sent %038h, seen %038h", lane, id,
-                     item.time_ns, board.sent_messages[id], item.message));
+                     item.time_ns, board.sent_messages.exists(id) ? board.sent_messages[id] : 'x, item.message));
       void'(cut_from.pop_front());
       void'(cut_until.pop_front());
       void'(cut_words.pop_front());
@@ -651,11 +671,14 @@ package rp3a_tb_pkg;
 
     // A preset load to word 0 of group g renumbers the groups, and no K28.7
     // comes to show it. The group start that the PHY takes within the window
-    // after the pulse is numbered g.
-    function void expect_group(realtime from_ns, realtime until_ns, int group);
+    // after the pulse is numbered g. A load to another word cuts the group
+    // before it, so with align the lane is taken as aligned at that group
+    // start, whatever the model saw before, and checked strictly from there.
+    function void expect_group(realtime from_ns, realtime until_ns, int group, bit align = 1'b0);
       mark_from.push_back(from_ns);
       mark_until.push_back(until_ns);
       mark_group.push_back(group);
+      mark_align.push_back(align);
     endfunction
 
     function void renumber(lane_word_t word, realtime at);
@@ -663,14 +686,23 @@ package rp3a_tb_pkg;
         void'(mark_from.pop_front());
         void'(mark_until.pop_front());
         void'(mark_group.pop_front());
+        void'(mark_align.pop_front());
+      end
+      if (mark_from.size() > 0 && at >= mark_from[0] && mark_align[0] && word[35:32] == 4'b0001
+          && (word[7:0] == K28_5 || word[7:0] == K28_7)) begin
+        model.assume_sync_at_group_start();
+        strict            = 1'b1;
+        strict_next_frame = 1'b0;
+        sync_errors_seen  = model.sync_errors;
       end
       if (mark_from.size() > 0 && at >= mark_from[0] && model.in_sync && model.position == 0
-          && word[35:32] == 4'b0001 && word[7:0] == K28_5) begin
+          && word[35:32] == 4'b0001 && (word[7:0] == K28_5 || (mark_align[0] && word[7:0] == K28_7))) begin
         model.group      = mark_group[0] - 1;
         model.frame_sync = 1'b1;
         void'(mark_from.pop_front());
         void'(mark_until.pop_front());
         void'(mark_group.pop_front());
+        void'(mark_align.pop_front());
       end
     endfunction
 
@@ -692,6 +724,7 @@ package rp3a_tb_pkg;
         if (model.frame_count != frames) begin
           frame_groups.push_back(model.group_count);
           frame_times.push_back(at);
+          board.framer_started(lane);
           if (strict_next_frame) begin
             strict            = 1'b1;
             strict_next_frame = 1'b0;

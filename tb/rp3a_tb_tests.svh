@@ -368,6 +368,8 @@
     account("multicast");
     check_receive_counters(4'hF);
     check_transmit_counters(4'hF);
+    overload_under_baseband();
+    traffic_before_frame_start();
 
     // Link 2 disabled while multicasts name it.
     rx_resume(4'b1011);
@@ -408,7 +410,7 @@
     write_route(1, NODE_QUEUE, route_entry(5'b00001, 3'd3));
     write_route(2, NODE_QUEUE, route_entry(5'b00001, 3'd6));
     write_route(2, NODE_BASEBAND, route_entry(5'b10000, 3'd0));
-    links_up(4'b0111);
+    links_up(4'b0111, 1'b1);
 
     // Links 1 and 2 at 4x into link 0 classes 3 and 6 at 1x.
     rx_use(1, 100, '{NODE_QUEUE});
@@ -548,7 +550,7 @@
     set_rates(rates, RATE_4X, RATE_4X, RATE_4X, RATE_1X);
     write_rates(rates);
     standard_routes(4'hF);
-    links_up(4'hF);
+    links_up(4'hF, 1'b1);
     rx_use(1, 30, '{NODE_BASEBAND});
     rx_use(2, 30, '{NODE_BASEBAND});
     rx_resume(4'b0110);
@@ -570,6 +572,8 @@
         fail($sformatf("burst to link %0d: %0d queue drops, %0d baseband crossbar drops", link, queue_drop_total,
                        xbar_drop[4]));
     end
+
+    rule_rewritten_in_traffic();
 
     // Slot rules on every link. The baseband keeps entries in every class of
     // every link, below almost-full, so each slot is checked against its rule.
@@ -658,36 +662,36 @@
   endtask
 
   // Baseband messages for links 0 and 1 are accepted while link 1 is
-  // disabled and wait behind a head held by link 0 class 3 at almost-full.
+  // disabled and wait behind a head held by the full baseband output FIFO.
   // Link 1 runs again before they move, and their copies for it must still
   // be dropped and counted.
   task automatic restart_behind_waiting_head();
     localparam int WAITING = 4;
+    int ready_percent;
 
     link_down(1);
 
-    // Classes 7 to 5 just below almost-full, then class 3 at it
-    for (int c = 7; c >= 5; c--)
-      repeat (ALMOST_FULL)
-        bb_send(5'b00001, 3'(c));
-    repeat (ALMOST_FULL)
-      bb_send(5'b00001, 3'd3);
+    // The fabric stops taking messages. The output FIFO and the three
+    // registers of the port after it fill, and the next message for the
+    // baseband waits at the head.
+    ready_percent    = bb_ready_percent;
+    bb_ready_percent = 0;
+    cycles(2);
+    repeat (BASEBAND_FIFO_DEPTH + 4)
+      bb_send(5'b10000, 3'd3);
     while (bb_queue.size() > 0)
       cycles(1);
-
-    // The flag is given time to reach the arbiter, so none of these slips in.
     cycles(10);
     repeat (WAITING)
       bb_send(5'b00011, 3'd3);
     while (bb_queue.size() > 0)
       cycles(1);
 
-    // The framer sends the higher classes first, so class 3 stays at
-    // almost-full for about 60 message times, longer than the restart.
     links_up(4'b0010);
-    if (board.pending[0][BASEBAND][3].size() != ALMOST_FULL + WAITING)
+    if (board.pending[0][BASEBAND][3].size() != WAITING)
       fail($sformatf("bench fault: %0d class 3 copies reached link 0 before link 1 ran again, so the head did not wait",
-                     ALMOST_FULL + WAITING - board.pending[0][BASEBAND][3].size()));
+                     WAITING - board.pending[0][BASEBAND][3].size()));
+    bb_ready_percent = ready_percent;
 
     rx_quiet(4'b0010);
     drain(2000);
@@ -900,6 +904,7 @@
     expect_register(REG_FRAME_COUNT, pulses_sent);
 
     preset_slot_zero(4'hF);
+    late_preset_loads();
     rx_quiet(4'hF);
     drain(6000);
     account("slot 0 after preset loads");
