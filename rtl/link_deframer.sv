@@ -35,8 +35,8 @@ module link_deframer (
 
   typedef enum logic [1:0] {
     HUNT,
-    FIRST,
     CHECK,
+    CHECK_TWO,
     SYNC
   } sync_state_t;
 
@@ -72,12 +72,29 @@ module link_deframer (
   logic        aligned_idle;
   logic        aligned_frame_idle;
   logic [3:0]  lane_idle;
-  logic [1:0]  idle_lane;
+  logic [3:0]  hunt_lanes;
+  logic [1:0]  first_lane;
+  logic [1:0]  last_lane;
 
   sync_state_t state;
   logic [6:0]  word_index;
   logic [6:0]  word_index_next;
+  logic [6:0]  index_now;
   logic [1:0]  miss_count;
+  logic [1:0]  second_lane;
+  logic [6:0]  second_index;
+
+  logic        idle_due;
+  logic        idle_ahead;
+  logic        checking;
+  logic        second_due;
+  logic        found;
+  logic        promote;
+  logic        lost;
+  logic        keep_first;
+  logic        keep_second;
+  logic        take_first;
+  logic        take_second;
 
   logic [31:0] word_data;
   logic [3:0]  word_k;
@@ -116,19 +133,70 @@ module link_deframer (
     end
   end
 
+  assign word_index_next = (word_index == 7'(GROUP_WORDS - 1)) ? 7'd0 : word_index + 7'd1;
+
+  // While hunting, align and word_index follow the oldest candidate idle byte
+  // and the second candidate is the newest one since. Idle checks read the
+  // input register a word ahead, so that a new alignment is set in time.
+  assign idle_due   = (word_index == 7'(GROUP_WORDS - 1));
+  assign idle_ahead = lane_idle[align];
+  assign checking   = (state == CHECK) | (state == CHECK_TWO);
+  assign second_due = (state == CHECK_TWO) & (second_index == 7'd0);
+  assign found      = checking & idle_due & (idle_ahead | (second_due & lane_idle[second_lane]));
+  assign promote    = (state == CHECK_TWO) & idle_due & ~idle_ahead & ~second_due;
+  assign lost       = (state == SYNC) & idle_due & ~idle_ahead & (miss_count == 2'd2);
+
+  // Lanes open to the hunt
   always_comb begin
-    if (lane_idle[0]) begin
-      idle_lane = 2'd0;
-    end else if (lane_idle[1]) begin
-      idle_lane = 2'd1;
-    end else if (lane_idle[2]) begin
-      idle_lane = 2'd2;
+    if (state != SYNC) begin
+      hunt_lanes = lane_idle;
+    end else if (lost) begin
+      hunt_lanes = lane_idle & (4'b1110 << align);
     end else begin
-      idle_lane = 2'd3;
+      hunt_lanes = 4'b0000;
     end
   end
 
-  assign word_index_next = (word_index == 7'(GROUP_WORDS - 1)) ? 7'd0 : word_index + 7'd1;
+  always_comb begin
+    if (hunt_lanes[0]) begin
+      first_lane = 2'd0;
+    end else if (hunt_lanes[1]) begin
+      first_lane = 2'd1;
+    end else if (hunt_lanes[2]) begin
+      first_lane = 2'd2;
+    end else begin
+      first_lane = 2'd3;
+    end
+  end
+
+  always_comb begin
+    if (hunt_lanes[3]) begin
+      last_lane = 2'd3;
+    end else if (hunt_lanes[2]) begin
+      last_lane = 2'd2;
+    end else if (hunt_lanes[1]) begin
+      last_lane = 2'd1;
+    end else begin
+      last_lane = 2'd0;
+    end
+  end
+
+  // Candidates
+  assign keep_first  = checking & ~idle_due;
+  assign keep_second = (state == CHECK_TWO) & ~idle_due;
+  assign take_first  = ~found & ~keep_first & ~promote & (|hunt_lanes);
+  assign take_second = ~found & (take_first ? (first_lane != last_lane) : (|hunt_lanes));
+
+  // Index of the input word from the candidate kept
+  always_comb begin
+    if (take_first) begin
+      index_now = 7'd0;
+    end else if (promote) begin
+      index_now = 7'(GROUP_WORDS) - second_index;
+    end else begin
+      index_now = word_index_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,6 +214,8 @@ module link_deframer (
       align              <= 2'd0;
       word_index         <= 7'd0;
       miss_count         <= 2'd0;
+      second_lane        <= 2'd0;
+      second_index       <= 7'd0;
       group_sync         <= 1'b0;
       frame_sync         <= 1'b0;
       word_valid         <= 1'b0;
@@ -169,58 +239,57 @@ module link_deframer (
       word_k             <= aligned_k;
 
       if (input_valid) begin
-        case (state)
-          HUNT: begin
-            if (|lane_idle) begin
-              align <= idle_lane;
-              state <= FIRST;
+        word_index <= index_now;
+
+        // Aligned words and idle checks in group sync
+        if (state == SYNC) begin
+          word_valid <= 1'b1;
+          word_first <= (word_index == 7'd0);
+          if (word_index == 7'd0) begin
+            group_sync <= 1'b1;
+            if (aligned_frame_idle) begin
+              frame_sync <= 1'b1;
             end
           end
-
-          FIRST: begin
-            word_index <= 7'd1;
-            state      <= CHECK;
-          end
-
-          CHECK: begin
-            word_index <= word_index_next;
-            if (word_index == 7'd0) begin
-              if (aligned_idle) begin
-                state      <= SYNC;
-                miss_count <= 2'd0;
-                group_sync <= 1'b1;
-                frame_sync <= aligned_frame_idle;
-                word_valid <= 1'b1;
-                word_first <= 1'b1;
-              end else begin
-                state <= HUNT;
-              end
+          if (idle_due) begin
+            if (idle_ahead) begin
+              miss_count <= 2'd0;
+            end else begin
+              count_missing_idle <= 1'b1;
+              miss_count         <= miss_count + 2'd1;
             end
           end
-
-          default: begin
-            word_index <= word_index_next;
-            word_valid <= 1'b1;
-            word_first <= (word_index == 7'd0);
-            if (word_index == 7'd0) begin
-              if (aligned_idle) begin
-                miss_count <= 2'd0;
-                if (aligned_frame_idle) begin
-                  frame_sync <= 1'b1;
-                end
-              end else begin
-                count_missing_idle <= 1'b1;
-                miss_count         <= miss_count + 2'd1;
-                if (miss_count == 2'd2) begin
-                  state      <= HUNT;
-                  group_sync <= 1'b0;
-                  frame_sync <= 1'b0;
-                  word_valid <= 1'b0;
-                end
-              end
-            end
+          if (lost) begin
+            group_sync <= 1'b0;
+            frame_sync <= 1'b0;
           end
-        endcase
+        end
+
+        // Hunt
+        if (found) begin
+          state      <= SYNC;
+          miss_count <= 2'd0;
+          if (!idle_ahead) begin
+            align <= second_lane;
+          end
+        end else if (state != SYNC || lost) begin
+          if (take_first) begin
+            align <= first_lane;
+          end else if (promote) begin
+            align <= second_lane;
+          end
+          if (take_second) begin
+            second_lane  <= last_lane;
+            second_index <= index_now;
+          end
+          if (take_second || keep_second) begin
+            state <= CHECK_TWO;
+          end else if (take_first || promote || keep_first) begin
+            state <= CHECK;
+          end else begin
+            state <= HUNT;
+          end
+        end
       end
     end
   end

@@ -162,14 +162,19 @@ module link_regs #(
   logic [1:0]  counter_event [COUNTERS];
   logic        clear_counter;
   logic        carry_pending;
+  logic        sync_loss;
 
   assign clear_counter = (state == SELECT) & write & is_counter & ~carry_pending;
+
+  // The missing idle byte that ends group sync clears group_sync at the same
+  // edge, so it is counted once more as the loss.
+  assign sync_loss = count_missing_idle & ~group_sync;
 
   always_comb begin
     counter_event[RX_MESSAGES] = {1'b0, count_message};
     counter_event[RX_EMPTY]    = {1'b0, count_empty};
     counter_event[ROUTE_MISS]  = {1'b0, count_route_miss};
-    counter_event[SYNC_ERRORS] = 2'(count_missing_idle) + 2'(count_code_error);
+    counter_event[SYNC_ERRORS] = 2'(count_missing_idle) + 2'(sync_loss) + 2'(count_code_error);
     counter_event[TX_MESSAGES] = {1'b0, count_tx_message};
     counter_event[TX_EMPTY]    = {1'b0, count_tx_empty};
     for (int c = 0; c < 8; c++) begin

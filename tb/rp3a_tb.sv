@@ -1221,6 +1221,7 @@ module rp3a_tb;
     bb_classes = classes;
   endfunction
 
+  `include "rp3a_tb_receive.svh"
   `include "rp3a_tb_tests.svh"
 
   // ==========================================================================

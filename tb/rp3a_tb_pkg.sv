@@ -455,6 +455,8 @@ package rp3a_tb_pkg;
     int         code_errors;
     int         missing_idles;
     int         shift_bytes;
+    line_byte_t lead_bytes [$];
+    logic [7:0] missing_idle_value = 8'h4A;
     longint     group_phase;
     int         expected_rx_messages;
     int         expected_route_miss;
@@ -533,7 +535,7 @@ package rp3a_tb_pkg;
       group = (group + 1) % frame_groups;
 
       if (missing_idles > 0) begin
-        bytes[0] = {1'b0, 8'h4A};
+        bytes[0] = {1'b0, missing_idle_value};
         missing_idles--;
         if (model_on)
           expected_sync_errors++;
@@ -548,6 +550,8 @@ package rp3a_tb_pkg;
         bytes.push_front({1'b0, 8'h3C});
         shift_bytes--;
       end
+      while (lead_bytes.size() > 0)
+        bytes.push_front(lead_bytes.pop_back());
       group_phase = (serdes_phy_pkg::receive_presented[lane] + serdes_phy_pkg::receive_words[lane].size()
                      + (line.size() + bytes.size() - BYTES_PER_GROUP) / 4) % WORDS_PER_GROUP;
 

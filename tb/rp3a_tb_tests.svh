@@ -393,6 +393,8 @@
       fail("no copy for the disabled link 2 was counted in XBAR_DROP");
     if (queue_drop_total != 0)
       fail($sformatf("%0d copies dropped at the link limit without overload", queue_drop_total));
+    test_loss_counted(0);
+    test_slip(0);
   endtask
 
   // ==========================================================================
@@ -659,6 +661,7 @@
     account("enable and disable");
 
     restart_behind_waiting_head();
+    test_stray_idle(0);
   endtask
 
   // Baseband messages for links 0 and 1 are accepted while link 1 is
