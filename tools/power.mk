@@ -40,7 +40,7 @@ POWER_MEMORY_MODELS   := $(addprefix $(LAYOUT_KIT)/sg13g2_sram/verilog/, \
                            RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                            RM_IHPSG13_1P_256x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 POWER_BENCH           := model/rp3a_model_pkg.sv views/serdes_phy_model.sv tb/rp3a_tb_pkg.sv tb/rp3a_tb.sv
-POWER_BENCH_DEPS      := $(POWER_BENCH) tb/rp3a_tb_tests.svh
+POWER_BENCH_DEPS      := $(POWER_BENCH) $(wildcard tb/*.svh)
 
 .PHONY: idle-power
 
