@@ -145,7 +145,8 @@ ready are both high. The rules of the two directions are listed below.
 |                  | order they arrived. The order between sources is free        |
 +------------------+--------------------------------------------------------------+
 | Loss             | An accepted baseband message is never dropped, except for    |
-|                  | copies to a disabled link                                    |
+|                  | copies to a disabled link and copies to an almost-full class |
+|                  | of a link whose framer has not yet started                   |
 +------------------+--------------------------------------------------------------+
 
 Register port
@@ -169,8 +170,8 @@ below.
 | Unmapped address         | SLVERR, a read returns 0                             |
 +--------------------------+------------------------------------------------------+
 | Core domain in reset     | SLVERR, a read returns 0 and a write has no effect.  |
-|                          | A transfer open when the core reset asserts also     |
-|                          | ends with SLVERR                                     |
+|                          | A transfer whose register access has not completed   |
+|                          | when the core reset asserts also ends with SLVERR    |
 +--------------------------+------------------------------------------------------+
 | AXI domain in reset      | ``s_axi_awready``, ``s_axi_wready``,                 |
 |                          | ``s_axi_arready``, ``s_axi_bvalid`` and              |
@@ -624,13 +625,16 @@ is given below.
 | or ``link_running`` is low         | ``XBAR_DROP`` of its input, also when      |
 |                                    | already waiting at the input. The link's   |
 |                                    | almost-full flags are ignored until its    |
-|                                    | restart ends                               |
+|                                    | first frame start after the restart        |
 +------------------------------------+--------------------------------------------+
 | Link message at a class queue      | Dropped and counted in ``QUEUE_DROP`` of   |
 | holding 16 or more entries         | its class                                  |
 +------------------------------------+--------------------------------------------+
-| Baseband head for a class queue    | Waits at the input and is never dropped    |
-| holding 24 or more entries         |                                            |
+| Baseband head for a class queue    | Waits at the input and is never dropped,   |
+| holding 24 or more entries         | unless the link has not sent since         |
+|                                    | ``link_running`` rose. That copy is then   |
+|                                    | removed and counted in ``XBAR_DROP`` of    |
+|                                    | the baseband input                         |
 +------------------------------------+--------------------------------------------+
 | Link copy for the baseband while   | That copy is dropped and counted in        |
 | the baseband output FIFO is full   | ``XBAR_DROP`` of its input                 |

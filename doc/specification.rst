@@ -194,9 +194,10 @@ class and are switched in the same way.
 On the transmit side the framer fills the 21 message slots of each group. The
 class of slot m in group g is that of the lowest-numbered enabled rule with
 first <= m <= last and (g AND mask) = match. If no rule matches, or that class
-is empty, the slot takes the highest-numbered non-empty class, and an empty
-message is sent only when every class is empty. The rule count therefore
-changes the scheduling of streams but not the throughput.
+is empty, the slot takes the highest-numbered class that holds 24 entries or
+more, and otherwise the highest-numbered non-empty class. An empty message is
+sent only when every class is empty. The rule count therefore changes the
+scheduling of streams but not the throughput.
 
 The framer looks up the rule and reads the queue for each slot while the slot
 before it is sent. For slot 0 the count alone does not tell which group comes
@@ -248,10 +249,14 @@ this design. The bit formats are given in the interface specification, section
 |                        | ``SYNC_ERRORS``                                        |
 +------------------------+--------------------------------------------------------+
 | Group sync             | Reached after two idle bytes 400 bytes apart at the    |
-|                        | same byte alignment. Lost after three consecutive      |
+|                        | same byte alignment. The hunt keeps the oldest idle    |
+|                        | byte not yet checked and the newest seen since, so a   |
+|                        | pair is found at its second idle byte unless three or  |
+|                        | more idle bytes fall within 400 bytes, when it can     |
+|                        | come a group later. Lost after three consecutive       |
 |                        | missing idle bytes, after which the deframer hunts     |
-|                        | again at all four byte lanes. A loss is also counted   |
-|                        | in ``SYNC_ERRORS``                                     |
+|                        | again at all four byte lanes from the byte after the   |
+|                        | third. A loss is also counted in ``SYNC_ERRORS``       |
 +------------------------+--------------------------------------------------------+
 | Frame sync             | Set when an idle position in group sync holds K28.7,   |
 |                        | the idle byte that reaches group sync included.        |
@@ -515,8 +520,8 @@ Baseband input buffer
 ~~~~~~~~~~~~~~~~~~~~~
 
 The baseband input is the only input that waits. Its head message waits while
-any destination class queue in its mask is almost full, ignoring disabled or
-restarting links, or, for a copy to the baseband, while the baseband output
+any destination class queue in its mask is almost full, ignoring links that
+are disabled, restarting or not yet sending (section 10, rule a), or, for a copy to the baseband, while the baseband output
 FIFO is full. The buffer in the crossbar holds 6 messages, and ``bb_in_ready``
 is granted on credit. It is a register at the east edge, set for the next
 cycle only when the messages in the buffer, the messages in the port register
@@ -529,7 +534,9 @@ head moves every cycle, at most 2 messages wait in the buffer and the ready
 stays high, so the 6 entries keep the port at one message per cycle. A
 pipeline register added to the corridor adds one message in flight, which the
 credit count includes, and one cycle to the round trip. An accepted baseband
-message is never dropped, except for copies to a disabled link.
+message is never dropped, except for copies to a disabled link and copies
+to an almost-full class of a link whose framer has not yet started (section
+10, rule a).
 
 Baseband output FIFO
 ~~~~~~~~~~~~~~~~~~~~
@@ -1130,7 +1137,9 @@ A link is enabled as follows.
    partition pin, once the route sweep has ended. The crossbar then delivers
    copies to the link and takes its egress messages.
 #. The framer sends from the next ``ft_frame_start``, and ``tx_valid`` stays
-   low until then.
+   low until then. The link's queues do not drain before that frame start,
+   so its almost-full flags do not hold the baseband head meanwhile (section
+   10, rule a).
 
 The 16 restart cycles cover the clear of the crossing FIFOs, which reaches the
 phy side within 3 ``phy_clk`` cycles (under 6 core cycles) and leaves time for
@@ -1204,8 +1213,14 @@ a. **Copies for a disabled link.** A copy for a link whose enable bit is low,
    while the link was inactive at any time, even if the link runs again
    before the message reaches the head: such a message was accepted for a
    link that could not take it. The link's almost-full flags are ignored
-   from the fall of its enable bit until its restart ends. A gated partition's flags are frozen, and a baseband head
-   waiting on them would otherwise stop the baseband input for good.
+   from the fall of its enable bit until its framer starts at the link's
+   first ``ft_frame_start`` after ``link_running`` rises. From the rise of
+   ``link_running`` up to that frame start, a baseband copy for a class at the
+   almost-full level is removed and counted in the same way, and copies for
+   lower classes are delivered. A gated partition's flags are frozen, and a
+   framer drains nothing before its first frame start, up to a master frame
+   later, so a baseband head waiting on these flags would stop the baseband
+   input for that time.
 
 b. **Link limit below the almost-full level.** A message from a link input is
    dropped at 16 entries, below the 24 at which the baseband input waits. A
@@ -1213,7 +1228,11 @@ b. **Link limit below the almost-full level.** A message from a link input is
    framer has sent its baseband messages, and a waiting baseband head
    proceeds. With a single limit at the top of the queue, several links
    sending to one class would hold it above 24 and stop all baseband messages
-   behind the head.
+   behind the head. A class at the almost-full level is taken ahead of higher
+   classes by every slot without a matching rule, so it drains below 24 even
+   while links keep higher classes non-empty. While the baseband keeps a class
+   at that level, link traffic in the link's other classes waits for slots
+   with a rule and is dropped at the link limit.
 
 c. **Idle entry.** Idle entry lowers ``bb_in_ready`` first and gates the
    crossbar and the baseband port only when every buffer and FIFO is empty and
@@ -1225,7 +1244,11 @@ d. **Synchronized reset assertion.** Every register that feeds another running
    are the AXI hand-over registers, the lane-control word and its toggles, and
    the crossing FIFO pointers. Such registers clear together on an edge of
    their own clock, so the other domain cannot sample a mix of old and cleared
-   bits, such as a half-cleared register address or rate.
+   bits, such as a half-cleared register address or rate. A hand-over word
+   (request, response or lane-control word) loads one edge before its tag or
+   toggle steps, and the step is enabled by a register that the reset clears
+   at once, so the other domain takes the whole word or none. The crossing
+   FIFO pointers are Gray coded and move one bit per step.
 
 e. **Lane-control toggles.** Both lane-control toggles clear when either
    ``core_rst_n`` or ``phy_rst_n`` is asserted. After both are released the
