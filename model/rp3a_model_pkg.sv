@@ -408,11 +408,15 @@ package rp3a_model_pkg;
   endfunction
 
   // Class the framer takes for a slot, -1 for an empty message.
-  function automatic int slot_class(int link, int slot, int group, logic [7:0] non_empty);
+  function automatic int slot_class(int link, int slot, int group, logic [7:0] non_empty,
+                                    logic [7:0] almost_full);
     int chosen;
     chosen = rule_class(link, slot, group);
     if (chosen >= 0 && non_empty[chosen])
       return chosen;
+    for (int c = CLASSES - 1; c >= 0; c--)
+      if (almost_full[c])
+        return c;
     for (int c = CLASSES - 1; c >= 0; c--)
       if (non_empty[c])
         return c;

@@ -98,6 +98,7 @@ package rp3a_tb_pkg;
     int       bb_settled_index [4];
     int       bb_settled [4][8];
     int       bb_transmitted [4][8];
+    int       bb_accepted [4][8];
 
     bit       measure_on;
     int       report_missing;
@@ -355,6 +356,7 @@ package rp3a_tb_pkg;
           if (d < 4 && slot_check[d]) begin
             bb_copy_messages[d].push_back(bb_message_times.size());
             bb_copy_classes[d].push_back(class_index);
+            bb_accepted[d][class_index]++;
             bb_copy_checked[d][id] = 1'b1;
           end
         end
@@ -379,6 +381,7 @@ package rp3a_tb_pkg;
     function void check_slot(int lane, deframed_t item, int class_index, realtime window);
       logic [7:0] sure;
       int rule, winner, highest;
+      bit may_be_almost_full;
       realtime limit;
       limit = item.time_ns - window;
 
@@ -396,6 +399,12 @@ package rp3a_tb_pkg;
         sure[c] = bb_settled[lane][c] - bb_transmitted[lane][c] >= 1;
       rule    = rule_class(lane, item.slot, item.group);
       winner  = rule_number(lane, item.slot, item.group);
+
+      // A lower class goes first while it holds 24 entries. Link copies add at
+      // most the link limit to the baseband copies not yet sent.
+      may_be_almost_full = class_index >= 0
+                           && bb_accepted[lane][class_index] - bb_transmitted[lane][class_index] + LINK_LIMIT
+                              >= ALMOST_FULL;
       highest = -1;
       for (int c = 7; c >= 0; c--)
         if (sure[c] && highest < 0)
@@ -409,7 +418,8 @@ package rp3a_tb_pkg;
         if (class_index != rule && !slot_also[lane][class_index])
           fail($sformatf("link %0d slot %0d of group %0d carried class %0d, its rule gives class %0d",
                          lane, item.slot, item.group, class_index, rule));
-      end else if (highest >= 0 && class_index < highest && class_index != rule && !slot_also[lane][class_index]) begin
+      end else if (highest >= 0 && class_index < highest && class_index != rule && !slot_also[lane][class_index]
+                   && !may_be_almost_full) begin
         fail($sformatf("link %0d slot %0d of group %0d carried class %0d while class %0d held entries",
                        lane, item.slot, item.group, class_index, highest));
       end
