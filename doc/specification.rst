@@ -873,7 +873,7 @@ there and cross in the corridor instead.
 
 A partition has 539 signal pins, all on its east edge, which faces the spine in
 all four placements. They alternate between Metal3 and Metal5, one pin on
-every fourth track of a layer, in a band of about 450 um from the port corner. From
+every fourth track of a layer, in a band of 452 um from the port corner. From
 the corner, the clock, reset and enable pins come first, then the lane words,
 the scan ports, the frame timing, the register bus, the egress and ingress
 words and the almost-full flags. An earlier arrangement put 121 of these pins on Metal4 along
