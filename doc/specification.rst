@@ -1382,6 +1382,44 @@ head until the link ran again was still sent to that link, as only the head's
 mask was pruned (run 29). The change adds 24 registers to the top, and the
 ``enable`` test now restarts link 1 behind such a head at every seed.
 
+Seven further changes were made after freeze, and run 31 records their
+faults, tests and runs. Both levels were laid out once again with all of them,
+at the fixed outline.
+
++------------------------------+-------------------------------------+----------------------------------------+
+| Change                       | Files                               | Reason                                 |
++==============================+=====================================+========================================+
+| Slots without a matching     | ``rtl/link_framer.sv``,             | A class overloaded by link traffic     |
+| rule take almost-full        | ``rtl/rp3a_link.sv``                | took every such slot, so a class that  |
+| classes first (section 1.3)  |                                     | only the baseband filled never drained |
+|                              |                                     | and the baseband head waited for as    |
+|                              |                                     | long as the overload lasted            |
++------------------------------+-------------------------------------+----------------------------------------+
+| No wait on the flags of a    | ``rtl/message_crossbar.sv``,        | After an enable the framer drains      |
+| link before its first frame  | ``rtl/rp3a_top.sv``                 | nothing until its next frame start, up |
+| start (section 10, rule a)   |                                     | to a master frame, and the head waited |
+|                              |                                     | on it for that time                    |
++------------------------------+-------------------------------------+----------------------------------------+
+| Two hunt candidates, idle    | ``rtl/link_deframer.sv``            | Group sync came a group late after a   |
+| checks a word ahead          |                                     | stray idle byte, a slip of fewer than  |
+| (section 1.4)                |                                     | 8 bytes or a failed check              |
++------------------------------+-------------------------------------+----------------------------------------+
+| Loss of group sync counted   | ``rtl/link_regs.sv``                | The loss was not counted, against the  |
+| in ``SYNC_ERRORS``           |                                     | register's definition                  |
++------------------------------+-------------------------------------+----------------------------------------+
+| Match and class of a slot    | ``rtl/link_slot_rules.sv``          | A rule written between the match and   |
+| rule read in one cycle       |                                     | the class read gave a class that       |
+|                              |                                     | neither value gives                    |
++------------------------------+-------------------------------------+----------------------------------------+
+| Slot 0 candidate b ready     | ``rtl/link_framer.sv``,             | After a load to preset word 96 to 99   |
+| after any load               | ``rtl/link_queues.sv``              | the first slot 0 was sent empty        |
++------------------------------+-------------------------------------+----------------------------------------+
+| Hand-over words load before  | ``rtl/register_port.sv``,           | A reset of one side in the setup       |
+| their tag or toggle steps    | ``rtl/phy_adapter.sv``              | window of a hand-over edge could start |
+| (section 10, rule d)         |                                     | a core access with a mixed request or  |
+|                              |                                     | answer OKAY with mixed data            |
++------------------------------+-------------------------------------+----------------------------------------+
+
 The outline was set once more after these changes, from the utilization
 targets (section 5.3), and stays fixed from commit 574d4d4 on: the floorplan
 holds the partition at its core width of 1,090.56 um and stops if a netlist
