@@ -46,12 +46,12 @@ depend on the orientation. Note that the block's abstract carries no
 ``SYMMETRY`` statement, so the chip's placer must be checked to accept MY
 before the second instance is mirrored.
 
-Figures in this datasheet are from run 29, on the final layouts of both levels
-built at commit 0d536b3, and from the hand-off views built from those
-layouts, including the whole sign-off runs of both levels. Release 1.0
-(commit b8233d1, run 30) rebuilt the same layouts, with the same DEF at both
-levels, and its release runs and hand-off views are given in the sign-off
-section.
+Figures in this datasheet are from run 31, on the final layouts of both levels
+built at commit c13ed5a, and from the hand-off views built from those
+layouts. Figures that only the whole sign-off runs of both levels give (the
+power drawn at the workload and the static IR drop) are from run 29. Release
+1.0 (commit b8233d1, run 30) rebuilt the layouts of run 29, with the same DEF
+at both levels, and its release runs are given in the sign-off section.
 
 -------------
 Pins by edge
@@ -60,7 +60,7 @@ Pins by edge
 Signal pins are 1.0 um deep and 0.2 um wide on the top's routing tracks,
 except the serial pins. On the west, east and north edges each track position
 carries two pins, one on each of the edge's two layers. The table gives the
-pins of each edge with their layers (final layout of run 29). Positions are
+pins of each edge with their layers (final layout of run 31). Positions are
 the centres of the first and last pin, measured from the block's origin.
 
 +--------+------------------------------------------------+------+----------------------+--------------------------+
@@ -83,7 +83,7 @@ the centres of the first and last pin, measured from the block's origin.
 +--------+------------------------------------------------+------+----------------------+--------------------------+
 
 The south pins, which the chip joins to the pads, are listed below by lane
-(pin centres in x, final layout of run 29). The four pins of a lane are 12 um
+(pin centres in x, final layout of run 31). The four pins of a lane are 12 um
 apart.
 
 +-----------+----------------------------------------------------------+
@@ -140,24 +140,24 @@ section on crossing FIFOs).
 The budgets count from the block's registers, and the clock reaches them late.
 The table gives the early and late arrival of the rising edge at the register
 nearest the mean arrival of each clock, after the edge at the block's pin, and
-that mean arrival over the clock's registers (hand-off views of run 29). The
+that mean arrival over the clock's registers (hand-off views of run 31). The
 chip should clock its own registers on these interfaces with about the same
 latency, or meet the budgets at the pins in section 5.
 
 +--------+--------------+---------------------+---------------------+
 | Corner | Clock        | Early, late (ns)    | Mean (ns)           |
 +========+==============+=====================+=====================+
-| slow   | ``core_clk`` | 3.145, 3.476        | 3.310               |
+| slow   | ``core_clk`` | 3.073, 3.397        | 3.235               |
 +--------+--------------+---------------------+---------------------+
-| slow   | ``axi_clk``  | 2.957, 3.268        | 3.107               |
+| slow   | ``axi_clk``  | 3.314, 3.663        | 3.490               |
 +--------+--------------+---------------------+---------------------+
-| typ    | ``core_clk`` | 1.933, 2.137        | 2.035               |
+| typ    | ``core_clk`` | 1.906, 2.107        | 2.006               |
 +--------+--------------+---------------------+---------------------+
-| typ    | ``axi_clk``  | 1.845, 2.039        | 1.938               |
+| typ    | ``axi_clk``  | 2.069, 2.287        | 2.179               |
 +--------+--------------+---------------------+---------------------+
-| fast   | ``core_clk`` | 1.254, 1.386        | 1.320               |
+| fast   | ``core_clk`` | 1.256, 1.388        | 1.322               |
 +--------+--------------+---------------------+---------------------+
-| fast   | ``axi_clk``  | 1.241, 1.372        | 1.305               |
+| fast   | ``axi_clk``  | 1.395, 1.542        | 1.469               |
 +--------+--------------+---------------------+---------------------+
 
 ------
@@ -167,7 +167,7 @@ Resets
 The three resets are active low and asynchronous. Each asserts at once and is
 released through a two-stage synchronizer in its own domain, so the chip need
 not time their release. Inside the block, assertion reaches every register
-within 6.0 ns of the pin, which flat timing of run 29 meets. A reset counts
+within 6.0 ns of the pin, which flat timing of run 31 meets. A reset counts
 only while the clock of its domain runs. The minimum lengths and the effect of
 each reset alone are listed below (specification, section on resets).
 
@@ -203,31 +203,31 @@ each input and take each output within them. Every input is assumed driven by
 ``sg13g2_buf_4`` and every output loaded with 20 fF. The same budgets are
 given as delays at the block's pins for each corner in the generated port
 SDC, which the chip can apply with the block's Liberty views as they stand.
-The figures at the pins are those of the hand-off views of run 29.
+The figures at the pins are those of the hand-off views of run 31.
 
 +------------------------------+--------------+----------+----------------------+----------------------+
 | Ports                        | Clock        | Budget   | At the pins, slow:   | At the pins, fast:   |
 |                              |              | max, min | max, min (ns)        | max, min (ns)        |
 |                              |              | (ns)     |                      |                      |
 +==============================+==============+==========+======================+======================+
-| ``frame_pulse``              | ``core_clk`` | 3.0, 0   | in 6.476, 3.145      | in 4.386, 1.254      |
+| ``frame_pulse``              | ``core_clk`` | 3.0, 0   | in 6.397, 3.073      | in 4.388, 1.256      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``s_axi_*`` inputs           | ``axi_clk``  | 6.0, 0   | in 9.268, 2.957      | in 7.372, 1.241      |
+| ``s_axi_*`` inputs           | ``axi_clk``  | 6.0, 0   | in 9.663, 3.314      | in 7.542, 1.395      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``s_axi_*`` outputs          | ``axi_clk``  | 6.0, 0   | out 3.043, -3.268    | out 4.759, -1.372    |
+| ``s_axi_*`` outputs          | ``axi_clk``  | 6.0, 0   | out 2.686, -3.663    | out 4.605, -1.542    |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``bb_in_data``,              | ``core_clk`` | 2.7, 0   | in 6.176, 3.145      | in 4.086, 1.254      |
+| ``bb_in_data``,              | ``core_clk`` | 2.7, 0   | in 6.097, 3.073      | in 4.088, 1.256      |
 | ``bb_in_valid``,             |              |          |                      |                      |
 | ``bb_out_ready``             |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``bb_out_data``,             | ``core_clk`` | 2.7, 0   | out -0.445, -3.476   | out 1.446, -1.386    |
+| ``bb_out_data``,             | ``core_clk`` | 2.7, 0   | out -0.373, -3.397   | out 1.444, -1.388    |
 | ``bb_out_valid``,            |              |          |                      |                      |
 | ``bb_in_ready``              |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``scan_in``, ``scan_en``,    | ``core_clk`` | 1.667, 0 | in 5.143, 3.145      | in 3.053, 1.254      |
+| ``scan_in``, ``scan_en``,    | ``core_clk`` | 1.667, 0 | in 5.064, 3.073      | in 3.055, 1.256      |
 | ``scan_mode``                |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``scan_out``                 | ``core_clk`` | 1.667, 0 | out -1.478, -3.476   | out 0.413, -1.386    |
+| ``scan_out``                 | ``core_clk`` | 1.667, 0 | out -1.406, -3.397   | out 0.411, -1.388    |
 +------------------------------+--------------+----------+----------------------+----------------------+
 
 In scan shift every port has 5.0 ns, 25% of the 20 ns period, counted from
@@ -238,7 +238,7 @@ address bits 1 and 0, and both protection fields).
 
 Note that an output's budget at the pins is tighter than inside the block by
 the clock reconvergence credit between the launching register and the
-reference register, up to 0.32 ns at the slow corner (AXI outputs, run 29),
+reference register, up to 0.31 ns at the slow corner (AXI outputs, run 31),
 because the chip cannot take that credit. The chip's timing must apply the
 block's derates (5% early and late on cells and nets) to the views, because
 their clock-to-output arcs are nominal while their setup and hold arcs already
@@ -259,7 +259,7 @@ west edge only. The abstract also lists the ends of the top's Metal1 rails at
 the west edge (channel and north-west region) and the east edge (corridor) as
 supply pins. The PHY's analog supply is never joined to the core grid.
 
-The top's grid layers are listed below (final layout of run 29). Positions are
+The top's grid layers are listed below (final layout of run 31). Positions are
 strap centres from the block's origin.
 
 +-------------+------------+-----------+------------------+----------------------------------------+
@@ -294,8 +294,8 @@ the whole sign-off runs of run 29.
 The drop limit of 3% per rail is shared out as 1.0% inside a partition and
 2.0% in the top, with the supply taken at the block's straps. The chip's own
 drop up to the strap ends comes on top of the measured figures. At idle the
-standard-cell power of the routed netlists is 10.5 mW against 197.9 mW at the
-workload, 5.28% at the typical corner (run 29, limit 15%).
+standard-cell power of the routed netlists is 11.3 mW against 202.6 mW at the
+workload, 5.59% at the typical corner (run 31, limit 15%).
 
 The serial lines and the analog supply run straight down from the PHY's south
 edge on TopMetal2 through its 30 um ring to the block's south edge. The chip
@@ -318,21 +318,21 @@ Test
 ----
 
 Every register is on a scan chain, shifted on ``core_clk`` at 50 MHz. The
-chains are listed below (final layouts of run 29). The scan flush of run 29
-passes on all 48 chains, with 13,754 registers of the top and 3,708 in each
+chains are listed below (final layouts of run 31). The scan flush of run 31
+passes on all 48 chains, with 13,762 registers of the top and 3,702 in each
 partition.
 
 +------------------------+----------------------------------+---------------------------+
 | Chains                 | Ports                            | Longest chain             |
 +========================+==================================+===========================+
-| 8 in each partition    | ``scan_in`` and ``scan_out``     | 464 registers             |
+| 8 in each partition    | ``scan_in`` and ``scan_out``     | 463 registers             |
 |                        | [8n+7:8n] for ``u_link`` n       |                           |
 +------------------------+----------------------------------+---------------------------+
-| 16 of the top          | ``scan_in`` and ``scan_out``     | 860 registers             |
+| 16 of the top          | ``scan_in`` and ``scan_out``     | 861 registers             |
 |                        | [47:32]                          |                           |
 +------------------------+----------------------------------+---------------------------+
 
-Shifting the longest chain takes 860 cycles of 20 ns, or 17.2 us. The
+Shifting the longest chain takes 861 cycles of 20 ns, or 17.2 us. The
 test-mode settings are listed below.
 
 +---------------+---------------+-----------------+-----------------------------------------+
@@ -365,10 +365,9 @@ Views and modes
 
 ``make handoff`` collects the views of both levels in one folder per level,
 with a manifest that gives the size and sha256 of every file, the commit of
-the checkout and the stamps of the final layouts. In run 30 it collected 33
-files (711 MiB) from commit b8233d1 with a clean working tree, the same count
-and size as in run 29 at commit 0d536b3. The views and
-the constraints that go with them are listed below.
+the checkout and the stamps of the final layouts. In run 31 it collected 33
+files (704 MiB) from commit c13ed5a with a clean working tree. The views and the
+constraints that go with them are listed below.
 
 +-------------------------------+-------------------------------------+-------------------------------+
 | View                          | Use                                 | Constraints                   |
@@ -398,12 +397,12 @@ reference register through a helper of the sign-off command, so they run only
 where it is installed. The port SDC at the pins needs nothing else.
 
 Read into a bare wrapper with the port SDC, the top's slow and fast views gave
-the same slack as flat timing within 33 ps at every constrained port (run 29,
+the same slack as flat timing within 24 ps at every constrained port (run 31,
 tolerance 50 ps, ``make handoff-readback``). The largest differences were in
-setup, on ``scan_in[24]`` at the slow corner (+2.664 ns against +2.697 ns)
-and on ``scan_in[31]`` at the fast corner (+3.912 ns against +3.932 ns). The
-resets were not judged there, nor the scan outputs, which ``scan_mode`` holds
-low in functional mode. The typical view was not read back.
+setup, on ``scan_in[8]`` at the slow corner (+2.321 ns against +2.345 ns)
+and at the fast corner (+3.910 ns against +3.927 ns). The resets were not
+judged there, nor the scan outputs, which ``scan_mode`` holds low in
+functional mode. The typical view was not read back.
 
 ----------
 Sign-off
@@ -471,14 +470,12 @@ Known limits
 ------------
 
 * The partition's port budgets were derived for the first outline, with routes
-  of 450 um. At the four placements of run 28 the top's share exceeds them by
-  up to 1.53 ns for a data input and 3.01 ns for a data output in setup, and
-  ``core_rst_n`` reaches 2.834 ns against its 2.5 ns at u_link2. In hold,
-  ``egress_data`` lies up to 56 ps below the output minimum of 0 ns. The
+  of 450 um. At the four placements of run 31 the top's share exceeds them by
+  up to 1.76 ns for a data input and 2.94 ns for a data output in setup. The
   paths do not fail, because the partition's own side of each is shorter
-  than its budget leaves it. Flat timing across both levels passes (run 29,
-  setup +0.050 ns, hold +0.102 ns, every partition boundary at least +0.825
-  ns setup and +0.214 ns hold). Timing the partition alone against its
+  than its budget leaves it. Flat timing across both levels passes (run 31,
+  setup +0.364 ns, hold +0.077 ns, every partition boundary at least +0.734
+  ns setup and +0.216 ns hold). Timing the partition alone against its
   present budgets therefore does not cover these placements, and only flat
   timing across both levels does (Port budgets of the link partition,
   section 6).

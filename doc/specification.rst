@@ -796,11 +796,11 @@ memories, which are the kit's, and the PHY.
 | Partition                  | 1,100.16 x 1,092.42 um,      | Floorplan              |
 |                            | 1.202 mm2                    |                        |
 +----------------------------+------------------------------+------------------------+
-| Partition utilization      | 63.6% of its area less the   | Final layout, run 28   |
+| Partition utilization      | 63.7% of its area less the   | Final layout, run 31   |
 |                            | memories                     |                        |
 +----------------------------+------------------------------+------------------------+
-| Top logic                  | 1.242 mm2 with scan flops,   | Synthesis, final       |
-|                            | 1.423 mm2 routed             | layout, run 28         |
+| Top logic                  | 1.242 mm2 with scan flops,   | Synthesis (run 28),    |
+|                            | 1.387 mm2 routed             | final layout (run 31)  |
 +----------------------------+------------------------------+------------------------+
 | PHY with keep-out ring     | 0.81 x 0.66 mm               | Fixed                  |
 +----------------------------+------------------------------+------------------------+
@@ -816,9 +816,9 @@ memories, which are the kit's, and the PHY.
 | Top regions                | 2.340 mm2 (spine, corridor,  | Floorplan, run 28      |
 |                            | north-west, beside the PHY)  |                        |
 +----------------------------+------------------------------+------------------------+
-| Top-logic utilization      | 60.8% overall                | Final layout, run 28   |
+| Top-logic utilization      | 59.3% overall                | Final layout, run 31   |
 +----------------------------+------------------------------+------------------------+
-| Largest gap between        | 973.4 um (spine, filled with | Final layout, run 28   |
+| Largest gap between        | 973.4 um (spine, filled with | Final layout, run 31   |
 | partitions                 | top logic), channel 39.9 um  |                        |
 +----------------------------+------------------------------+------------------------+
 
@@ -1439,11 +1439,11 @@ east onto the router's cell grid, which widened the die to 3,173.76 um. The scan
 +------------------------------+--------------------------+-------------------------------+
 | Partition size               | 1,100.16 x 1,092.42 um   | floorplan, run 26             |
 +------------------------------+--------------------------+-------------------------------+
-| Partition utilization        | 63.6% of its area less   | final layout, run 28          |
+| Partition utilization        | 63.7% of its area less   | final layout, run 31          |
 |                              | the memories (target 62% |                               |
 |                              | +-2)                     |                               |
 +------------------------------+--------------------------+-------------------------------+
-| Top-logic utilization        | 60.8% overall (target    | final layout, run 28          |
+| Top-logic utilization        | 59.3% overall (target    | final layout, run 31          |
 |                              | 60% +-2)                 |                               |
 +------------------------------+--------------------------+-------------------------------+
 | West channel                 | 39.9 um (limit 40 um)    | floorplan, run 26             |
