@@ -48,3 +48,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 05_spine_margin_and_top_density,rp3a_link,place,0.11,0,-0.41,6,n/a,408677
 05_spine_margin_and_top_density,rp3a_top,early_route,n/a,n/a,n/a,7,n/a,n/a
 05_spine_margin_and_top_density,rp3a_top,place,0.82,0,-0.20,12,n/a,1196891
+31_release_faults_and_final_netlist,rp3a_link,place,-0.09,-3.98,-0.26,5,n/a,931731
+31_release_faults_and_final_netlist,rp3a_link,cts,0.29,0,0.10,n/r,n/a,948737
+31_release_faults_and_final_netlist,rp3a_link,route,0.38,0,0.10,0,0,950713
+31_release_faults_and_final_netlist,rp3a_top,place,0.61,0,-0.21,3,n/a,6595952
+31_release_faults_and_final_netlist,rp3a_top,cts,0.85,0,0.05,n/r,n/a,6635288
+31_release_faults_and_final_netlist,rp3a_top,route,0.93,0,-0.00,n/r,0,6647305
+31_release_faults_and_final_netlist,rp3a_top,eco,0.93,0,0.09,n/r,0,6661241
