@@ -136,10 +136,11 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the bench, mutants and coverage of both levels through the sign-off
 command, synthesis, placement of the partition and then the top, the early
-sign-off on each placed DEF, the equivalence check of each placed netlist,
-the floorplan and placed checks, the clock trees, routing, ECO and GDS of
-both levels, the check of the final layouts, the scan flush, flat timing,
-the two four-state reset checks and the idle power check. It ends with a line
+sign-off on each placed DEF, the floorplan and placed checks, the clock
+trees, routing, ECO and GDS of both levels, the equivalence proof of each
+level's final netlist against its RTL, the check of the final layouts, the
+scan flush, flat timing, the two four-state reset checks and the idle power
+check. It ends with a line
 `N passed, N failed`. Other targets:
 
 | Target | What it does |
@@ -148,7 +149,7 @@ the two four-state reset checks and the idle power check. It ends with a line
 | `make synth` | synthesis of both levels into `build/NAME/synth/` |
 | `make place-link`, `make place-top` | floorplan to placement, a database and DEF per stage under `build/NAME/STAGE/` |
 | `make gds-link`, `make gds-top` | scan stitching, clock trees, routing, ECO, GDS, SPEF and the partition's views |
-| `make eq` | equivalence of each level's last netlist with its RTL |
+| `make eq` | equivalence proof of each level's final netlist (after scan, clock tree, repair and ECO) against its RTL |
 | `make bench` | the testbench of both levels through the sign-off command |
 | `make reset-x`, `make reset-x-netlist` | four-state simulation: no control output unknown after reset |
 | `make reset-race` | four-state simulation: a reset of one side inside the edge that hands a register access over starts no mixed access and answers no mixed response |
