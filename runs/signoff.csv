@@ -2,18 +2,18 @@ name,figure,value
 rp3a_link,bench_crossbar_latency_cycles,8
 rp3a_link,bench_cycles_per_message,9.3006
 rp3a_link,bench_frame_latency_cycles,10
-rp3a_link,cell_area_um2,440340
+rp3a_link,cell_area_um2,441253
 rp3a_link,core_area_um2,1.1831e+06
 rp3a_link,die_area_um2,1.20184e+06
 rp3a_link,excepted_endpoints,0
 rp3a_link,exceptions,2
-rp3a_link,hold_slack_ns,0.077331
+rp3a_link,hold_slack_ns,0.087928
 rp3a_link,period_ns,6.6665
-rp3a_link,power_mw,34.7286
-rp3a_link,setup_slack_ns,0.040158
-rp3a_link,synth_cells,20123
-rp3a_link,timed_endpoints,21516
-rp3a_link,wire_length_um,1.64052e+06
+rp3a_link,power_mw,35.6438
+rp3a_link,setup_slack_ns,0.349588
+rp3a_link,synth_cells,20271
+rp3a_link,timed_endpoints,21480
+rp3a_link,wire_length_um,1.67502e+06
 rp3a_top,bench_crossbar_latency_cycles,8
 rp3a_top,bench_cycles_per_message,9.3006
 rp3a_top,bench_frame_latency_cycles,10

@@ -14,8 +14,7 @@ quad SerDes PHY (`serdes_phy`, 750 x 600 um). The design contains 24 SRAMs.
 
 ![Routed top level](runs/rp3a_top_route.png)
 
-The picture shows the routed top of release 1.0 (commit b8233d1, run 30),
-whose layout is the same as that of run 29.
+The picture shows the routed top of run 31 (commit c13ed5a).
 
 The datasheet is `doc/specification.rst`, the port and register reference
 `doc/interface.rst`, and the review table `doc/design_review.rst`.
@@ -23,110 +22,122 @@ The datasheet is `doc/specification.rst`, the port and register reference
 ## Status
 
 The RTL is frozen at commit a2050d7 (specification, section on RTL freeze).
-Five changes were made after freeze, each with its reason there: the
-partition's root gate open in reset (b5d0418, run 23); the 16-word transmit
-FIFO with a receive overflow flag, the framer's first slot 0 after a preset
-load and the latency monitors at their strobes (6717dc9, run 24); and the
-crossbar's drop of a baseband copy for a link that was inactive while the
-message waited (f81954a, run 29). The outline was set from the utilization
-targets in run 26: die 7.726 mm2 against the goal of at most 7.75 mm2. After
-the crossbar change the floorplan closes the west channel's last 300 um to
-cells (9757d50, run 29).
+Twelve changes were made after freeze, each with its reason there. Five came
+before release 1.0: the partition's root gate open in reset (b5d0418, run
+23); the 16-word transmit FIFO with a receive overflow flag, the framer's
+first slot 0 after a preset load and the latency monitors at their strobes
+(6717dc9, run 24); and the crossbar's drop of a baseband copy for a link that
+was inactive while the message waited (f81954a, run 29). The other seven mend faults of
+release 1.0 (run 31): slots without a rule take almost-full classes first, the
+baseband head no longer waits on a link before its first frame start, the hunt
+for group sync keeps two candidates and the loss is counted, a slot rule is
+read whole, slot 0 is ready after a load to any preset word (2ab3d92,
+b4f92c9), and a reset of one side hands a register access over whole or not at
+all (da3dccc). The outline is that of run 26: die 7.726 mm2 against the goal of
+at most 7.75 mm2.
 
-Release 1.0 is commit b8233d1. Both levels were laid out and judged by one
-`make signoff SIGNOFF_ARGS=--release` call from a clean checkout of that
-commit (run 30), which runs each level's whole sign-off run with the release
-bars and compares its figures with `runs/signoff.csv`. Both levels have
-`SIGNOFF PASS` with the release bars: the partition with 29 checks and the
-top with 31. The layouts of run 30 are those of run 29 (the same DEF at both
-levels, checked by sha256), and the recorded figures of run 29 at commit
-0d536b3 were held within the record's tolerance.
-
-Closed in release 1.0: the outline at the utilization targets, sign-off of
-both levels, the project's checks on the final layouts, and the hand-off
-views with their read-back and the integration notes. Open: the items
-below, each miss also listed in `signoff/pending`.
+Release 1.0 is commit b8233d1 (run 30). The layout of this repository is that
+of run 31: both levels were laid out once with the seven mends and judged by
+one `make signoff SIGNOFF_ARGS="--record -j 11"` call in a clean clone of
+commit c13ed5a, which renewed the partition's figures in `runs/signoff.csv`;
+the top's rows are still those of run 29. The commits after c13ed5a change
+documents, records, the pending list and pictures only. The partition has
+`SIGNOFF PASS` with 27 checks. The top's whole run was still running when this commit was made: it had passed 10 checks (design, size, structure, crossings, equiv, rtl, antenna, bench, placement, drc) and failed none, and its verdict is not recorded. A second run of the top with `--only bench,coverage,mutants` in its own folder had not ended either. The project's checks passed on
+the same layouts, the final netlists of both levels were proved equal to
+their RTL, and the hand-off views were built and read back in the same clone.
+The sign-off command's lock comparison had no `../shared/lock` beside the
+clone and reads N/A there; `signoff lock` in the project's own checkout of
+the same limits files passed.
 
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
-| `rp3a_link` | 18,255 cells | 1,100.16 x 1,092.42 um, 63.6% utilization, no global-route overflow before detailed routing, 0 router DRC (run 29) | `SIGNOFF PASS` with the release bars from b8233d1 (run 30): 29 checks; the extra DRC rules included in the whole run of run 29 |
-| `rp3a_top` | 56,070 cells of its own logic | 3,173.76 x 2,434.32 um, 58.9% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 29) | `SIGNOFF PASS` with the release bars from b8233d1 (run 30): 31 checks |
+| `rp3a_link` | 18,483 cells (sign-off count) | 1,100.16 x 1,092.42 um, 63.7% utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 31) | `SIGNOFF PASS` from c13ed5a (run 31): 27 checks, the kit's extra DRC rules included |
+| `rp3a_top` | 56,126 cells of its own logic (synthesis) | 3,173.76 x 2,434.32 um, 59.3% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 31) | no verdict recorded: the whole run from c13ed5a (run 31) had passed 10 checks, among them equivalence, RTL comparison, crossings, bench, placement, antenna and DRC, when this was written |
 
 ## Targets against measured results
 
-Figures are from run 29, commit 0d536b3: one `make signoff` call in a clean
+Figures are from run 31, commit c13ed5a: one `make signoff` call in a clean
 clone, with the project's checks on the final layouts and the whole sign-off
-runs of both levels. The release run of run 30 (commit b8233d1) rebuilt the
-same layouts and held every recorded figure; its mutant and verdict
-figures are given where they differ.
+run of the partition. The top's whole run had not ended, so its sign-off
+figures are missing below.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock at the slow corner | 150 MHz (6.667 ns) | partition +0.040 ns, top +0.452 ns (sign-off); +0.050 ns flat across both levels |
-| Hold, every mode and corner | 0 ns | partition +0.077 ns, top +0.100 ns (sign-off); +0.102 ns flat |
-| PHY receive and transmit pins | setup and hold met | receive hold +0.423 ns, transmit hold +0.165 ns, setup 2.503 ns or more, flat |
+| Core clock at the slow corner | 150 MHz (6.667 ns) | partition +0.350 ns (sign-off); +0.364 ns flat across both levels; the top's sign-off figure not recorded |
+| Hold, every mode and corner | 0 ns | partition +0.088 ns (sign-off); +0.077 ns flat across both levels; the top's sign-off figure not recorded |
+| PHY receive and transmit pins | setup and hold met | receive hold +0.407 ns, transmit hold +0.376 ns, setup 2.933 ns or more, flat |
 | Sustained throughput, four links at 4x | 9.31 cycles a message | 9.3006 |
 | Frame-timing latency | 12 core cycles | 10 |
-| Crossbar latency | 9 core cycles | 8 |
+| Crossbar latency | 9 core cycles | 7 link to link and 5 link to baseband without contention (`multicast` run); 8 in the workload, with contention |
 | Die | at most 7.75 mm2 (goal) | 7.726 mm2, 3,173.76 x 2,434.32 um, 1.304:1, PHY centred south |
-| Partition utilization | 62% (+-2) | 63.6% of its area less the memories |
-| Top-logic utilization | 60% (+-2) | 58.9% overall |
+| Partition utilization | 62% (+-2) | 63.7% of its area less the memories |
+| Top-logic utilization | 60% (+-2) | 59.3% overall |
 | Channels between partitions | 40 um | 39.9 um (west channel); wider gaps hold top logic |
-| Global route | no overflow | none in either level's final congestion report before detailed routing; the router's last overflow line reads 1 track at the top, and the floorplan-stage route of the top keeps 17 (listed) |
-| Scan chains | 1,000 registers | partition 8 chains of at most 464, top 16 of at most 860, every chain flushed |
-| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.121% VDD, 0.108% VSS; top 0.227% VDD, 0.235% VSS |
-| Idle power | 15% of full load | 5.28% of the workload's standard-cell power |
+| Global route | no overflow | none in either level's final congestion report before detailed routing; after the top's repair, one gcell edge is one track over its adjusted capacity with free tracks; after placement the partition's router keeps 5 tracks and the top's final report 3 (listed) |
+| Scan chains | 1,000 registers | partition 8 chains of at most 463, top 16 of at most 861, every chain flushed |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.120% VDD, 0.092% VSS; top not recorded: the top's whole run of run 31 had not ended |
+| Idle power | 15% of full load | 5.59% of the workload's standard-cell power |
 | Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
-| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules without the extra ones, no marker; LVS clean at both |
-| Coverage | 90% of lines and branches | partition 98.1% / 96.0%, top 97.9% / 96.5% |
-| Mutants | 85% of 30, 70% of 20 | partition 93.3% / 80.0%; top 86.7% / 75.0% (run 30) |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` at both levels with the release bars (run 30) |
+| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: without the extra rules, no marker (run 31); LVS clean at both |
+| Coverage | 90% of lines and branches | partition 99.5% / 98.7%, top not recorded: the top's whole run of run 31 had not ended |
+| Mutants | 85% of 30, 70% of 20 | partition 93.3% / 90.0%; top not recorded: the top's whole run of run 31 had not ended |
+| Equivalence of the final netlist with the RTL | proved | both levels (`make eq`) |
+| PHY word clock | asynchronous to the core | not met: must be locked to `core_clk` at 64:125 (listed) |
+| Sign-off | SIGNOFF PASS | partition `SIGNOFF PASS` (run 31); top not recorded, its whole run had not ended |
 
-Flat timing, the scan flush, idle power and the reset checks are the
-project's own checks (`make flat-timing`, `make scan`, `make idle-power`,
-`make reset-x`, `make reset-x-netlist`). The hand-off views of both levels
-were built and read back in the same clone (`make handoff`,
-`make handoff-readback`): the top's views agree with flat timing within 33 ps.
-Both were built again at b8233d1 in run 30, with the same result.
+Flat timing, the scan flush, idle power, the reset checks and the
+equivalence proofs are the project's own checks (`make flat-timing`, `make
+scan`, `make idle-power`, `make reset-x`, `make reset-x-netlist`, `make eq`);
+`make reset-race` runs in CI. The hand-off views of both levels were built
+and read back in the same clone (`make handoff`, `make handoff-readback`):
+the top's views agree with flat timing within 24 ps.
 
 ## Open items
 
 Every miss that the project knows of stands in `signoff/pending` with its
 figure. The main open items are listed below.
 
-- Surviving mutants. The `registers` run now catches the restart fault in
-  group sync (mutant 0 of the top's draw), which brings the top to 26 of
-  30 (86.7%, run 30).
-  Top survivors 14, 15, 28 and 29 and control mutants 95, 96, 99, 100 and
-  102 have no test that catches them: 29 and 102 were judged equivalent at
-  the ports by reading, not proved, and 15, 28, 95, 99 and 100 change only
-  timing or order that the specification leaves free; 14 and 96 were not
-  read further (run 30). The partition keeps six survivors of its own
-  (run 28), also without new tests.
+- The top is not signed off at this layout. Its whole sign-off run of run 31
+  had passed 10 checks and failed none when this was written, and its
+  verdict, slack, IR drop, coverage and mutant figures are not recorded.
+  Release 1.0 (b8233d1) remains the last layout with `SIGNOFF PASS` at both
+  levels.
+- The PHY word clock must be frequency-locked to `core_clk` (64 `phy_clk`
+  cycles to 125 core cycles). The transmit crossing FIFO recentres only after
+  an overflow or underflow, and 1 ppm of offset uses up its margin of about
+  two words in about 26 ms at 4x. This misses the requirements' asynchronous
+  word clock; no layout carries an offset without loss.
+- Group sync can still come a group late when three or more idle bytes fall
+  within 400 bytes, since the hunt keeps two candidates (specification,
+  section 1.4). A full map of the 400 byte positions did not fit the
+  partition's area.
+- While the baseband keeps a class of a link at 24 entries, that class takes
+  every slot without a matching rule, and link traffic in the link's other
+  classes is dropped at the link limit (specification, section 10, rule b).
+- Surviving mutants of run 31: partition 10 and 21, control 98 and 108;
+  top not known, since the top's mutants had not ended. None has a new test.
+- The sign-off's RTL comparison proves 1,639 of the partition's 3,197
+  registers outright; 1,558 of its compare points, behind the 48 registers it
+  cannot pair, rest on 20,000 random cycles. `make eq` proves the final
+  netlist in full.
 - The kit's extra DRC rules are not signed off at the top. In a drc-only run
-  with them (`make drc-extra-top`, patience 8, one job) on the GDS of 0d536b3
-  the extra rules' deck ended after 8,820 s at 9.8 GB with 0 errors in its
-  own log, and the well deck with none; the run was stopped before its
-  front-end and back-end decks ended, so sign-off gave no verdict (run 29).
-  The release run leaves them out at both levels, as a release of over
-  10,000 cells does; the partition's whole run of run 29 included them and
-  passed.
+  with them (`make drc-extra-top`) on the GDS of 0d536b3 the extra rules'
+  deck ended with 0 errors in its own log, but the run was stopped before its
+  other decks ended (run 29). The top's whole run leaves them out; the
+  partition's includes them and passed in run 31.
 - The partition's port budgets were derived for the first outline; the top's
   share exceeds them at the four placements, and per-family budgets would
   cover them. Flat timing passes every boundary path (runs/port_budgets.rst,
   section 6).
-- After placement the partition keeps 4 tracks of overflow and the top's
-  router reports 3 in its last line; the top's floorplan-stage route keeps 17
-  beside the corridor. Neither level has any in the final report before
-  detailed routing.
-- The `frames` run with seed 3 fails on the frame start after a pulse with
-  preset word 50 (run 24). Sign-off runs each test at one seed; the `enable`
-  fault of run 29 was found with other seeds.
+- After placement the partition's router keeps 5 tracks of overflow in its
+  last line, and the top's final report 3; the top's floorplan-stage route
+  keeps 2 beside the corridor. Neither level has any in the final report
+  before detailed routing.
+- The `frames` run fails at some seeds on the frame start after a pulse
+  with preset word 50 (seed 3 since run 24; seeds 3, 4, 5 and 9 in the
+  bench's Verilator build). Sign-off runs each test at one seed.
 - The DRC of the top notes that density was not checked, and treats the
   partition as a black box taken from its own passing run.
-- The top's clock arrival at the budgets' reference register fell from 5.69
-  to 3.31 ns (slow, mean) between runs 28 and 29; the cause has not been
-  read.
 
 ## Building and testing
 
@@ -183,7 +194,7 @@ integration datasheet is `doc/integration.rst`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | testbench and reference model of the message path |
-| `tests/` | the project's own benches: four-state reset, scan flush, idle power |
+| `tests/` | the project's own benches: four-state reset and reset race, scan flush, idle power |
 | `views/` | PHY abstract, timing views and simulation model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pin, grid, scan, placement, clock-tree, routing and ECO scripts |
