@@ -127,7 +127,10 @@ own checkout passed on the same limits files. The top's run, with its
 Verilator builds at about 45 minutes each on this machine, had not ended when
 the work was committed; a second run of the top with ``--only
 bench,coverage,mutants`` in a folder of its own, started at 12:37 to reach
-those checks sooner, had not ended either.
+those checks sooner, passed all three at 13:29: bench 16 of 16, lines 98.9%
+and branches 98.2%, mutants 86.7% (26 of 30) and 75% (15 of 20). Its
+survivors are 14, 15, 28 and 29, and 96, 97, 101, 103 and 109 of the control
+draw.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +168,7 @@ The sign-off lines::
 
 The partition's survivors are 10 (``u_framer.frame_start`` never reset) and
 21 (``word_first`` stuck at 1 in ``starts_message``), and 98 and 108 of the
-control draw; 105 was set aside by the command's own rule. The top's mutants had not ended.
+control draw; 105 was set aside by the command's own rule. The top's survivors are given above.
 None was read further or given a new test.
 
 Before and after
@@ -200,7 +203,7 @@ Before and after
      - 93.3% / 90%
    * - Top mutants / control
      - 86.7% / 75% (run 30)
-     - not recorded (run unfinished)
+     - 86.7% / 75% (``--only`` run)
 
 Not run: the top's extra DRC rules (``make drc-extra-top``), a release run
 (``--release``, which compares with the record and cannot write it in the

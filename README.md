@@ -42,7 +42,7 @@ one `make signoff SIGNOFF_ARGS="--record -j 11"` call in a clean clone of
 commit c13ed5a, which renewed the partition's figures in `runs/signoff.csv`;
 the top's rows are still those of run 29. The commits after c13ed5a change
 documents, records, the pending list and pictures only. The partition has
-`SIGNOFF PASS` with 27 checks. The top's whole run was still running when this commit was made: it had passed 10 checks (design, size, structure, crossings, equiv, rtl, antenna, bench, placement, drc) and failed none, and its verdict is not recorded. A second run of the top with `--only bench,coverage,mutants` in its own folder had not ended either. The project's checks passed on
+`SIGNOFF PASS` with 27 checks. The top's whole run was still running when this commit was made: it had passed 10 checks (design, size, structure, crossings, equiv, rtl, antenna, bench, placement, drc) and failed none, and its verdict is not recorded. A second run of the top with `--only bench,coverage,mutants` in its own folder passed all three: bench 16 of 16, lines 98.9% and branches 98.2%, mutants 86.7% of 30 and 75% of 20. The project's checks passed on
 the same layouts, the final netlists of both levels were proved equal to
 their RTL, and the hand-off views were built and read back in the same clone.
 The sign-off command's lock comparison had no `../shared/lock` beside the
@@ -79,8 +79,8 @@ figures are missing below.
 | Idle power | 15% of full load | 5.59% of the workload's standard-cell power |
 | Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
 | DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: without the extra rules, no marker (run 31); LVS clean at both |
-| Coverage | 90% of lines and branches | partition 99.5% / 98.7%, top not recorded: the top's whole run of run 31 had not ended |
-| Mutants | 85% of 30, 70% of 20 | partition 93.3% / 90.0%; top not recorded: the top's whole run of run 31 had not ended |
+| Coverage | 90% of lines and branches | partition 99.5% / 98.7%, top 98.9% / 98.2% (the top's `--only` run) |
+| Mutants | 85% of 30, 70% of 20 | partition 93.3% / 90.0%; top 86.7% / 75.0% (the top's `--only` run) |
 | Equivalence of the final netlist with the RTL | proved | both levels (`make eq`) |
 | PHY word clock | asynchronous to the core | not met: must be locked to `core_clk` at 64:125 (listed) |
 | Sign-off | SIGNOFF PASS | partition `SIGNOFF PASS` (run 31); top not recorded, its whole run had not ended |
@@ -99,7 +99,7 @@ figure. The main open items are listed below.
 
 - The top is not signed off at this layout. Its whole sign-off run of run 31
   had passed 10 checks and failed none when this was written, and its
-  verdict, slack, IR drop, coverage and mutant figures are not recorded.
+  verdict, slack and IR drop are not recorded; its bench, coverage and mutants passed in a separate `--only` run.
   Release 1.0 (b8233d1) remains the last layout with `SIGNOFF PASS` at both
   levels.
 - The PHY word clock must be frequency-locked to `core_clk` (64 `phy_clk`
@@ -115,7 +115,7 @@ figure. The main open items are listed below.
   every slot without a matching rule, and link traffic in the link's other
   classes is dropped at the link limit (specification, section 10, rule b).
 - Surviving mutants of run 31: partition 10 and 21, control 98 and 108;
-  top not known, since the top's mutants had not ended. None has a new test.
+  top 14, 15, 28 and 29, control 96, 97, 101, 103 and 109 (the top's `--only` run). None has a new test.
 - The sign-off's RTL comparison proves 1,639 of the partition's 3,197
   registers outright; 1,558 of its compare points, behind the 48 registers it
   cannot pair, rest on 20,000 random cycles. `make eq` proves the final
