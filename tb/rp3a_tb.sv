@@ -1262,21 +1262,27 @@ module rp3a_tb;
 
     note($sformatf("test %s, seed %0d, core clock %0.3f ns, word clock phase %0.3f ns, offset %0.1f ppm", test_name,
                    seed, period_ns, serdes_phy_pkg::start_delay_ns, word_ppm));
+    // Each test runs in a process of its own (fork ... join). The simulator
+    // inlines every task into the process that calls it, so with all tests in
+    // one process its C++ build held one function of about 215,000 lines and
+    // took 51 minutes; a process per test splits that into 14 functions and
+    // the build takes about 80 seconds. Random draws come in the same order,
+    // and every test prints the same lines at seed 1 as before.
     case (test_name)
-      "workload":       test_workload();
-      "rates":          test_rates();
-      "multicast":      test_multicast();
-      "overflow":       test_overflow();
-      "bursts":         test_bursts();
-      "enable":         test_enable();
-      "idle":           test_idle();
-      "frames":         test_frames();
-      "registers":      test_registers();
-      "reset_alone":    test_reset_alone();
-      "reset_transfer": test_reset_transfer();
-      "reset_all":      test_reset_all();
-      "slot_zero":      test_slot_zero();
-      "fifo_margin":    test_fifo_margin();
+      "workload":       fork test_workload(); join
+      "rates":          fork test_rates(); join
+      "multicast":      fork test_multicast(); join
+      "overflow":       fork test_overflow(); join
+      "bursts":         fork test_bursts(); join
+      "enable":         fork test_enable(); join
+      "idle":           fork test_idle(); join
+      "frames":         fork test_frames(); join
+      "registers":      fork test_registers(); join
+      "reset_alone":    fork test_reset_alone(); join
+      "reset_transfer": fork test_reset_transfer(); join
+      "reset_all":      fork test_reset_all(); join
+      "slot_zero":      fork test_slot_zero(); join
+      "fifo_margin":    fork test_fifo_margin(); join
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
