@@ -664,6 +664,19 @@ module rp3a_tb;
   int      pulses_sent;
   realtime pulse_times [$];
   bit      pulse_request;
+  longint  last_pulse_cycle;
+  realtime tick_advance_ns [4];
+
+  // A pulse takes the place of the lane's next tick, which it brings forward
+  // by up to a word or delays by less than a cycle. Every later word then
+  // waits that much longer in the transmit FIFO, until the FIFO starts again.
+  function automatic realtime pulse_advance_ns(int lane, longint elapsed);
+    int     increment;
+    longint replaced;
+    increment = words_per_125_cycles(lane_rate[lane]);
+    replaced  = (elapsed - 1) * increment / 125 + 1;
+    return (replaced * 125.0 / increment - elapsed) * period_ns;
+  endfunction
 
   // Times are those of the core_clk edges that sample the pulse.
   always @(core_sample) begin
@@ -671,12 +684,13 @@ module rp3a_tb;
     if (frame_pulse) begin
       pulse_times.push_back($realtime + SAMPLE_NS);
       pulses_sent++;
-      // An early or late pulse before may have left the FIFO a word fuller,
-      // so the window is two words longer than after a start.
+      for (int n = 0; n < 4; n++)
+        tick_advance_ns[n] += pulse_advance_ns(n, core_cycle - last_pulse_cycle);
+      last_pulse_cycle = core_cycle;
       for (int n = 0; n < 4; n++)
         if (reg_preset[n][6:0] == 7'd0 && reg_preset[n][28:16] != 13'd0)
           tx[n].expect_group($realtime + FRAME_LATENCY_CYCLES * period_ns,
-                             $realtime + (FRAME_LATENCY_CYCLES + 2) * period_ns + 2 * word_ns(n)
+                             $realtime + (FRAME_LATENCY_CYCLES + 2) * period_ns + tick_advance_ns[n]
                              + frame_start_latest_ns(word_ns(n), serdes_phy_pkg::word_period_ns, period_ns),
                              int'(reg_preset[n][28:16]));
     end
@@ -735,6 +749,7 @@ module rp3a_tb;
       tx[n].strict_next_frame = 1'b0;
       tx[n].live              = 1'b0;
       board.slot_check[n]     = 1'b0;
+      tick_advance_ns[n]      = 0.0;
     end
     bb_queue.delete();
     bb_in_valid  = 1'b0;
@@ -762,7 +777,8 @@ module rp3a_tb;
       end
       flush_dest(n, 0);
       set_dest(n, TRANSITION);
-      tx[n].strict = 1'b0;
+      tx[n].strict       = 1'b0;
+      tick_advance_ns[n] = 0.0;
     end
     serdes_phy_pkg::lane_control_allow(12'hF00);
     lane_control_expect();
@@ -934,6 +950,7 @@ module rp3a_tb;
       if (links[n]) begin
         set_dest(n, TRANSITION);
         tx[n].model.reset();
+        tick_advance_ns[n] = 0.0;
       end
     for (int n = 0; n < 4; n++)
       if (links[n])

@@ -334,7 +334,7 @@
           board.rules_checked[n] = '0;
           tx[n].expect_group($realtime + FRAME_LATENCY_CYCLES * period_ns,
                              $realtime + (FRAME_LATENCY_CYCLES + 6) * period_ns + (WORDS_PER_GROUP + 4 - word[n]) * word_ns(n)
-                             + frame_start_latest_ns(word_ns(n), serdes_phy_pkg::word_period_ns, period_ns),
+                             + tick_advance_ns[n] + frame_start_latest_ns(word_ns(n), serdes_phy_pkg::word_period_ns, period_ns),
                              first_group[round], 1'b1);
         end
       send_pulse();

@@ -790,7 +790,8 @@
   task automatic test_frames();
     logic [1:0]  rates [4];
     realtime     port_delay [4];
-    realtime     pulse_at, seen_at, expected;
+    realtime     advance_at_start [4];
+    realtime     pulse_at, seen_at, expected, delay;
     int          latency, frames_before [4];
 
     start_up();
@@ -806,6 +807,7 @@
     bb_stream = 1'b1;
     cycles(PULSE_SPACING);
     check_frame_latency(4'hF, latency, port_delay);
+    advance_at_start = tick_advance_ns;
     cycles(PULSE_SPACING);
     check_frame_lengths(4'hF);
     rx_quiet(4'hF);
@@ -823,12 +825,14 @@
     send_pulse();
     pulse_at = pulse_times[$];
     cycles(400);
+    // Each pulse off the tick phase lengthens the FIFO delay measured at the aligned pulse.
     for (int n = 0; n < 4; n++) begin
       seen_at = tx[n].frame_after(pulse_at);
-      if (seen_at < 0 || port_delay[n] < 0 || seen_at - pulse_at > port_delay[n] + 2 * word_ns(n) + 2 * period_ns
-          || seen_at - pulse_at < port_delay[n] - 2 * word_ns(n) - 2 * period_ns)
-        fail($sformatf("link %0d: frame start %0.1f cycles after an early pulse, %0.1f after an aligned one", n,
-                       (seen_at - pulse_at) / period_ns, port_delay[n] / period_ns));
+      delay   = port_delay[n] + tick_advance_ns[n] - advance_at_start[n];
+      if (seen_at < 0 || port_delay[n] < 0 || seen_at - pulse_at > delay + 2 * word_ns(n) + 2 * period_ns
+          || seen_at - pulse_at < delay - 2 * word_ns(n) - 2 * period_ns)
+        fail($sformatf("link %0d: frame start %0.1f cycles after an early pulse, expected %0.1f", n,
+                       (seen_at - pulse_at) / period_ns, delay / period_ns));
     end
     expect_register(REG_FRAME_LATENCY, FRAME_LATENCY_CYCLES);
 
@@ -846,7 +850,7 @@
       frames_before[n] = tx[n].frame_times.size();
     cycles(3 * PULSE_SPACING / 2);
     for (int n = 0; n < 4; n++) begin
-      expected = port_delay[n] + 2 * WORDS_PER_GROUP * word_ns(n);
+      expected = port_delay[n] + tick_advance_ns[n] - advance_at_start[n] + 2 * WORDS_PER_GROUP * word_ns(n);
       seen_at  = tx[n].frame_after(pulse_at + 2 * period_ns);
       if (seen_at < 0 || seen_at - pulse_at > expected + 2 * word_ns(n) + 2 * period_ns
           || seen_at - pulse_at < expected - 2 * word_ns(n) - 2 * period_ns)
@@ -862,7 +866,7 @@
     pulse_at = pulse_times[$];
     cycles(PULSE_SPACING);
     for (int n = 0; n < 4; n++) begin
-      expected = port_delay[n] + 2 * WORDS_PER_GROUP * word_ns(n);
+      expected = port_delay[n] + tick_advance_ns[n] - advance_at_start[n] + 2 * WORDS_PER_GROUP * word_ns(n);
       seen_at  = tx[n].frame_after(pulse_at + 2 * period_ns);
       if (seen_at < 0 || seen_at - pulse_at > expected + 2 * word_ns(n) + 2 * period_ns
           || seen_at - pulse_at < expected - 2 * word_ns(n) - 2 * period_ns)
@@ -879,7 +883,7 @@
     pulse_at = pulse_times[$];
     cycles(PULSE_SPACING / 2);
     for (int n = 0; n < 4; n++) begin
-      expected = port_delay[n] + 50 * word_ns(n);
+      expected = port_delay[n] + tick_advance_ns[n] - advance_at_start[n] + 50 * word_ns(n);
       seen_at  = tx[n].frame_after(pulse_at + 2 * period_ns);
       if (seen_at < 0 || seen_at - pulse_at > expected + 2 * word_ns(n) + 2 * period_ns
           || seen_at - pulse_at < expected - 2 * word_ns(n) - 2 * period_ns)
