@@ -1239,6 +1239,7 @@ module rp3a_tb;
   endfunction
 
   `include "rp3a_tb_receive.svh"
+  `include "rp3a_tb_survivors_link.svh"
   `include "rp3a_tb_tests.svh"
 
   // ==========================================================================

@@ -915,6 +915,7 @@
     rx_quiet(4'hF);
     drain(6000);
     account("slot 0 after preset loads");
+    route_write_in_message(0);
   endtask
 
   // ==========================================================================
