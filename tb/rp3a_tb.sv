@@ -1307,6 +1307,7 @@ module rp3a_tb;
   end
 
   `include "rp3a_tb_slots.svh"
+  `include "rp3a_tb_survivors_top.svh"
 
   task automatic finish_bench();
     if (serdes_phy_pkg::lane_control_errors > 0)

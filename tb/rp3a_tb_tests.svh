@@ -782,6 +782,7 @@
     drain(6000);
     account("after wake");
     expect_register(REG_FRAME_COUNT, pulses_sent);
+    link_output_order();
   endtask
 
   // ==========================================================================
