@@ -156,7 +156,10 @@ draw.
        drop 0.120% (VDD), 35.64 mW, 862 DRC rules with the extra ones,
        mutants 93.3% of 30 and 90% of 20, lines 99.5%, branches 98.7%
    * - top's whole run
-     - no verdict: still running at 13:20, after 10 checks passed (design, size, structure, crossings, equiv, rtl, antenna, bench 16 of 16, placement, DRC) and none failed
+     - no verdict: still running at 13:20, after 10 checks passed (design,
+       size, structure, crossings, equiv, rtl, antenna, bench 16 of 16,
+       placement, DRC) and none failed. Run 32 judged the same layout to
+       ``SIGNOFF PASS``
 
 The sign-off lines::
 
@@ -185,7 +188,7 @@ Before and after
      - +0.350 / +0.088 ns
    * - Top setup / hold (sign-off)
      - +0.452 / +0.100 ns
-     - not recorded (run unfinished); flat timing above
+     - not recorded here; +0.561 / +0.042 ns on the same layout in run 32
    * - Flat setup / hold
      - +0.050 / +0.102 ns
      - +0.364 / +0.077 ns

@@ -17,16 +17,16 @@ rp3a_link,wire_length_um,1.67502e+06
 rp3a_top,bench_crossbar_latency_cycles,8
 rp3a_top,bench_cycles_per_message,9.3006
 rp3a_top,bench_frame_latency_cycles,10
-rp3a_top,cell_area_um2,1.39563e+06
+rp3a_top,cell_area_um2,1.40389e+06
 rp3a_top,core_area_um2,7.72595e+06
 rp3a_top,die_area_um2,7.72595e+06
-rp3a_top,excepted_endpoints,3990
+rp3a_top,excepted_endpoints,4000
 rp3a_top,exceptions,16
-rp3a_top,hold_slack_ns,0.100294
+rp3a_top,hold_slack_ns,0.042165
 rp3a_top,max_delays_ns,26
 rp3a_top,period_ns,6.6665
-rp3a_top,power_mw,351.245
-rp3a_top,setup_slack_ns,0.451705
-rp3a_top,synth_cells,56065
-rp3a_top,timed_endpoints,60113
-rp3a_top,wire_length_um,6.30233e+06
+rp3a_top,power_mw,356.853
+rp3a_top,setup_slack_ns,0.560877
+rp3a_top,synth_cells,56121
+rp3a_top,timed_endpoints,60153
+rp3a_top,wire_length_um,6.11453e+06
