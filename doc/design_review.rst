@@ -235,8 +235,10 @@ the run that shows it.
      - Low
      - Start level 6 and the window derived from it
      - Closed (run 24): frame start 27.2, 40.9 and 62.4 cycles after the
-       pulse at 4x, 2x and 1x; ``frames`` with seed 3 stays a listed miss
-       (run 24, open items)
+       pulse at 4x, 2x and 1x. The ``frames`` misses at seeds 3, 4 and 7
+       came from the bench's window, which did not follow the FIFO delay
+       that off-phase pulses add; the window follows it since run 32, and
+       ``frames`` passes at seeds 1 to 40
 
 -----------------------------------------
 Review of the outline at the utilizations

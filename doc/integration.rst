@@ -46,12 +46,13 @@ depend on the orientation. Note that the block's abstract carries no
 ``SYMMETRY`` statement, so the chip's placer must be checked to accept MY
 before the second instance is mirrored.
 
-Figures in this datasheet are from run 31, on the final layouts of both levels
-built at commit c13ed5a, and from the hand-off views built from those
-layouts. Figures that only the whole sign-off runs of both levels give (the
-power drawn at the workload and the static IR drop) are from run 29. Release
-1.0 (commit b8233d1, run 30) rebuilt the layouts of run 29, with the same DEF
-at both levels, and its release runs are given in the sign-off section.
+Figures in this datasheet are from the final layouts of both levels built
+at commit c13ed5a (run 31) and from the hand-off views built from those
+layouts. Run 32 rebuilt the same layouts, with the same DEF at both levels,
+from commit 444d21d, and gives the figures of the whole sign-off runs (the
+power drawn at the workload and the static IR drop). Release 1.0 (commit
+b8233d1, run 30) holds the layouts of run 29, and its release runs are given
+in the sign-off section.
 
 -------------
 Pins by edge
@@ -276,14 +277,14 @@ strap centres from the block's origin.
 +-------------+------------+-----------+------------------+----------------------------------------+
 
 The supplies are listed below with the power drawn and the static IR drop of
-the whole sign-off runs of run 29.
+the whole sign-off runs of run 32.
 
 +-----------------+---------------------------+------------------------------------+--------------------------------+
 | Supply          | Pins                      | Drawn at the workload, typical     | Static IR drop (limit)         |
-|                 |                           | corner (run 29)                    | (run 29)                       |
+|                 |                           | corner (run 32)                    | (run 32)                       |
 +=================+===========================+====================================+================================+
-| ``VDD``,        | TopMetal2 straps, west    | Block 351.2 mW, of which one       | Partition 0.121% ``VDD``,      |
-| ``VSS``         | and east edges            | partition 34.7 mW (its own run).   | 0.108% ``VSS`` (1.0%). Top     |
+| ``VDD``,        | TopMetal2 straps, west    | Block 356.9 mW, of which one       | Partition 0.120% ``VDD``,      |
+| ``VSS``         | and east edges            | partition 35.6 mW (its own run).   | 0.092% ``VSS`` (1.0%). Top     |
 |                 |                           | The PHY's digital supply draws     | 0.227% ``VDD``, 0.235% ``VSS`` |
 |                 |                           | 40 mA                              | (2.0%)                         |
 +-----------------+---------------------------+------------------------------------+--------------------------------+
@@ -431,6 +432,26 @@ figures lie within the record's tolerance of those recorded in run 29.
 The partition's whole run of run 29, with the kit's extra DRC rules
 included, passed as well (862 rules, no marker).
 
+The layouts of this hand-off are those of run 31, which mend seven faults of
+release 1.0. They were judged by whole runs without the release bars, made by
+one ``make signoff SIGNOFF_ARGS="--record -j 11"`` call from a clean clone of
+commit 444d21d (run 32). No release run was made of them.
+
++---------------+----------------------------------------------+----------------------------------+
+| Level         | Command (commit)                             | Result (run 32)                  |
++===============+==============================================+==================================+
+| ``rp3a_link`` | ``signoff run signoff/rp3a_link.toml -j 8    | ``SIGNOFF PASS``, 28 checks      |
+|               | --record -j 11`` (444d21d)                   | passed. DRC with the extra       |
+|               |                                              | rules (862), no marker; LVS      |
+|               |                                              | clean                            |
++---------------+----------------------------------------------+----------------------------------+
+| ``rp3a_top``  | ``signoff run signoff/rp3a_top.toml          | ``SIGNOFF PASS``, 30 checks      |
+|               | -D partition_views=finish -j 8 --record      | passed. Setup +0.561 ns, hold    |
+|               | -j 11`` (444d21d)                            | +0.042 ns; DRC without the extra |
+|               |                                              | rules (590), no marker; LVS      |
+|               |                                              | clean                            |
++---------------+----------------------------------------------+----------------------------------+
+
 The items below are not signed off at the top.
 
 * The kit's extra DRC rules. They are left out of the top's whole run, as a
@@ -448,22 +469,22 @@ The items below are not signed off at the top.
 The sign-off configuration's pending list holds the misses below, each
 accepted with its figure.
 
-* The top's floorplan-stage route keeps 17 tracks of global-route overflow
-  on the spine's east edge beside the corridor (x 2,030 to 2,081 um, y 1,087
-  to 1,318 um, run 29). After placement the router's last overflow line reads
-  3 tracks, and before detailed routing 1 track, with two router cells beside
-  u_link2's pin corner each one track over. The final congestion report of
-  both steps shows none.
-* The partition keeps 4 tracks of global-route overflow in the router's last
-  line after placement (run 29), and none in the final congestion reports
-  after placement and before detailed routing.
-* The partition's setup slack after placement is -0.10 ns at the slow corner
-  (run 29). The clock-tree stage repairs it with a margin of 0.6 ns.
+* After placement the top's final congestion report keeps 3 tracks of
+  global-route overflow, two in the west channel near its east end and one
+  over u_link1 near its east edge, and its floorplan-stage route keeps 2 on
+  the spine's east edge beside the corridor (run 31). The final congestion
+  report before detailed routing shows none.
+* The partition keeps 5 tracks of global-route overflow in the router's last
+  line after placement (run 31), and none in the final congestion reports of
+  that step and before detailed routing.
+* The partition's setup slack after placement is -0.09 ns at the slow corner
+  (run 31). The clock-tree stage repairs it with a margin of 0.6 ns.
+* The PHY word clock must be frequency-locked to ``core_clk`` at 64
+  ``phy_clk`` cycles to 125 core cycles (section on clocks).
 
-The router closes both levels with no violation (run 29). One bench run is
-also left open. The ``frames`` test with seed 3 misses the frame start after
-a pulse with preset word 50 (474.3 cycles against 453.0, run 24), and
-sign-off runs seed 1.
+The router closes both levels with no violation (run 31). Sign-off runs each
+bench test at one seed. The ``frames`` test, which missed at some seeds
+before run 32, passes at seeds 1 to 40.
 
 ------------
 Known limits

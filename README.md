@@ -37,34 +37,31 @@ all (da3dccc). The outline is that of run 26: die 7.726 mm2 against the goal of
 at most 7.75 mm2.
 
 Release 1.0 is commit b8233d1 (run 30). The layout of this repository is that
-of run 31: both levels were laid out once with the seven mends and judged by
+of run 31, built with the seven mends from commit c13ed5a. Run 32 changed the
+testbench only, and judged the same layouts (the same DEF at both levels) by
 one `make signoff SIGNOFF_ARGS="--record -j 11"` call in a clean clone of
-commit c13ed5a, which renewed the partition's figures in `runs/signoff.csv`;
-the top's rows are still those of run 29. The commits after c13ed5a change
-documents, records, the pending list and pictures only. The partition has
-`SIGNOFF PASS` with 27 checks. The top's whole run was still running when this commit was made: it had passed 10 checks (design, size, structure, crossings, equiv, rtl, antenna, bench, placement, drc) and failed none, and its verdict is not recorded. A second run of the top with `--only bench,coverage,mutants` in its own folder passed all three: bench 16 of 16, lines 98.9% and branches 98.2%, mutants 86.7% of 30 and 75% of 20. The project's checks passed on
-the same layouts, the final netlists of both levels were proved equal to
-their RTL, and the hand-off views were built and read back in the same clone.
-The sign-off command's lock comparison had no `../shared/lock` beside the
-clone and reads N/A there; `signoff lock` in the project's own checkout of
-the same limits files passed.
+commit 444d21d: both levels have `SIGNOFF PASS`, the partition with 28 checks
+and the top with 30, and `runs/signoff.csv` holds their figures. The
+project's checks passed on the same layouts, the final netlists of both
+levels were proved equal to their RTL, and the hand-off views were built and
+read back in the same clone. The commits after 444d21d change documents and
+records only.
 
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
-| `rp3a_link` | 18,483 cells (sign-off count) | 1,100.16 x 1,092.42 um, 63.7% utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 31) | `SIGNOFF PASS` from c13ed5a (run 31): 27 checks, the kit's extra DRC rules included |
-| `rp3a_top` | 56,126 cells of its own logic (synthesis) | 3,173.76 x 2,434.32 um, 59.3% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 31) | no verdict recorded: the whole run from c13ed5a (run 31) had passed 10 checks, among them equivalence, RTL comparison, crossings, bench, placement, antenna and DRC, when this was written |
+| `rp3a_link` | 18,483 cells (sign-off count) | 1,100.16 x 1,092.42 um, 63.7% utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 31) | `SIGNOFF PASS` from 444d21d (run 32): 28 checks, the kit's extra DRC rules included |
+| `rp3a_top` | 51,129 cells of its own logic, 125,061 with the four partitions (sign-off count) | 3,173.76 x 2,434.32 um, 59.3% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 31) | `SIGNOFF PASS` from 444d21d (run 32): 30 checks, without the kit's extra DRC rules |
 
 ## Targets against measured results
 
-Figures are from run 31, commit c13ed5a: one `make signoff` call in a clean
-clone, with the project's checks on the final layouts and the whole sign-off
-run of the partition. The top's whole run had not ended, so its sign-off
-figures are missing below.
+Figures are from run 32, commit 444d21d: one `make signoff` call in a clean
+clone, with the project's checks on the final layouts of run 31 and the whole
+sign-off runs of both levels.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock at the slow corner | 150 MHz (6.667 ns) | partition +0.350 ns (sign-off); +0.364 ns flat across both levels; the top's sign-off figure not recorded |
-| Hold, every mode and corner | 0 ns | partition +0.088 ns (sign-off); +0.077 ns flat across both levels; the top's sign-off figure not recorded |
+| Core clock at the slow corner | 150 MHz (6.667 ns) | partition +0.350 ns, top +0.561 ns (sign-off); +0.364 ns flat across both levels |
+| Hold, every mode and corner | 0 ns | partition +0.088 ns, top +0.042 ns on an input port's budgeted path (sign-off); +0.077 ns flat across both levels |
 | PHY receive and transmit pins | setup and hold met | receive hold +0.407 ns, transmit hold +0.376 ns, setup 2.933 ns or more, flat |
 | Sustained throughput, four links at 4x | 9.31 cycles a message | 9.3006 |
 | Frame-timing latency | 12 core cycles | 10 |
@@ -75,33 +72,29 @@ figures are missing below.
 | Channels between partitions | 40 um | 39.9 um (west channel); wider gaps hold top logic |
 | Global route | no overflow | none in either level's final congestion report before detailed routing; after the top's repair, one gcell edge is one track over its adjusted capacity with free tracks; after placement the partition's router keeps 5 tracks and the top's final report 3 (listed) |
 | Scan chains | 1,000 registers | partition 8 chains of at most 463, top 16 of at most 861, every chain flushed |
-| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.120% VDD, 0.092% VSS; top not recorded: the top's whole run of run 31 had not ended |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.120% VDD, 0.092% VSS; top 0.227% VDD, 0.235% VSS |
 | Idle power | 15% of full load | 5.59% of the workload's standard-cell power |
 | Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
-| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: without the extra rules, no marker (run 31); LVS clean at both |
-| Coverage | 90% of lines and branches | partition 99.5% / 98.7%, top 98.9% / 98.2% (the top's `--only` run) |
-| Mutants | 85% of 30, 70% of 20 | partition 93.3% / 90.0%; top 86.7% / 75.0% (the top's `--only` run) |
+| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules without the extra ones, no marker; LVS clean at both |
+| Coverage | 90% of lines and branches | partition 99.5% / 98.7%, top 98.9% / 98.4% |
+| Mutants | 85% of 30, 70% of 20 | partition 96.7% / 90.0%; top 90.0% / 80.0% |
 | Equivalence of the final netlist with the RTL | proved | both levels (`make eq`) |
 | PHY word clock | asynchronous to the core | not met: must be locked to `core_clk` at 64:125 (listed) |
-| Sign-off | SIGNOFF PASS | partition `SIGNOFF PASS` (run 31); top not recorded, its whole run had not ended |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` at both levels (run 32) |
 
 Flat timing, the scan flush, idle power, the reset checks and the
 equivalence proofs are the project's own checks (`make flat-timing`, `make
 scan`, `make idle-power`, `make reset-x`, `make reset-x-netlist`, `make eq`);
 `make reset-race` runs in CI. The hand-off views of both levels were built
 and read back in the same clone (`make handoff`, `make handoff-readback`):
-the top's views agree with flat timing within 24 ps.
+the top's views agree with flat timing within 24 ps at every judged port,
+and each Liberty view holds exactly one corner.
 
 ## Open items
 
 Every miss that the project knows of stands in `signoff/pending` with its
 figure. The main open items are listed below.
 
-- The top is not signed off at this layout. Its whole sign-off run of run 31
-  had passed 10 checks and failed none when this was written, and its
-  verdict, slack and IR drop are not recorded; its bench, coverage and mutants passed in a separate `--only` run.
-  Release 1.0 (b8233d1) remains the last layout with `SIGNOFF PASS` at both
-  levels.
 - The PHY word clock must be frequency-locked to `core_clk` (64 `phy_clk`
   cycles to 125 core cycles). The transmit crossing FIFO recentres only after
   an overflow or underflow, and 1 ppm of offset uses up its margin of about
@@ -114,8 +107,12 @@ figure. The main open items are listed below.
 - While the baseband keeps a class of a link at 24 entries, that class takes
   every slot without a matching rule, and link traffic in the link's other
   classes is dropped at the link limit (specification, section 10, rule b).
-- Surviving mutants of run 31: partition 10 and 21, control 98 and 108;
-  top 14, 15, 28 and 29, control 96, 97, 101, 103 and 109 (the top's `--only` run). None has a new test.
+- Surviving mutants of run 32: partition 10, control 98 and 108; top 14,
+  15 and 29, control 96, 97, 103 and 109. Each was read against the RTL and
+  the specification, and none has a test: they change no output, change a
+  signal that no top port shows, or change a choice that the specification
+  leaves open (run 32 gives the reason for each). These readings were not
+  proved.
 - The sign-off's RTL comparison proves 1,639 of the partition's 3,197
   registers outright; 1,558 of its compare points, behind the 48 registers it
   cannot pair, rest on 20,000 random cycles. `make eq` proves the final
@@ -124,7 +121,7 @@ figure. The main open items are listed below.
   with them (`make drc-extra-top`) on the GDS of 0d536b3 the extra rules'
   deck ended with 0 errors in its own log, but the run was stopped before its
   other decks ended (run 29). The top's whole run leaves them out; the
-  partition's includes them and passed in run 31.
+  partition's includes them and passed in run 32.
 - The partition's port budgets were derived for the first outline; the top's
   share exceeds them at the four placements, and per-family budgets would
   cover them. Flat timing passes every boundary path (runs/port_budgets.rst,
@@ -133,9 +130,8 @@ figure. The main open items are listed below.
   last line, and the top's final report 3; the top's floorplan-stage route
   keeps 2 beside the corridor. Neither level has any in the final report
   before detailed routing.
-- The `frames` run fails at some seeds on the frame start after a pulse
-  with preset word 50 (seed 3 since run 24; seeds 3, 4, 5 and 9 in the
-  bench's Verilator build). Sign-off runs each test at one seed.
+- Sign-off runs each test at one seed. `frames` passes at seeds 1 to 40
+  since run 32; the other tests were run at seeds 1 to 3.
 - The DRC of the top notes that density was not checked, and treats the
   partition as a black box taken from its own passing run.
 
