@@ -1280,12 +1280,9 @@ module rp3a_tb;
 
     note($sformatf("test %s, seed %0d, core clock %0.3f ns, word clock phase %0.3f ns, offset %0.1f ppm", test_name,
                    seed, period_ns, serdes_phy_pkg::start_delay_ns, word_ppm));
-    // Each test runs in a process of its own (fork ... join). The simulator
-    // inlines every task into the process that calls it, so with all tests in
-    // one process its C++ build held one function of about 215,000 lines and
-    // took 51 minutes; a process per test splits that into 14 functions and
-    // the build takes about 80 seconds. Random draws come in the same order,
-    // and every test prints the same lines at seed 1 as before.
+    // Each test runs in a process of its own. The simulator inlines every
+    // task into the process that calls it, and one process holding all tests
+    // becomes a single C++ function too large to compile in reasonable time.
     case (test_name)
       "workload":       fork test_workload(); join
       "rates":          fork test_rates(); join
