@@ -44,8 +44,8 @@ commit 444d21d: both levels have `SIGNOFF PASS`, the partition with 28 checks
 and the top with 30, and `runs/signoff.csv` holds their figures. The
 project's checks passed on the same layouts, the final netlists of both
 levels were proved equal to their RTL, and the hand-off views were built and
-read back in the same clone. The commits after 444d21d change documents and
-records only.
+read back in the same clone. The commits after 444d21d change documents,
+records and one comment in the bench only.
 
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
