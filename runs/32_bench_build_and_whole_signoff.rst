@@ -38,7 +38,8 @@ lines at seed 1 as the build before.
      - 595 s
    * - ``make ci`` from a clean clone, empty ``HOME``
      - over 10,800 s (stopped)
-     - 1,720 s, 21 of 21 steps passed
+     - 1,720 s, 21 of 21 steps passed (1,432 s at 444d21d, with the new
+       checks)
 
 Frame start and slot 0 at other seeds
 -------------------------------------

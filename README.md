@@ -148,7 +148,8 @@ trees, routing, ECO and GDS of both levels, the equivalence proof of each
 level's final netlist against its RTL, the check of the final layouts, the
 scan flush, flat timing, the two four-state reset checks and the idle power
 check. It ends with a line
-`N passed, N failed`. Other targets:
+`N passed, N failed`. From a clean clone with an empty `HOME` it took 24
+minutes on the project's machine (run 32). Other targets:
 
 | Target | What it does |
 |---|---|
