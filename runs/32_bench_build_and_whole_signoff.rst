@@ -196,6 +196,16 @@ Not run or not signed off
 The kit's extra DRC rules at the top are still without a verdict (see
 below under the drc-only run).
 
+The new checks have these weaknesses. The route write check places its
+write a fixed 20 cycles after the slot's first word, tuned to the measured
+receive and register latencies, and needs retuning if either moves by about
+12 cycles; its guard bounds only the write's answer, not the table write
+itself. The round-robin check judges only trials in which link 0 and the
+baseband input request in the same cycle (8 to 12 of 100 at seeds 1 to 3).
+The frame-start windows count pulses between a link's start and its first
+frame start although the FIFO has not started, which widens them by less
+than a word a pulse, and do not model a rate change while a link runs.
+
 The gate-level runs of the new checks were made only inside the whole
 sign-off runs above. The reasons given for the survivors without a test
 come from reading the RTL and, for partition 10, 98 and 108, from output
