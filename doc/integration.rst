@@ -509,5 +509,12 @@ Known limits
 * The top's own logic is about three times its size estimate, and the
   partition about 36% under its own (18,255 of 28,500 cells as sign-off counts
   them, run 28; specification, section on sizes).
+* Each frame pulse off the tick phase leaves a transmit FIFO up to a word
+  fuller, and the FIFO recentres only after an overflow or underflow. At 4x
+  the margin to full after a start is about five words, so the chip's frame
+  pulses should stay on the master frame's phase; otherwise an overflow is
+  flagged in ``TX_FIFO_STATUS`` and the FIFO starts again at the next frame
+  start. In the ``frames`` test link 2 at 1x reached 11 of 16 words after
+  seven off-phase pulses (run 32).
 * The views cover the functional mode only. Scan shift at the chip is timed
   on the netlist with the shift SDC.
