@@ -433,9 +433,11 @@ The partition's whole run of run 29, with the kit's extra DRC rules
 included, passed as well (862 rules, no marker).
 
 The layouts of this hand-off are those of run 31, which mend seven faults of
-release 1.0. They were judged by whole runs without the release bars, made by
-one ``make signoff SIGNOFF_ARGS="--record -j 11"`` call from a clean clone of
-commit 444d21d (run 32). No release run was made of them.
+release 1.0. They were judged by whole runs that recorded their figures, made
+by one ``make signoff SIGNOFF_ARGS="--record -j 11"`` call from a clean clone
+of commit 444d21d (run 32), and then by release runs from a clean clone of
+commit 5c6bdad (``SIGNOFF_ARGS="--release -j 11"``), which passed at both
+levels with the same figures (29 and 31 checks, the record included).
 
 +---------------+----------------------------------------------+----------------------------------+
 | Level         | Command (commit)                             | Result (run 32)                  |

@@ -190,6 +190,17 @@ inside the block, flat timing reads +0.077 ns. The top's survivors are 14,
 10, and 98 and 108 of the control draw (105 set aside by the command's own
 rule). ``runs/signoff.csv`` holds the figures of both runs.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS="--release -j 11"`` then ran from a clean clone
+of commit 5c6bdad (documents after 444d21d), started at 18:54 UTC, with the
+release bars and the comparison of every figure with ``runs/signoff.csv``.
+Both levels passed, with the same figures as the recording run::
+
+   SIGNOFF PASS rp3a_link: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS rp3a_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 Not run or not signed off
 -------------------------
 

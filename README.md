@@ -41,7 +41,9 @@ of run 31, built with the seven mends from commit c13ed5a. Run 32 changed the
 testbench only, and judged the same layouts (the same DEF at both levels) by
 one `make signoff SIGNOFF_ARGS="--record -j 11"` call in a clean clone of
 commit 444d21d: both levels have `SIGNOFF PASS`, the partition with 28 checks
-and the top with 30, and `runs/signoff.csv` holds their figures. The
+and the top with 30, and `runs/signoff.csv` holds their figures. Release runs
+(`SIGNOFF_ARGS=--release`) from a clean clone of commit 5c6bdad passed at both
+levels with the same figures. The
 project's checks passed on the same layouts, the final netlists of both
 levels were proved equal to their RTL, and the hand-off views were built and
 read back in the same clone. The commits after 444d21d change documents,
