@@ -454,15 +454,13 @@ levels with the same figures (29 and 31 checks, the record included).
 |               |                                              | clean                            |
 +---------------+----------------------------------------------+----------------------------------+
 
+The top's whole run leaves out the kit's extra DRC rules, as a release of
+over 10,000 cells does. A drc-only run with them (``make drc-extra-top``, a
+time-out patience of 4 and two jobs) on the top's GDS of the same layout,
+built at commit 50eb30b, passed 862 rules with no marker in 9,073 s (run 32).
+
 The items below are not signed off at the top.
 
-* The kit's extra DRC rules. They are left out of the top's whole run, as a
-  release of over 10,000 cells leaves them out. A drc-only run with them on
-  the GDS of commit 0d536b3 (``make drc-extra-top``, a time-out patience of
-  8 and one job) ran the extra rules' deck to its end in 8,820 s at 9.8 GB
-  with 0 errors in the deck's own log, but was stopped before its front-end
-  and back-end decks ended, so sign-off gave no verdict (run 29). They are
-  not signed off at the top.
 * Density, which the top's DRC notes as not checked. The chip's fill must
   meet it.
 * The partition inside the top's DRC, which is taken from its own passing

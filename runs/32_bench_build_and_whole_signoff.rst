@@ -204,8 +204,17 @@ Both levels passed, with the same figures as the recording run::
 Not run or not signed off
 -------------------------
 
-The kit's extra DRC rules at the top are still without a verdict (see
-below under the drc-only run).
+The top's whole run leaves out the kit's extra DRC rules. ``make
+drc-extra-top`` (patience 4, two jobs) ran them on the top's GDS of the same
+layout, built in a clean clone of commit 50eb30b after the partition's
+passing run there, from 17:48 to 20:19 UTC. The extra rules' session reached
+9.8 GB. It passed::
+
+   PASS  drc          3 of 3 items passed, 9073 s
+   Number of DRC errors for maximum rule set: 0
+
+Density was not checked, and the partition was taken as a black box from its
+own passing run, as in every DRC of the top.
 
 The new checks have these weaknesses. The route write check places its
 write a fixed 20 cycles after the slot's first word, tuned to the measured

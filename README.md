@@ -52,7 +52,7 @@ records and one comment in the bench only.
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
 | `rp3a_link` | 18,483 cells (sign-off count) | 1,100.16 x 1,092.42 um, 63.7% utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 31) | `SIGNOFF PASS` from 444d21d (run 32): 28 checks, the kit's extra DRC rules included |
-| `rp3a_top` | 51,129 cells of its own logic, 125,061 with the four partitions (sign-off count) | 3,173.76 x 2,434.32 um, 59.3% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 31) | `SIGNOFF PASS` from 444d21d (run 32): 30 checks, without the kit's extra DRC rules |
+| `rp3a_top` | 51,129 cells of its own logic, 125,061 with the four partitions (sign-off count) | 3,173.76 x 2,434.32 um, 59.3% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 31) | `SIGNOFF PASS` from 444d21d (run 32): 30 checks; the kit's extra DRC rules passed in a drc-only run (run 32) |
 
 ## Targets against measured results
 
@@ -77,7 +77,7 @@ sign-off runs of both levels.
 | Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.120% VDD, 0.092% VSS; top 0.227% VDD, 0.235% VSS |
 | Idle power | 15% of full load | 5.59% of the workload's standard-cell power |
 | Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
-| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules without the extra ones, no marker; LVS clean at both |
+| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules in its whole run and 862 with the extra ones in a drc-only run (`make drc-extra-top`), no marker; LVS clean at both |
 | Coverage | 90% of lines and branches | partition 99.5% / 98.7%, top 98.9% / 98.4% |
 | Mutants | 85% of 30, 70% of 20 | partition 96.7% / 90.0%; top 90.0% / 80.0% |
 | Equivalence of the final netlist with the RTL | proved | both levels (`make eq`) |
@@ -119,11 +119,6 @@ figure. The main open items are listed below.
   registers outright; 1,558 of its compare points, behind the 48 registers it
   cannot pair, rest on 20,000 random cycles. `make eq` proves the final
   netlist in full.
-- The kit's extra DRC rules are not signed off at the top. In a drc-only run
-  with them (`make drc-extra-top`) on the GDS of 0d536b3 the extra rules'
-  deck ended with 0 errors in its own log, but the run was stopped before its
-  other decks ended (run 29). The top's whole run leaves them out; the
-  partition's includes them and passed in run 32.
 - The partition's port budgets were derived for the first outline; the top's
   share exceeds them at the four placements, and per-family budgets would
   cover them. Flat timing passes every boundary path (runs/port_budgets.rst,
