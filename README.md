@@ -165,6 +165,7 @@ minutes on the project's machine (run 32). Other targets:
 | `make check-placed` | placed setup slack and overflow, each met or listed as open |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF per corner, netlist and SDC of both levels, the top's budgets at its pins, PHY views and a manifest |
 | `make handoff-readback` | the top's slow and fast views in a bare wrapper against flat timing, per port |
+| `make drc-extra-top` | after `make signoff`: the kit's extra DRC rules on the top's GDS, in a drc-only sign-off run (about 2.5 hours, 10 GB) |
 
 A stage runs again only when the content of its inputs changes. `build/` may
 be a link to a cache folder; a clean checkout rebuilds everything from the
