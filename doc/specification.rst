@@ -248,15 +248,21 @@ this design. The bit formats are given in the interface specification, section
 |                        | holds neither K28.5 nor K28.7. It is counted in        |
 |                        | ``SYNC_ERRORS``                                        |
 +------------------------+--------------------------------------------------------+
-| Group sync             | Reached after two idle bytes 400 bytes apart at the    |
-|                        | same byte alignment. The hunt keeps the oldest idle    |
-|                        | byte not yet checked and the newest seen since, so a   |
-|                        | pair is found at its second idle byte unless three or  |
-|                        | more idle bytes fall within 400 bytes, when it can     |
-|                        | come a group later. Lost after three consecutive       |
-|                        | missing idle bytes, after which the deframer hunts     |
-|                        | again at all four byte lanes from the byte after the   |
-|                        | third. A loss is also counted in ``SYNC_ERRORS``       |
+| Group sync             | Reached at the second of two idle bytes 400 bytes      |
+|                        | apart at the same byte alignment. The hunt keeps the   |
+|                        | two oldest idle bytes not yet checked, and an idle     |
+|                        | byte that comes while two are kept is not kept. Idle   |
+|                        | bytes after a kept one, any number of them, thus never |
+|                        | displace it, and its pair is found at its second idle  |
+|                        | byte. A pair whose first idle byte follows two         |
+|                        | unchecked idle bytes within 400 bytes is found a group |
+|                        | later; keeping every idle byte of the last 400 bytes   |
+|                        | would take 400 registers in each partition, which the  |
+|                        | fixed outline has no room for (section 13). Lost after |
+|                        | three consecutive missing idle bytes, after which the  |
+|                        | deframer hunts again at all four byte lanes from the   |
+|                        | byte after the third. A loss is also counted in        |
+|                        | ``SYNC_ERRORS``                                        |
 +------------------------+--------------------------------------------------------+
 | Frame sync             | Set when an idle position in group sync holds K28.7,   |
 |                        | the idle byte that reaches group sync included.        |

@@ -75,6 +75,7 @@ module link_deframer (
   logic [3:0]  hunt_lanes;
   logic [1:0]  first_lane;
   logic [1:0]  last_lane;
+  logic [1:0]  next_lane;
 
   sync_state_t state;
   logic [6:0]  word_index;
@@ -136,8 +137,10 @@ module link_deframer (
   assign word_index_next = (word_index == 7'(GROUP_WORDS - 1)) ? 7'd0 : word_index + 7'd1;
 
   // While hunting, align and word_index follow the oldest candidate idle byte
-  // and the second candidate is the newest one since. Idle checks read the
-  // input register a word ahead, so that a new alignment is set in time.
+  // and the second candidate is the next one seen. An idle byte that comes
+  // while both are kept is not kept, so none displaces a kept one. Idle
+  // checks read the input register a word ahead, so that a new alignment is
+  // set in time.
   assign idle_due   = (word_index == 7'(GROUP_WORDS - 1));
   assign idle_ahead = lane_idle[align];
   assign checking   = (state == CHECK) | (state == CHECK_TWO);
@@ -169,6 +172,17 @@ module link_deframer (
     end
   end
 
+  // The idle byte that follows the first one in the word
+  always_comb begin
+    if (hunt_lanes[1] && first_lane < 2'd1) begin
+      next_lane = 2'd1;
+    end else if (hunt_lanes[2] && first_lane < 2'd2) begin
+      next_lane = 2'd2;
+    end else begin
+      next_lane = 2'd3;
+    end
+  end
+
   always_comb begin
     if (hunt_lanes[3]) begin
       last_lane = 2'd3;
@@ -185,7 +199,7 @@ module link_deframer (
   assign keep_first  = checking & ~idle_due;
   assign keep_second = (state == CHECK_TWO) & ~idle_due;
   assign take_first  = ~found & ~keep_first & ~promote & (|hunt_lanes);
-  assign take_second = ~found & (take_first ? (first_lane != last_lane) : (|hunt_lanes));
+  assign take_second = ~found & (take_first ? (first_lane != last_lane) : ((|hunt_lanes) & ~keep_second));
 
   // Index of the input word from the candidate kept
   always_comb begin
@@ -279,7 +293,7 @@ module link_deframer (
             align <= second_lane;
           end
           if (take_second) begin
-            second_lane  <= last_lane;
+            second_lane  <= take_first ? next_lane : first_lane;
             second_index <= index_now;
           end
           if (take_second || keep_second) begin

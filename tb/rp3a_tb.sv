@@ -1298,6 +1298,7 @@ module rp3a_tb;
       "reset_all":      fork test_reset_all(); join
       "slot_zero":      fork test_slot_zero(); join
       "fifo_margin":    fork test_fifo_margin(); join
+      "hunt_crowded":   fork test_hunt_crowded(); join
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -466,6 +466,7 @@ package rp3a_tb_pkg;
     int         missing_idles;
     int         shift_bytes;
     line_byte_t lead_bytes [$];
+    line_byte_t replaced_bytes [int];
     logic [7:0] missing_idle_value = 8'h4A;
     longint     group_phase;
     int         expected_rx_messages;
@@ -556,6 +557,12 @@ package rp3a_tb_pkg;
         if (model_on)
           expected_sync_errors++;
       end
+
+      // Bytes set by the test, indexed from the idle byte
+      foreach (replaced_bytes[b])
+        bytes[b] = replaced_bytes[b];
+      replaced_bytes.delete();
+
       while (shift_bytes > 0) begin
         bytes.push_front({1'b0, 8'h3C});
         shift_bytes--;

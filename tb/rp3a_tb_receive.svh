@@ -186,6 +186,84 @@
   endtask
 
   // ==========================================================================
+  // Third idle byte within a group while hunting
+  // ==========================================================================
+  // The hunt starts as in the stray idle test and meets an unpaired K28.5 on
+  // the chosen lane. Clean groups with traffic follow, the first idle byte
+  // gap bytes after it. Strays lie at the given offsets from that idle byte,
+  // negative ones among the fill bytes before it and positive ones in
+  // messages of the first group, all before the check of the unpaired byte.
+  // None has an idle byte 400 bytes after it, so group sync must still come
+  // at the second clean idle byte. The next case starts from group sync, so
+  // a clean group closes each case.
+  // Cases 0 to 9 hold at most two unchecked idle bytes when the first clean
+  // one comes, and the hunt keeps two; cases 10 and 11 hold three (section 1.4)
+  // and run in the hunt_crowded test, a listed miss.
+  localparam int HUNT_KEPT_CASES = 10;
+
+  task automatic test_third_idle(int lane, int first_case = 0, int last_case = HUNT_KEPT_CASES - 1);
+    int         idle_lanes [12]    = '{0, 1, 2, 3, 1, 2, 3, 0, 2, 1, 0, 3};
+    int         gaps       [12]    = '{357, 251, 316, 240, 120, 2, 380, 64, 199, 300, 210, 45};
+    int         offsets    [12][3] = '{'{3, 0, 0}, '{94, 0, 0}, '{9, 0, 0}, '{40, 0, 0},
+                                       '{36, 201, 0}, '{2, 300, 0}, '{4, 9, 0},
+                                       '{8, 130, 255}, '{1, 100, 150}, '{20, 21, 77},
+                                       '{-150, -3, 60}, '{-44, 5, 320}};
+    logic [7:0] values     [12][3] = '{'{K28_5, 0, 0}, '{K28_5, 0, 0}, '{K28_5, 0, 0}, '{K28_5, 0, 0},
+                                       '{K28_5, K28_7, 0}, '{K28_7, K28_5, 0}, '{K28_5, K28_7, 0},
+                                       '{K28_5, K28_7, K28_5}, '{K28_5, K28_5, K28_7}, '{K28_7, K28_5, K28_5},
+                                       '{K28_5, K28_7, K28_5}, '{K28_7, K28_5, K28_5}};
+    line_byte_t none [$];
+
+    receive_stream_begin(lane);
+    for (int c = first_case; c <= last_case; c++) begin
+      line_byte_t lead [$];
+      longint     loss_byte;
+      int         offset, count;
+      string      strays;
+      void'(send_group(lane, none, 1'b1));
+      void'(send_group(lane, none, 1'b1));
+      loss_byte = lane_byte_count(lane);
+      offset    = 12 + (idle_lanes[c] - int'((loss_byte + 12) % 4) + 4) % 4;
+      push_fill(lead, offset);
+      lead.push_back({1'b1, K28_5});
+      push_fill(lead, gaps[c] - 1);
+
+      // Strays
+      count = 0;
+      while (count < 3 && offsets[c][count] != 0)
+        count++;
+      strays = "strays";
+      if (count == 1)
+        strays = "stray";
+      for (int s = 0; s < count; s++) begin
+        if (offsets[c][s] <= -gaps[c] || gaps[c] + offsets[c][s] >= BYTES_PER_GROUP)
+          fail($sformatf("bench fault: stray at %0d bytes from the first clean idle byte lies outside the hunt",
+                         offsets[c][s]));
+        if (offsets[c][s] < 0)
+          lead[lead.size() + offsets[c][s]] = {1'b1, values[c][s]};
+        else
+          far[lane].replaced_bytes[offsets[c][s]] = {1'b1, values[c][s]};
+        if (s == 0)
+          strays = {strays, " "};
+        else if (s == count - 1)
+          strays = {strays, " and "};
+        else
+          strays = {strays, ", "};
+        strays = {strays, values[c][s] == K28_7 ? "K28.7" : "K28.5", offsets[c][s] > 0 ? " at +" : " at -",
+                  $sformatf("%0d", offsets[c][s] > 0 ? offsets[c][s] : -offsets[c][s])};
+      end
+
+      far[lane].traffic = 1'b1;
+      void'(send_group(lane, lead));
+      far[lane].traffic = 1'b0;
+      void'(send_sync_group(lane, $sformatf("unpaired K28.5 on lane %0d, clean idle bytes from %s after it, %s bytes from the first of them",
+                                            idle_lanes[c], byte_count_text(gaps[c]), strays)));
+      void'(send_group(lane, none));
+    end
+    receive_stream_end(lane);
+  endtask
+
+  // ==========================================================================
   // Slip in group sync
   // ==========================================================================
   // The lane slips by s bytes at a group start, so three idle bytes are

@@ -662,6 +662,27 @@
 
     restart_behind_waiting_head();
     test_stray_idle(0);
+    test_third_idle(0);
+  endtask
+
+  // ==========================================================================
+  // hunt_crowded: a listed miss, outside the sign-off list
+  // ==========================================================================
+  // Two unchecked idle bytes fill the hunt before the first clean idle byte
+  // comes, so group sync comes a group late (specification, section 1.4).
+  task automatic test_hunt_crowded();
+    logic [1:0] rates [4];
+
+    start_up();
+    start_pulses(PULSE_SPACING);
+    set_rates(rates, RATE_4X, RATE_4X, RATE_4X, RATE_4X);
+    write_rates(rates);
+    standard_routes(4'hF);
+    for (int n = 0; n < 4; n++)
+      rx_use(n, 80, '{NODE_BASEBAND, NODE_NEXT, NODE_MULTI});
+    links_up(4'hF);
+    cycles(PULSE_SPACING / 2);
+    test_third_idle(0, HUNT_KEPT_CASES, 11);
   endtask
 
   // Baseband messages for links 0 and 1 are accepted while link 1 is
