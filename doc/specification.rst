@@ -194,10 +194,16 @@ class and are switched in the same way.
 On the transmit side the framer fills the 21 message slots of each group. The
 class of slot m in group g is that of the lowest-numbered enabled rule with
 first <= m <= last and (g AND mask) = match. If no rule matches, or that class
-is empty, the slot takes the highest-numbered class that holds 24 entries or
-more, and otherwise the highest-numbered non-empty class. An empty message is
-sent only when every class is empty. The rule count therefore changes the
-scheduling of streams but not the throughput.
+is empty, the slot takes the highest-numbered non-empty class. After an
+overrun of that class the slot takes instead the highest-numbered class that
+holds 24 entries or more, if one does. An overrun is a link message of the
+class dropped at the link limit (section 4.2) after the class was sent in a
+slot, with no other class sent since; the slot that goes to the lower class
+ends it, so an overloaded class still takes every other slot at least. A class
+whose link traffic fits the link therefore keeps its slots, and the baseband
+messages of lower classes wait for the slots that remain (section 10, rule b).
+An empty message is sent only when every class is empty. The rule count
+therefore changes the scheduling of streams but not the throughput.
 
 The framer looks up the rule and reads the queue for each slot while the slot
 before it is sent. For slot 0 the count alone does not tell which group comes
@@ -1234,11 +1240,16 @@ b. **Link limit below the almost-full level.** A message from a link input is
    framer has sent its baseband messages, and a waiting baseband head
    proceeds. With a single limit at the top of the queue, several links
    sending to one class would hold it above 24 and stop all baseband messages
-   behind the head. A class at the almost-full level is taken ahead of higher
-   classes by every slot without a matching rule, so it drains below 24 even
-   while links keep higher classes non-empty. While the baseband keeps a class
-   at that level, link traffic in the link's other classes waits for slots
-   with a rule and is dropped at the link limit.
+   behind the head. A class at the almost-full level is taken ahead of a
+   higher class only after an overrun of that class (section 1.3): its links
+   then offer it more than the link carries, and it is losing link messages at
+   the limit already. The lower class thus drains below 24 while links
+   overload the classes above it, and the overloaded class keeps every other
+   slot at least. Link traffic that the link carries is never passed over for
+   the baseband, whose messages wait for the slots that remain. A class that
+   the baseband itself fills to 16 entries or more drops the link messages
+   for it at the limit, so the fabric should not send a link more of a class
+   that links also use than the link carries.
 
 c. **Idle entry.** Idle entry lowers ``bb_in_ready`` first and gates the
    crossbar and the baseband port only when every buffer and FIFO is empty and
@@ -1425,6 +1436,29 @@ at the fixed outline.
 | (section 10, rule d)         |                                     | a core access with a mixed request or  |
 |                              |                                     | answer OKAY with mixed data            |
 +------------------------------+-------------------------------------+----------------------------------------+
+
+Two of these changes were made again after run 32, and run 33 records their
+faults, tests and runs. Both levels were laid out once more with them, at the
+fixed outline.
+
++------------------------------+-------------------------------------+----------------------------------------+
+| Change                       | Files                               | Reason                                 |
++==============================+=====================================+========================================+
+| Slots without a matching     | ``rtl/link_framer.sv``,             | A link stream that fitted its link was |
+| rule take an almost-full     | ``rtl/rp3a_link.sv``                | dropped at the link limit while the    |
+| class only after an overrun  |                                     | baseband kept a lower class at 24      |
+| of the highest class         |                                     | entries, since every such slot went to |
+| (section 1.3)                |                                     | that class                             |
++------------------------------+-------------------------------------+----------------------------------------+
+| The hunt keeps its two       | ``rtl/link_deframer.sv``            | Each new idle byte replaced the later  |
+| oldest unchecked idle bytes  |                                     | candidate, so a stray idle byte after  |
+| (section 1.4)                |                                     | a valid one brought group sync a group |
+|                              |                                     | late                                   |
++------------------------------+-------------------------------------+----------------------------------------+
+
+The partition keeps its frozen height as well as its width: at 62% the
+changed netlist would size it a row taller, and the top's aspect would widen
+the die with it past its area goal. It is placed at 62.3% instead.
 
 The outline was set once more after these changes, from the utilization
 targets (section 5.3), and stays fixed from commit 574d4d4 on: the floorplan

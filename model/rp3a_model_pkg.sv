@@ -407,16 +407,20 @@ package rp3a_model_pkg;
     return r < 0 ? -1 : int'(slot_rules[link][r].class_index);
   endfunction
 
-  // Class the framer takes for a slot, -1 for an empty message.
+  // Class the framer takes for a slot, -1 for an empty message. An almost-full
+  // class goes ahead of higher ones only after an overrun of the highest
+  // non-empty class: it was sent since another class was last sent and still
+  // dropped a link message at the link limit.
   function automatic int slot_class(int link, int slot, int group, logic [7:0] non_empty,
-                                    logic [7:0] almost_full);
+                                    logic [7:0] almost_full, bit top_overrun);
     int chosen;
     chosen = rule_class(link, slot, group);
     if (chosen >= 0 && non_empty[chosen])
       return chosen;
-    for (int c = CLASSES - 1; c >= 0; c--)
-      if (almost_full[c])
-        return c;
+    if (top_overrun)
+      for (int c = CLASSES - 1; c >= 0; c--)
+        if (almost_full[c])
+          return c;
     for (int c = CLASSES - 1; c >= 0; c--)
       if (non_empty[c])
         return c;

@@ -31,6 +31,7 @@ module link_framer (
   input  logic [7:0]   nonempty,
   input  logic [7:0]   single,
   input  logic [7:0]   almost_full,
+  input  logic [7:0]   count_drop,
   output logic         read_valid,
   output logic [2:0]   read_class,
   input  logic [151:0] read_data,
@@ -306,8 +307,50 @@ module link_framer (
   assign prefetch_slot = commit ? next_slot : 5'd0;
 
   // A class at the almost-full level is one that the baseband waits on, and
-  // link traffic alone never reaches it, so it goes ahead of higher classes.
-  assign preferred = (|almost_full) ? almost_full : available;
+  // link traffic alone never reaches it. It goes ahead of higher classes only
+  // after an overrun of the highest non-empty class: that class was sent in
+  // the slots since another class was last sent and still dropped a link
+  // message at the link limit, so its links offer it more than the link
+  // carries. The slot that goes to the lower class clears the overrun, so
+  // the overloaded class still takes every other slot at least. A class that takes
+  // all its link traffic keeps every slot, since the baseband can wait and a
+  // link cannot.
+  logic [2:0] sent_class;
+  logic       sent_full;
+  logic       overrun;
+  logic [2:0] top_class;
+
+  always_comb begin
+    top_class = 3'd0;
+    for (int c = 0; c < 8; c++) begin
+      if (available[c]) begin
+        top_class = 3'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_class <= 3'd0;
+      sent_full  <= 1'b0;
+      overrun    <= 1'b0;
+    end else if (restart) begin
+      sent_full  <= 1'b0;
+      overrun    <= 1'b0;
+    end else begin
+      if (commit) begin
+        sent_class <= chosen_class;
+        sent_full  <= chosen_full;
+      end
+      if (commit && !(chosen_full && sent_full && chosen_class == sent_class)) begin
+        overrun <= 1'b0;
+      end else if (sent_full && count_drop[sent_class]) begin
+        overrun <= 1'b1;
+      end
+    end
+  end
+
+  assign preferred = (overrun & (top_class == sent_class) & (|almost_full)) ? almost_full : available;
 
   always_comb begin
     highest = 3'd0;

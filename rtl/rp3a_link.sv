@@ -310,6 +310,7 @@ module rp3a_link #(
     .nonempty       (nonempty),
     .single         (single),
     .almost_full    (queue_almost_full),
+    .count_drop     (count_drop),
     .read_valid     (read_valid),
     .read_class     (read_class),
     .read_data      (read_data),

@@ -400,7 +400,8 @@ package rp3a_tb_pkg;
       rule    = rule_class(lane, item.slot, item.group);
       winner  = rule_number(lane, item.slot, item.group);
 
-      // A lower class goes first while it holds 24 entries. Link copies add at
+      // A lower class that holds 24 entries may go first after an overrun of
+      // the highest class, which the bench does not follow. Link copies add at
       // most the link limit to the baseband copies not yet sent.
       may_be_almost_full = class_index >= 0
                            && bb_accepted[lane][class_index] - bb_transmitted[lane][class_index] + LINK_LIMIT
@@ -458,6 +459,7 @@ package rp3a_tb_pkg;
     bit         armed;
     int         fill_percent = 100;
     logic [7:0] nodes [$];
+    logic [MESSAGES_PER_GROUP-1:0] used_slots = '1;
     bit         nodes_in_order;
     int         node_turn;
     int         group;
@@ -529,7 +531,7 @@ package rp3a_tb_pkg;
       error_slot = -1;
       for (int m = 0; m < MESSAGES_PER_GROUP; m++) begin
         messages[m] = empty_message();
-        if (traffic && nodes.size() > 0 && $urandom_range(1, 100) <= fill_percent) begin
+        if (traffic && nodes.size() > 0 && used_slots[m] && $urandom_range(1, 100) <= fill_percent) begin
           if (nodes_in_order) begin
             messages[m] = board.traffic_message(lane, nodes[node_turn % nodes.size()]);
             node_turn++;

@@ -103,6 +103,130 @@
   endtask
 
   // ==========================================================================
+  // Link stream above a baseband class at almost-full
+  // ==========================================================================
+  // Link 0 sends three messages a group, in slots 2, 9 and 16, to link 2
+  // class 7, and link 2 has 21 slots a group at the same rate. The baseband
+  // offers a message in every cycle, four in five for link 2 class 0, which
+  // therefore stays at almost-full. No slot rule is enabled. The baseband
+  // input can wait and the link cannot, so every stream message must leave
+  // on lane 2 and none may be dropped at the link limit. Links 0 and 2 run
+  // at 1x and then at 4x.
+  localparam logic [7:0]                    NODE_STREAM   = 8'h0C;
+  localparam logic [MESSAGES_PER_GROUP-1:0] STREAM_SLOTS  = 21'h010204;
+  localparam int                            STREAM_GROUPS = 60;
+  localparam int                            SETTLE_GROUPS = 10;
+
+  // Links whose rate differs are restarted at the new one. Arming a far end
+  // resumes its own traffic, which is let through before the caller goes on.
+  task automatic restart_at_rates(logic [1:0] rates [4]);
+    logic [3:0] links;
+    links = 4'h0;
+    for (int n = 0; n < 4; n++)
+      if (lane_rate[n] != rates[n])
+        links[n] = 1'b1;
+    if (links == 4'h0)
+      return;
+    for (int n = 0; n < 4; n++)
+      if (links[n])
+        link_down(n);
+    write_rates(rates);
+    links_up(links, 1'b1);
+    rx_quiet(links);
+    drain(3000);
+  endtask
+
+  task automatic stream_over_baseband_class();
+    logic [1:0]  stream_rates [2] = '{RATE_1X, RATE_4X};
+    logic [1:0]  saved_rates [4];
+    logic [1:0]  rates [4];
+    logic [31:0] drops, level_zero, level_seven;
+    logic [15:0] route;
+    logic [7:0]  nodes [$];
+    logic [4:0]  masks [$];
+    logic [2:0]  classes [$];
+    int          fill, stream_percent, ready_percent, gap_percent, group_cycles;
+    int          sent, delivered, baseband;
+    bit          rotate;
+
+    saved_rates    = lane_rate;
+    fill           = far[0].fill_percent;
+    nodes          = far[0].nodes;
+    route          = route_table[0][NODE_STREAM];
+    masks          = bb_masks;
+    classes        = bb_classes;
+    rotate         = bb_rotate;
+    stream_percent = bb_stream_percent;
+    ready_percent  = bb_ready_percent;
+    gap_percent    = bb_gap_percent;
+
+    for (int r = 0; r < SLOT_RULES; r++)
+      if (slot_rules[2][r].enable)
+        fail($sformatf("bench fault: link 2 rule %0d is enabled, the stream check needs every rule off", r));
+    write_route(0, NODE_STREAM, route_entry(5'b00100, 3'd7));
+    bb_use('{5'b00100, 5'b00100, 5'b00100, 5'b00100, 5'b10000}, '{3'd0});
+    bb_stream_percent = 100;
+    bb_ready_percent  = 100;
+    bb_gap_percent    = 0;
+
+    foreach (stream_rates[i]) begin
+      rates    = lane_rate;
+      rates[0] = stream_rates[i];
+      rates[2] = stream_rates[i];
+      restart_at_rates(rates);
+
+      rx_use(0, 100, '{NODE_STREAM});
+      far[0].used_slots = STREAM_SLOTS;
+      group_cycles = int'(cycles_per_message(lane_rate[2]) * MESSAGES_PER_GROUP);
+      sent         = far[0].expected_rx_messages;
+      delivered    = board.delivered_from[0];
+      baseband     = board.delivered_count[2];
+      rx_resume(4'b0001);
+      bb_rotate = 1'b1;
+      bb_stream = 1'b1;
+      cycles(STREAM_GROUPS / 2 * group_cycles);
+      read_register(link_address(2, LINK_QUEUE_LEVEL), level_zero);
+      read_register(link_address(2, LINK_QUEUE_LEVEL + 12'(4 * 7)), level_seven);
+      cycles(STREAM_GROUPS / 2 * group_cycles);
+
+      bb_stream      = 1'b0;
+      bb_rotate      = 1'b0;
+      far[0].traffic = 1'b0;
+      cycles(SETTLE_GROUPS * group_cycles);
+      read_register(link_address(2, LINK_QUEUE_DROP + 12'(4 * 7)), drops);
+      sent      = far[0].expected_rx_messages - sent;
+      delivered = board.delivered_from[0] - delivered;
+      baseband  = board.delivered_count[2] - baseband - delivered;
+      note($sformatf("link 0 stream to link 2 class 7 at %0dx: %0d of %0d messages left on lane 2, QUEUE_DROP 7 of link 2 reads %0d, %0d baseband messages left on lane 2, mid-run levels %0d in class 0 and %0d in class 7",
+                     rate_multiple(lane_rate[2]), delivered, sent, drops, baseband, level_zero, level_seven));
+      if (level_zero < ALMOST_FULL - 4)
+        fail($sformatf("bench fault: link 2 class 0 held only %0d entries mid-run, the baseband did not keep it at almost-full",
+                       level_zero));
+      if (sent < (STREAM_GROUPS - 2) * $countones(STREAM_SLOTS))
+        fail($sformatf("bench fault: link 0 sent only %0d stream messages in %0d groups", sent, STREAM_GROUPS));
+      if (delivered != sent || drops != 0)
+        fail($sformatf("link 2 at %0dx: %0d of %0d messages of a link 0 stream to class 7 (3 a group of 21) never left on lane 2 and QUEUE_DROP 7 of link 2 reads %0d, while the baseband kept class 0 at almost-full: no stream message may be dropped while the link has room for it, the baseband must wait (rule b)",
+                       rate_multiple(lane_rate[2]), sent - delivered, sent, drops));
+      if (baseband < STREAM_GROUPS * (MESSAGES_PER_GROUP - $countones(STREAM_SLOTS)) / 2)
+        fail($sformatf("link 2 at %0dx: only %0d baseband messages left on lane 2 in %0d group times beside a stream of 3 a group",
+                       rate_multiple(lane_rate[2]), baseband, STREAM_GROUPS + SETTLE_GROUPS));
+
+      drain(8000);
+      account($sformatf("link 0 stream over link 2 class 0 at %0dx", rate_multiple(lane_rate[2])));
+      far[0].used_slots = '1;
+      rx_use(0, fill, nodes);
+    end
+
+    restart_at_rates(saved_rates);
+    write_route(0, NODE_STREAM, route);
+    bb_use(masks, classes);
+    bb_rotate         = rotate;
+    bb_stream_percent = stream_percent;
+    bb_ready_percent  = ready_percent;
+    bb_gap_percent    = gap_percent;
+  endtask
+
+  // ==========================================================================
   // Baseband traffic while a restarted link waits for its frame start
   // ==========================================================================
   // Link 0 runs again while the frame pulses are held back, so its framer

@@ -369,6 +369,7 @@
     check_receive_counters(4'hF);
     check_transmit_counters(4'hF);
     overload_under_baseband();
+    stream_over_baseband_class();
     traffic_before_frame_start();
 
     // Link 2 disabled while multicasts name it.
