@@ -37,9 +37,13 @@ ROW_HEIGHT = 3.78
 PARTITION_MARGIN = (4.8, 3.78)    # x, y between die and core
 
 # The outline is fixed at RTL freeze (specification, section on RTL freeze):
-# the partition keeps the core width that the frozen RTL sized, and a netlist
-# that would need a wider core stops the floorplan.
-FROZEN_PARTITION_CORE_WIDTH = 1090.56
+# the partition keeps the core width and height that the frozen RTL sized, and
+# a netlist that would need a wider core stops the floorplan. A netlist that
+# the utilization target would size a row taller keeps the height, since the
+# top's aspect would widen the die with it past its area goal; the utilization
+# checks judge it instead.
+FROZEN_PARTITION_CORE_WIDTH  = 1090.56
+FROZEN_PARTITION_CORE_HEIGHT = 1084.86
 
 # Signal nets of a memory that are not tied to a constant (routed netlist, run 23)
 QUEUE_MEMORY_NETS = 118
@@ -239,10 +243,11 @@ def partition_plan(args, areas, macros):
     die_area = macro_area + logic["cells"] * PARTITION_GROWTH / PARTITION_UTILIZATION
     core_width = FROZEN_PARTITION_CORE_WIDTH
     die_width = core_width + 2 * margin_x
-    core_height = snap(max(die_area / die_width - 2 * margin_y, column_height + MIN_LOGIC_ABOVE), ROW_HEIGHT)
+    sized_height = snap(max(die_area / die_width - 2 * margin_y, column_height + MIN_LOGIC_ABOVE), ROW_HEIGHT)
+    core_height = FROZEN_PARTITION_CORE_HEIGHT
     print(f"{PARTITION}: {logic['cells'] / 1e6:.3f} mm2 of cells with scan flops size the partition at "
           f"{die_area / 1e6:.3f} mm2 for {100 * PARTITION_UTILIZATION:.0f}%, core "
-          f"{core_width:.2f} x {core_height:.2f} um")
+          f"{core_width:.2f} x {sized_height:.2f} um; the frozen core is {core_width:.2f} x {core_height:.2f} um")
     die = [0.0, 0.0, round(core_width + 2 * margin_x, 4), round(core_height + 2 * margin_y, 4)]
     core = [margin_x, margin_y, round(margin_x + core_width, 4), round(margin_y + core_height, 4)]
 
