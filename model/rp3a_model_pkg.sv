@@ -174,14 +174,15 @@ package rp3a_model_pkg;
     bit       empty;
   } deframed_t;
 
-  // Byte-level deframer as the contract describes it: hunt for an idle byte at
-  // any alignment, group sync on a second idle 400 bytes later, lose sync after
+  // Byte-level deframer as the contract describes it: hunt for idle bytes at
+  // any alignment, keeping the two oldest not yet checked, group sync on a
+  // second idle 400 bytes after a kept one, lose sync after
   // three missing idle bytes in a row, drop empty messages and those with a K
   // character. Groups are numbered from the latest K28.7.
   class deframer;
     bit          in_sync;
     bit          frame_sync;
-    int          candidate;
+    longint      candidates [$];
     int          position;
     int          missing;
     int          group;
@@ -208,7 +209,7 @@ package rp3a_model_pkg;
     function void reset();
       in_sync    = 0;
       frame_sync = 0;
-      candidate  = -1;
+      candidates.delete();
       position   = 0;
       missing    = 0;
       group      = 0;
@@ -228,16 +229,19 @@ package rp3a_model_pkg;
       idle = value[8] && (value[7:0] == K28_5 || value[7:0] == K28_7);
       byte_count++;
       if (!in_sync) begin
-        if (candidate >= 0 && byte_count - candidate == BYTES_PER_GROUP && idle) begin
-          in_sync  = 1;
-          position = 0;
-          missing  = 0;
-        end else if (candidate >= 0 && byte_count - candidate >= BYTES_PER_GROUP) begin
-          candidate = idle ? int'(byte_count) : -1;
-          return;
-        end else begin
-          if (idle && candidate < 0)
-            candidate = int'(byte_count);
+        if (candidates.size() > 0 && byte_count - candidates[0] == BYTES_PER_GROUP) begin
+          if (idle) begin
+            in_sync  = 1;
+            position = 0;
+            missing  = 0;
+            candidates.delete();
+          end else begin
+            void'(candidates.pop_front());
+          end
+        end
+        if (!in_sync) begin
+          if (idle && candidates.size() < 2)
+            candidates.push_back(byte_count);
           return;
         end
       end
@@ -262,7 +266,7 @@ package rp3a_model_pkg;
             in_sync    = 0;
             frame_sync = 0;
             sync_losses++;
-            candidate  = -1;
+            candidates.delete();
             return;
           end
         end
