@@ -25,14 +25,15 @@
   // drains, so class 7 stays at the link limit and never empties. The
   // baseband sends alternately to link 0 class 0 and to itself. Class 0
   // reaches almost-full and must then get slots, so that it drains below 24
-  // and the baseband input keeps moving.
+  // and the baseband input keeps moving, while class 7 keeps every other
+  // slot at least.
   localparam logic [7:0] NODE_OVERLOAD   = 8'h0B;
   localparam int         OVERLOAD_CYCLES = 2100;
   localparam int         BASEBAND_WAIT   = 1000;
 
   task automatic overload_under_baseband();
     logic [31:0] level;
-    int          delivered, waited;
+    int          delivered, waited, on_lane, from_link;
     int          fill [4];
     logic [7:0]  nodes [4][$];
     logic [4:0]  masks [$];
@@ -63,16 +64,23 @@
     bb_longest_stall  = 0;
     cycles(OVERLOAD_CYCLES / 3);
     delivered = board.delivered_count[BASEBAND];
+    on_lane   = board.delivered_count[0];
+    from_link = board.delivered_from[1] + board.delivered_from[3];
     cycles(OVERLOAD_CYCLES - OVERLOAD_CYCLES / 3);
     delivered = board.delivered_count[BASEBAND] - delivered;
-    note($sformatf("link 0 class 7 overloaded: %0d baseband messages left in %0d cycles, longest wait at bb_in %0d cycles",
-                   delivered, OVERLOAD_CYCLES - OVERLOAD_CYCLES / 3, bb_longest_stall));
+    on_lane   = board.delivered_count[0] - on_lane;
+    from_link = board.delivered_from[1] + board.delivered_from[3] - from_link;
+    note($sformatf("link 0 class 7 overloaded: %0d baseband messages left in %0d cycles, longest wait at bb_in %0d cycles; lane 0 sent %0d messages, %0d of them class 7",
+                   delivered, OVERLOAD_CYCLES - OVERLOAD_CYCLES / 3, bb_longest_stall, on_lane, from_link));
     if (bb_longest_stall > BASEBAND_WAIT)
       fail($sformatf("bb_in_ready stayed low for %0d cycles while links overloaded link 0 class 7: the baseband class 0 at almost-full must get slots and drain below 24 (rule b)",
                      bb_longest_stall));
     if (delivered < 50)
       fail($sformatf("only %0d baseband messages reached bb_out in %0d cycles while links overloaded link 0 class 7",
                      delivered, OVERLOAD_CYCLES - OVERLOAD_CYCLES / 3));
+    if (2 * from_link + 2 < on_lane)
+      fail($sformatf("the overloaded link 0 class 7 took only %0d of the %0d slots that lane 0 filled beside the baseband's class 0: it keeps every other slot at least (section 1.3)",
+                     from_link, on_lane));
 
     // Once the baseband stops, class 0 ends below almost-full, where the
     // overloaded class 7 takes every slot again.
