@@ -147,6 +147,13 @@ drc-extra-top:
 	grep -q '^extra_rules = true' $(DRC_EXTRA)/rp3a_top.toml
 	$(SIGNOFF) run $(DRC_EXTRA)/rp3a_top.toml --only drc -D partition_views=finish -j $(DRC_EXTRA_JOBS) --out $(DRC_EXTRA)/report
 
+# Listed misses: bench tests outside the sign-off list that fail on a limit
+# the specification states (hunt_crowded: specification, section 1.4). They
+# are not in CI, and the target fails while the miss stands.
+.PHONY: hunt-crowded
+hunt-crowded:
+	tests/bench/run_test.sh $(BUILD)/bench_rtl hunt_crowded 1
+
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
