@@ -196,21 +196,25 @@
   // None has an idle byte 400 bytes after it, so group sync must still come
   // at the second clean idle byte. The next case starts from group sync, so
   // a clean group closes each case.
-  // Cases 0 to 9 hold at most two unchecked idle bytes when the first clean
-  // one comes, and the hunt keeps two; cases 10 and 11 hold three (section 1.4)
-  // and run in the hunt_crowded test, a listed miss.
-  localparam int HUNT_KEPT_CASES = 10;
+  // Cases 0 to 11 hold at most two unchecked idle bytes when the first clean
+  // one comes, and the hunt keeps two; cases 12 and 13 hold three (section
+  // 1.4) and run in the hunt_crowded test, a listed miss. Cases 10 and 11 put
+  // the unpaired byte, the first clean one and, in case 10, the stray in one
+  // word, where the second kept byte is the one after the first.
+  localparam int HUNT_KEPT_CASES = 12;
 
   task automatic test_third_idle(int lane, int first_case = 0, int last_case = HUNT_KEPT_CASES - 1);
-    int         idle_lanes [12]    = '{0, 1, 2, 3, 1, 2, 3, 0, 2, 1, 0, 3};
-    int         gaps       [12]    = '{357, 251, 316, 240, 120, 2, 380, 64, 199, 300, 210, 45};
-    int         offsets    [12][3] = '{'{3, 0, 0}, '{94, 0, 0}, '{9, 0, 0}, '{40, 0, 0},
+    int         idle_lanes [14]    = '{0, 1, 2, 3, 1, 2, 3, 0, 2, 1, 0, 0, 0, 3};
+    int         gaps       [14]    = '{357, 251, 316, 240, 120, 2, 380, 64, 199, 300, 1, 2, 210, 45};
+    int         offsets    [14][3] = '{'{3, 0, 0}, '{94, 0, 0}, '{9, 0, 0}, '{40, 0, 0},
                                        '{36, 201, 0}, '{2, 300, 0}, '{4, 9, 0},
                                        '{8, 130, 255}, '{1, 100, 150}, '{20, 21, 77},
+                                       '{2, 0, 0}, '{4, 0, 0},
                                        '{-150, -3, 60}, '{-44, 5, 320}};
-    logic [7:0] values     [12][3] = '{'{K28_5, 0, 0}, '{K28_5, 0, 0}, '{K28_5, 0, 0}, '{K28_5, 0, 0},
+    logic [7:0] values     [14][3] = '{'{K28_5, 0, 0}, '{K28_5, 0, 0}, '{K28_5, 0, 0}, '{K28_5, 0, 0},
                                        '{K28_5, K28_7, 0}, '{K28_7, K28_5, 0}, '{K28_5, K28_7, 0},
                                        '{K28_5, K28_7, K28_5}, '{K28_5, K28_5, K28_7}, '{K28_7, K28_5, K28_5},
+                                       '{K28_5, 0, 0}, '{K28_7, 0, 0},
                                        '{K28_5, K28_7, K28_5}, '{K28_7, K28_5, K28_5}};
     line_byte_t none [$];
 

@@ -683,7 +683,7 @@
       rx_use(n, 80, '{NODE_BASEBAND, NODE_NEXT, NODE_MULTI});
     links_up(4'hF);
     cycles(PULSE_SPACING / 2);
-    test_third_idle(0, HUNT_KEPT_CASES, 11);
+    test_third_idle(0, HUNT_KEPT_CASES, 13);
   endtask
 
   // Baseband messages for links 0 and 1 are accepted while link 1 is
