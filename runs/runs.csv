@@ -55,3 +55,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 31_release_faults_and_final_netlist,rp3a_top,cts,0.85,0,0.05,n/r,n/a,6635288
 31_release_faults_and_final_netlist,rp3a_top,route,0.93,0,-0.00,n/r,0,6647305
 31_release_faults_and_final_netlist,rp3a_top,eco,0.93,0,0.09,n/r,0,6661241
+33_slot_choice_and_hunt,rp3a_link,place,-0.09,-3.31,-0.25,2,n/a,932402
+33_slot_choice_and_hunt,rp3a_link,cts,0.17,0,0.10,n/r,n/a,948995
+33_slot_choice_and_hunt,rp3a_link,route,0.24,0,0.07,0,0,951432
+33_slot_choice_and_hunt,rp3a_top,place,0.87,0,-0.21,1,n/a,6597447
+33_slot_choice_and_hunt,rp3a_top,cts,0.82,0,0.05,n/r,n/a,6629093
+33_slot_choice_and_hunt,rp3a_top,route,0.83,0,-0.01,n/r,0,6641070
+33_slot_choice_and_hunt,rp3a_top,eco,0.83,0,0.12,n/r,0,6653323
