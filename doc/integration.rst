@@ -46,13 +46,12 @@ depend on the orientation. Note that the block's abstract carries no
 ``SYMMETRY`` statement, so the chip's placer must be checked to accept MY
 before the second instance is mirrored.
 
-Figures in this datasheet are from the final layouts of both levels built
-at commit c13ed5a (run 31) and from the hand-off views built from those
-layouts. Run 32 rebuilt the same layouts, with the same DEF at both levels,
-from commit 444d21d, and gives the figures of the whole sign-off runs (the
-power drawn at the workload and the static IR drop). Release 1.0 (commit
-b8233d1, run 30) holds the layouts of run 29, and its release runs are given
-in the sign-off section.
+Figures in this datasheet are from the final layouts of both levels of run
+33, built from commit 7086744 and again, with the same DEF at both levels,
+from commit c29e439, and from the hand-off views built from them in the
+same clone. Release 1.0 (commit b8233d1, run 30) holds the layouts of run 29,
+and its release runs are given in the sign-off section. The pin shapes of
+both levels are those of run 31.
 
 -------------
 Pins by edge
@@ -61,7 +60,7 @@ Pins by edge
 Signal pins are 1.0 um deep and 0.2 um wide on the top's routing tracks,
 except the serial pins. On the west, east and north edges each track position
 carries two pins, one on each of the edge's two layers. The table gives the
-pins of each edge with their layers (final layout of run 31). Positions are
+pins of each edge with their layers (final layout of run 33). Positions are
 the centres of the first and last pin, measured from the block's origin.
 
 +--------+------------------------------------------------+------+----------------------+--------------------------+
@@ -84,7 +83,7 @@ the centres of the first and last pin, measured from the block's origin.
 +--------+------------------------------------------------+------+----------------------+--------------------------+
 
 The south pins, which the chip joins to the pads, are listed below by lane
-(pin centres in x, final layout of run 31). The four pins of a lane are 12 um
+(pin centres in x, final layout of run 33). The four pins of a lane are 12 um
 apart.
 
 +-----------+----------------------------------------------------------+
@@ -141,24 +140,24 @@ section on crossing FIFOs).
 The budgets count from the block's registers, and the clock reaches them late.
 The table gives the early and late arrival of the rising edge at the register
 nearest the mean arrival of each clock, after the edge at the block's pin, and
-that mean arrival over the clock's registers (hand-off views of run 31). The
+that mean arrival over the clock's registers (hand-off views of run 33). The
 chip should clock its own registers on these interfaces with about the same
 latency, or meet the budgets at the pins in section 5.
 
 +--------+--------------+---------------------+---------------------+
 | Corner | Clock        | Early, late (ns)    | Mean (ns)           |
 +========+==============+=====================+=====================+
-| slow   | ``core_clk`` | 3.073, 3.397        | 3.235               |
+| slow   | ``core_clk`` | 2.964, 3.276        | 3.120               |
 +--------+--------------+---------------------+---------------------+
-| slow   | ``axi_clk``  | 3.314, 3.663        | 3.490               |
+| slow   | ``axi_clk``  | 2.908, 3.214        | 3.062               |
 +--------+--------------+---------------------+---------------------+
-| typ    | ``core_clk`` | 1.906, 2.107        | 2.006               |
+| typ    | ``core_clk`` | 1.837, 2.030        | 1.933               |
 +--------+--------------+---------------------+---------------------+
-| typ    | ``axi_clk``  | 2.069, 2.287        | 2.179               |
+| typ    | ``axi_clk``  | 1.810, 2.001        | 1.907               |
 +--------+--------------+---------------------+---------------------+
-| fast   | ``core_clk`` | 1.256, 1.388        | 1.322               |
+| fast   | ``core_clk`` | 1.209, 1.337        | 1.273               |
 +--------+--------------+---------------------+---------------------+
-| fast   | ``axi_clk``  | 1.395, 1.542        | 1.469               |
+| fast   | ``axi_clk``  | 1.217, 1.345        | 1.281               |
 +--------+--------------+---------------------+---------------------+
 
 ------
@@ -168,7 +167,7 @@ Resets
 The three resets are active low and asynchronous. Each asserts at once and is
 released through a two-stage synchronizer in its own domain, so the chip need
 not time their release. Inside the block, assertion reaches every register
-within 6.0 ns of the pin, which flat timing of run 31 meets. A reset counts
+within 6.0 ns of the pin, which flat timing of run 33 meets. A reset counts
 only while the clock of its domain runs. The minimum lengths and the effect of
 each reset alone are listed below (specification, section on resets).
 
@@ -204,31 +203,31 @@ each input and take each output within them. Every input is assumed driven by
 ``sg13g2_buf_4`` and every output loaded with 20 fF. The same budgets are
 given as delays at the block's pins for each corner in the generated port
 SDC, which the chip can apply with the block's Liberty views as they stand.
-The figures at the pins are those of the hand-off views of run 31.
+The figures at the pins are those of the hand-off views of run 33.
 
 +------------------------------+--------------+----------+----------------------+----------------------+
 | Ports                        | Clock        | Budget   | At the pins, slow:   | At the pins, fast:   |
 |                              |              | max, min | max, min (ns)        | max, min (ns)        |
 |                              |              | (ns)     |                      |                      |
 +==============================+==============+==========+======================+======================+
-| ``frame_pulse``              | ``core_clk`` | 3.0, 0   | in 6.397, 3.073      | in 4.388, 1.256      |
+| ``frame_pulse``              | ``core_clk`` | 3.0, 0   | in 6.276, 2.964      | in 4.337, 1.209      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``s_axi_*`` inputs           | ``axi_clk``  | 6.0, 0   | in 9.663, 3.314      | in 7.542, 1.395      |
+| ``s_axi_*`` inputs           | ``axi_clk``  | 6.0, 0   | in 9.214, 2.908      | in 7.345, 1.217      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``s_axi_*`` outputs          | ``axi_clk``  | 6.0, 0   | out 2.686, -3.663    | out 4.605, -1.542    |
+| ``s_axi_*`` outputs          | ``axi_clk``  | 6.0, 0   | out 3.092, -3.214    | out 4.783, -1.345    |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``bb_in_data``,              | ``core_clk`` | 2.7, 0   | in 6.097, 3.073      | in 4.088, 1.256      |
+| ``bb_in_data``,              | ``core_clk`` | 2.7, 0   | in 5.976, 2.964      | in 4.037, 1.209      |
 | ``bb_in_valid``,             |              |          |                      |                      |
 | ``bb_out_ready``             |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``bb_out_data``,             | ``core_clk`` | 2.7, 0   | out -0.373, -3.397   | out 1.444, -1.388    |
+| ``bb_out_data``,             | ``core_clk`` | 2.7, 0   | out -0.264, -3.276   | out 1.491, -1.337    |
 | ``bb_out_valid``,            |              |          |                      |                      |
 | ``bb_in_ready``              |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``scan_in``, ``scan_en``,    | ``core_clk`` | 1.667, 0 | in 5.064, 3.073      | in 3.055, 1.256      |
+| ``scan_in``, ``scan_en``,    | ``core_clk`` | 1.667, 0 | in 4.943, 2.964      | in 3.004, 1.209      |
 | ``scan_mode``                |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``scan_out``                 | ``core_clk`` | 1.667, 0 | out -1.406, -3.397   | out 0.411, -1.388    |
+| ``scan_out``                 | ``core_clk`` | 1.667, 0 | out -1.297, -3.276   | out 0.458, -1.337    |
 +------------------------------+--------------+----------+----------------------+----------------------+
 
 In scan shift every port has 5.0 ns, 25% of the 20 ns period, counted from
@@ -239,7 +238,7 @@ address bits 1 and 0, and both protection fields).
 
 Note that an output's budget at the pins is tighter than inside the block by
 the clock reconvergence credit between the launching register and the
-reference register, up to 0.31 ns at the slow corner (AXI outputs, run 31),
+reference register, up to 0.30 ns at the slow corner (AXI outputs, run 33),
 because the chip cannot take that credit. The chip's timing must apply the
 block's derates (5% early and late on cells and nets) to the views, because
 their clock-to-output arcs are nominal while their setup and hold arcs already
@@ -260,7 +259,7 @@ west edge only. The abstract also lists the ends of the top's Metal1 rails at
 the west edge (channel and north-west region) and the east edge (corridor) as
 supply pins. The PHY's analog supply is never joined to the core grid.
 
-The top's grid layers are listed below (final layout of run 31). Positions are
+The top's grid layers are listed below (final layout of run 33). Positions are
 strap centres from the block's origin.
 
 +-------------+------------+-----------+------------------+----------------------------------------+
@@ -277,14 +276,14 @@ strap centres from the block's origin.
 +-------------+------------+-----------+------------------+----------------------------------------+
 
 The supplies are listed below with the power drawn and the static IR drop of
-the whole sign-off runs of run 32.
+the whole sign-off runs of run 33.
 
 +-----------------+---------------------------+------------------------------------+--------------------------------+
 | Supply          | Pins                      | Drawn at the workload, typical     | Static IR drop (limit)         |
-|                 |                           | corner (run 32)                    | (run 32)                       |
+|                 |                           | corner (run 33)                    | (run 33)                       |
 +=================+===========================+====================================+================================+
-| ``VDD``,        | TopMetal2 straps, west    | Block 356.9 mW, of which one       | Partition 0.120% ``VDD``,      |
-| ``VSS``         | and east edges            | partition 35.6 mW (its own run).   | 0.092% ``VSS`` (1.0%). Top     |
+| ``VDD``,        | TopMetal2 straps, west    | Block 354.8 mW, of which one       | Partition 0.113% ``VDD``,      |
+| ``VSS``         | and east edges            | partition 35.3 mW (its own run).   | 0.129% ``VSS`` (1.0%). Top     |
 |                 |                           | The PHY's digital supply draws     | 0.227% ``VDD``, 0.235% ``VSS`` |
 |                 |                           | 40 mA                              | (2.0%)                         |
 +-----------------+---------------------------+------------------------------------+--------------------------------+
@@ -295,8 +294,8 @@ the whole sign-off runs of run 32.
 The drop limit of 3% per rail is shared out as 1.0% inside a partition and
 2.0% in the top, with the supply taken at the block's straps. The chip's own
 drop up to the strap ends comes on top of the measured figures. At idle the
-standard-cell power of the routed netlists is 11.3 mW against 202.6 mW at the
-workload, 5.59% at the typical corner (run 31, limit 15%).
+standard-cell power of the routed netlists is 10.8 mW against 200.4 mW at the
+workload, 5.37% at the typical corner (run 33, limit 15%).
 
 The serial lines and the analog supply run straight down from the PHY's south
 edge on TopMetal2 through its 30 um ring to the block's south edge. The chip
@@ -319,14 +318,14 @@ Test
 ----
 
 Every register is on a scan chain, shifted on ``core_clk`` at 50 MHz. The
-chains are listed below (final layouts of run 31). The scan flush of run 31
-passes on all 48 chains, with 13,762 registers of the top and 3,702 in each
+chains are listed below (final layouts of run 33). The scan flush of run 33
+passes on all 48 chains, with 13,762 registers of the top and 3,707 in each
 partition.
 
 +------------------------+----------------------------------+---------------------------+
 | Chains                 | Ports                            | Longest chain             |
 +========================+==================================+===========================+
-| 8 in each partition    | ``scan_in`` and ``scan_out``     | 463 registers             |
+| 8 in each partition    | ``scan_in`` and ``scan_out``     | 464 registers             |
 |                        | [8n+7:8n] for ``u_link`` n       |                           |
 +------------------------+----------------------------------+---------------------------+
 | 16 of the top          | ``scan_in`` and ``scan_out``     | 861 registers             |
@@ -366,8 +365,9 @@ Views and modes
 
 ``make handoff`` collects the views of both levels in one folder per level,
 with a manifest that gives the size and sha256 of every file, the commit of
-the checkout and the stamps of the final layouts. In run 31 it collected 33
-files (704 MiB) from commit c13ed5a with a clean working tree. The views and the
+the checkout and the stamps of the final layouts. In run 33 it collected 33
+files (702 MiB) from commit c29e439, whose working tree differed only in
+``runs/signoff.csv``, which the recording run had written again. The views and the
 constraints that go with them are listed below.
 
 +-------------------------------+-------------------------------------+-------------------------------+
@@ -398,10 +398,10 @@ reference register through a helper of the sign-off command, so they run only
 where it is installed. The port SDC at the pins needs nothing else.
 
 Read into a bare wrapper with the port SDC, the top's slow and fast views gave
-the same slack as flat timing within 24 ps at every constrained port (run 31,
+the same slack as flat timing within 18 ps at every constrained port (run 33,
 tolerance 50 ps, ``make handoff-readback``). The largest differences were in
-setup, on ``scan_in[8]`` at the slow corner (+2.321 ns against +2.345 ns)
-and at the fast corner (+3.910 ns against +3.927 ns). The resets were not
+setup, on ``scan_in[9]`` at the slow corner (+2.200 ns against +2.218 ns)
+and at the fast corner (+3.868 ns against +3.883 ns). The resets were not
 judged there, nor the scan outputs, which ``scan_mode`` holds low in
 functional mode. The typical view was not read back.
 
@@ -432,32 +432,34 @@ figures lie within the record's tolerance of those recorded in run 29.
 The partition's whole run of run 29, with the kit's extra DRC rules
 included, passed as well (862 rules, no marker).
 
-The layouts of this hand-off are those of run 31, which mend seven faults of
-release 1.0. They were judged by whole runs that recorded their figures, made
-by one ``make signoff SIGNOFF_ARGS="--record -j 11"`` call from a clean clone
-of commit 444d21d (run 32), and then by release runs from a clean clone of
-commit 5c6bdad (``SIGNOFF_ARGS="--release -j 11"``), which passed at both
-levels with the same figures (29 and 31 checks, the record included).
+The layouts of this hand-off are those of run 33, which mend seven faults of
+release 1.0, two of them changed again after run 32 (the slot choice for the
+baseband's almost-full classes and the hunt for group sync). They were judged
+by whole runs that recorded their figures, made by one ``make signoff
+SIGNOFF_ARGS="--record -j 11"`` call from a clean clone of commit c29e439
+(run 33), which rebuilt the layouts of commit 7086744 with the same DEF at
+both levels.
 
 +---------------+----------------------------------------------+----------------------------------+
-| Level         | Command (commit)                             | Result (run 32)                  |
+| Level         | Command (commit)                             | Result (run 33)                  |
 +===============+==============================================+==================================+
 | ``rp3a_link`` | ``signoff run signoff/rp3a_link.toml -j 8    | ``SIGNOFF PASS``, 28 checks      |
-|               | --record -j 11`` (444d21d)                   | passed. DRC with the extra       |
+|               | --record -j 11`` (c29e439)                   | passed. Setup +0.208 ns, hold    |
+|               |                                              | +0.068 ns; DRC with the extra    |
 |               |                                              | rules (862), no marker; LVS      |
 |               |                                              | clean                            |
 +---------------+----------------------------------------------+----------------------------------+
 | ``rp3a_top``  | ``signoff run signoff/rp3a_top.toml          | ``SIGNOFF PASS``, 30 checks      |
-|               | -D partition_views=finish -j 8 --record      | passed. Setup +0.561 ns, hold    |
-|               | -j 11`` (444d21d)                            | +0.042 ns; DRC without the extra |
+|               | -D partition_views=finish -j 8 --record      | passed. Setup +0.536 ns, hold    |
+|               | -j 11`` (c29e439)                            | +0.101 ns; DRC without the extra |
 |               |                                              | rules (590), no marker; LVS      |
 |               |                                              | clean                            |
 +---------------+----------------------------------------------+----------------------------------+
 
 The top's whole run leaves out the kit's extra DRC rules, as a release of
 over 10,000 cells does. A drc-only run with them (``make drc-extra-top``, a
-time-out patience of 4 and two jobs) on the top's GDS of the same layout,
-built at commit 50eb30b, passed 862 rules with no marker in 9,073 s (run 32).
+time-out patience of 4 and two jobs) on the top's GDS of run 33 had not
+finished when this datasheet was written.
 
 The items below are not signed off at the top.
 
@@ -469,20 +471,19 @@ The items below are not signed off at the top.
 The sign-off configuration's pending list holds the misses below, each
 accepted with its figure.
 
-* After placement the top's final congestion report keeps 3 tracks of
-  global-route overflow, two in the west channel near its east end and one
-  over u_link1 near its east edge, and its floorplan-stage route keeps 2 on
-  the spine's east edge beside the corridor (run 31). The final congestion
-  report before detailed routing shows none.
-* The partition keeps 5 tracks of global-route overflow in the router's last
-  line after placement (run 31), and none in the final congestion reports of
+* After placement the top's final congestion report keeps 1 track of
+  global-route overflow, on TopMetal1 at the spine's east edge beside the
+  corridor (run 33). The final congestion report before detailed routing
+  shows none.
+* The partition keeps 2 tracks of global-route overflow in the router's last
+  line after placement (run 33), and none in the final congestion reports of
   that step and before detailed routing.
 * The partition's setup slack after placement is -0.09 ns at the slow corner
-  (run 31). The clock-tree stage repairs it with a margin of 0.6 ns.
+  (run 33). The clock-tree stage repairs it to +0.17 ns.
 * The PHY word clock must be frequency-locked to ``core_clk`` at 64
   ``phy_clk`` cycles to 125 core cycles (section on clocks).
 
-The router closes both levels with no violation (run 31). Sign-off runs each
+The router closes both levels with no violation (run 33). Sign-off runs each
 bench test at one seed. The ``frames`` test, which missed at some seeds
 before run 32, passes at seeds 1 to 40.
 
@@ -491,12 +492,12 @@ Known limits
 ------------
 
 * The partition's port budgets were derived for the first outline, with routes
-  of 450 um. At the four placements of run 31 the top's share exceeds them by
+  of 450 um. At the four placements (run 31) the top's share exceeds them by
   up to 1.76 ns for a data input and 2.94 ns for a data output in setup. The
   paths do not fail, because the partition's own side of each is shorter
-  than its budget leaves it. Flat timing across both levels passes (run 31,
-  setup +0.364 ns, hold +0.077 ns, every partition boundary at least +0.734
-  ns setup and +0.216 ns hold). Timing the partition alone against its
+  than its budget leaves it. Flat timing across both levels passes (run 33,
+  setup +0.221 ns, hold +0.092 ns, every partition boundary at least +0.812
+  ns setup and +0.219 ns hold). Timing the partition alone against its
   present budgets therefore does not cover these placements, and only flat
   timing across both levels does (Port budgets of the link partition,
   section 6).
@@ -516,5 +517,13 @@ Known limits
   flagged in ``TX_FIFO_STATUS`` and the FIFO starts again at the next frame
   start. In the ``frames`` test link 2 at 1x reached 11 of 16 words after
   seven off-phase pulses (run 32).
+* Group sync comes a group late, and the 21 messages of that group are lost,
+  when the first idle byte of a pair follows two unchecked idle bytes within
+  400 bytes, since the hunt keeps its two oldest (specification, section
+  1.4).
+* A class that the fabric fills to 16 entries or more drops the link
+  messages for it at the link limit, so the fabric should not send a link
+  more of a class that links also use than the link carries (specification,
+  section 10, rule b).
 * The views cover the functional mode only. Scan shift at the chip is timed
   on the netlist with the shift SDC.

@@ -798,8 +798,8 @@ memories, which are the kit's, and the PHY.
 | Partition memories         | 5 x 0.0963 + 0.0281 = 0.509  | Kit                    |
 |                            | mm2                          |                        |
 +----------------------------+------------------------------+------------------------+
-| Partition logic            | 0.382 mm2 with scan flops,   | Synthesis, final       |
-|                            | 0.441 mm2 routed             | layout                 |
+| Partition logic            | 0.383 mm2 with scan flops,   | Synthesis, final       |
+|                            | 0.442 mm2 routed             | layout (run 33)        |
 +----------------------------+------------------------------+------------------------+
 | Pin channels               | 2 x 82.3 um for a pair (236  | Floorplan              |
 |                            | nets), 55.8 um for the last  |                        |
@@ -808,11 +808,11 @@ memories, which are the kit's, and the PHY.
 | Partition                  | 1,100.16 x 1,092.42 um,      | Floorplan              |
 |                            | 1.202 mm2                    |                        |
 +----------------------------+------------------------------+------------------------+
-| Partition utilization      | 63.7% of its area less the   | Final layout, run 31   |
+| Partition utilization      | 63.8% of its area less the   | Final layout, run 33   |
 |                            | memories                     |                        |
 +----------------------------+------------------------------+------------------------+
 | Top logic                  | 1.242 mm2 with scan flops,   | Synthesis (run 28),    |
-|                            | 1.387 mm2 routed             | final layout (run 31)  |
+|                            | 1.381 mm2 routed             | final layout (run 33)  |
 +----------------------------+------------------------------+------------------------+
 | PHY with keep-out ring     | 0.81 x 0.66 mm               | Fixed                  |
 +----------------------------+------------------------------+------------------------+
@@ -828,9 +828,9 @@ memories, which are the kit's, and the PHY.
 | Top regions                | 2.340 mm2 (spine, corridor,  | Floorplan, run 28      |
 |                            | north-west, beside the PHY)  |                        |
 +----------------------------+------------------------------+------------------------+
-| Top-logic utilization      | 59.3% overall                | Final layout, run 31   |
+| Top-logic utilization      | 59.0% overall                | Final layout, run 33   |
 +----------------------------+------------------------------+------------------------+
-| Largest gap between        | 973.4 um (spine, filled with | Final layout, run 31   |
+| Largest gap between        | 973.4 um (spine, filled with | Final layout, run 33   |
 | partitions                 | top logic), channel 39.9 um  |                        |
 +----------------------------+------------------------------+------------------------+
 
@@ -840,7 +840,8 @@ mouth, with 45% of Metal3 and 30% of Metal5 left free: 236 / (1.25 / 0.42) =
 79.3 um for a pair, rounded up to rows. Smaller channels overflowed at their
 east ends (run 26). The partition is sized from its synthesized cells with a
 growth of 1.125 for repair and the clock tree, measured in run 23, at 62%, with
-the core width held at 1,090.56 um. Its logic fills about 83% of the area
+the core width held at 1,090.56 um and, since run 33, the core height at
+1,084.86 um. Its logic fills about 83% of the area
 outside the memories and channels. The top is sized with a growth of 1.14 at
 61.5%, inside the band of two points around its target, so that the die meets
 its goal of at most 7.75 mm2. Sized at 60%, the die came out at 7.80 mm2 and
@@ -1462,8 +1463,8 @@ the die with it past its area goal. It is placed at 62.3% instead.
 
 The outline was set once more after these changes, from the utilization
 targets (section 5.3), and stays fixed from commit 574d4d4 on: the floorplan
-holds the partition at its core width of 1,090.56 um and stops if a netlist
-needs more. In run 28 (commit 96d5f65) the eastern partitions moved 8.64 um
+holds the partition at its core of 1,090.56 x 1,084.86 um (the height since
+run 33) and stops if a netlist needs a wider core. In run 28 (commit 96d5f65) the eastern partitions moved 8.64 um
 east onto the router's cell grid, which widened the die to 3,173.76 um. The scan outputs are held low by ``scan_mode`` in the layout (run
 27), which is no RTL change.
 
@@ -1479,11 +1480,11 @@ east onto the router's cell grid, which widened the die to 3,173.76 um. The scan
 +------------------------------+--------------------------+-------------------------------+
 | Partition size               | 1,100.16 x 1,092.42 um   | floorplan, run 26             |
 +------------------------------+--------------------------+-------------------------------+
-| Partition utilization        | 63.7% of its area less   | final layout, run 31          |
+| Partition utilization        | 63.8% of its area less   | final layout, run 33          |
 |                              | the memories (target 62% |                               |
 |                              | +-2)                     |                               |
 +------------------------------+--------------------------+-------------------------------+
-| Top-logic utilization        | 59.3% overall (target    | final layout, run 31          |
+| Top-logic utilization        | 59.0% overall (target    | final layout, run 33          |
 |                              | 60% +-2)                 |                               |
 +------------------------------+--------------------------+-------------------------------+
 | West channel                 | 39.9 um (limit 40 um)    | floorplan, run 26             |

@@ -14,7 +14,7 @@ quad SerDes PHY (`serdes_phy`, 750 x 600 um). The design contains 24 SRAMs.
 
 ![Routed top level](runs/rp3a_top_route.png)
 
-The picture shows the routed top of run 31 (commit c13ed5a).
+The picture shows the routed top of run 33 (commit 7086744).
 
 The datasheet is `doc/specification.rst`, the port and register reference
 `doc/interface.rst`, and the review table `doc/design_review.rst`.
@@ -22,75 +22,79 @@ The datasheet is `doc/specification.rst`, the port and register reference
 ## Status
 
 The RTL is frozen at commit a2050d7 (specification, section on RTL freeze).
-Twelve changes were made after freeze, each with its reason there. Five came
-before release 1.0: the partition's root gate open in reset (b5d0418, run
-23); the 16-word transmit FIFO with a receive overflow flag, the framer's
+Fourteen changes were made after freeze, each with its reason there. Five
+came before release 1.0: the partition's root gate open in reset (b5d0418,
+run 23); the 16-word transmit FIFO with a receive overflow flag, the framer's
 first slot 0 after a preset load and the latency monitors at their strobes
 (6717dc9, run 24); and the crossbar's drop of a baseband copy for a link that
-was inactive while the message waited (f81954a, run 29). The other seven mend faults of
-release 1.0 (run 31): slots without a rule take almost-full classes first, the
-baseband head no longer waits on a link before its first frame start, the hunt
-for group sync keeps two candidates and the loss is counted, a slot rule is
-read whole, slot 0 is ready after a load to any preset word (2ab3d92,
-b4f92c9), and a reset of one side hands a register access over whole or not at
-all (da3dccc). The outline is that of run 26: die 7.726 mm2 against the goal of
-at most 7.75 mm2.
+was inactive while the message waited (f81954a, run 29). Seven mend faults
+of release 1.0 (run 31): the slot choice for the baseband's almost-full
+classes, no wait on a link before its first frame start, the hunt for group
+sync and the count of its loss, a slot rule read whole, slot 0 ready after a
+load to any preset word (2ab3d92, b4f92c9), and a register access handed
+over whole or not at all across a reset of one side (da3dccc). The last two
+changed the slot choice and the hunt again (run 33): a slot without a
+matching rule takes the highest non-empty class, and an almost-full class
+goes ahead of it only after an overrun of that class, which then keeps every
+other slot at least (300d43f); the hunt keeps its two oldest unchecked idle
+bytes, so no later idle byte displaces a kept one (3a73354). The partition
+keeps its frozen height as well as its width (7086744), and the outline is
+that of run 28: die 7.726 mm2 against the goal of at most 7.75 mm2.
 
 Release 1.0 is commit b8233d1 (run 30). The layout of this repository is that
-of run 31, built with the seven mends from commit c13ed5a. Run 32 changed the
-testbench only, and judged the same layouts (the same DEF at both levels) by
-one `make signoff SIGNOFF_ARGS="--record -j 11"` call in a clean clone of
-commit 444d21d: both levels have `SIGNOFF PASS`, the partition with 28 checks
-and the top with 30, and `runs/signoff.csv` holds their figures. Release runs
-(`SIGNOFF_ARGS=--release`) from a clean clone of commit 5c6bdad passed at both
-levels with the same figures. The
-project's checks passed on the same layouts, the final netlists of both
-levels were proved equal to their RTL, and the hand-off views were built and
-read back in the same clone. The commits after 444d21d change documents,
-records and one comment in the bench only.
+of run 33, built from commit 7086744, and the commits after it change the
+reference model, the bench, a make target outside CI, the pending list and
+documents only. One `make signoff
+SIGNOFF_ARGS="--record -j 11"` call in a clean clone of commit c29e439
+rebuilt the same layouts (the same DEF at both levels) and judged them: both
+levels have `SIGNOFF PASS`, the partition with 28 checks and the top with
+30, and `runs/signoff.csv` holds their figures. The project's checks passed
+on the same layouts, the final netlists of both levels were proved equal to
+their RTL, and the hand-off views were built and read back in the same
+clone.
 
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
-| `rp3a_link` | 18,483 cells (sign-off count) | 1,100.16 x 1,092.42 um, 63.7% utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 31) | `SIGNOFF PASS` from 444d21d (run 32): 28 checks, the kit's extra DRC rules included |
-| `rp3a_top` | 51,129 cells of its own logic, 125,061 with the four partitions (sign-off count) | 3,173.76 x 2,434.32 um, 59.3% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 31) | `SIGNOFF PASS` from 444d21d (run 32): 30 checks; the kit's extra DRC rules passed in a drc-only run (run 32) |
+| `rp3a_link` | 18,539 cells (sign-off count) | 1,100.16 x 1,092.42 um, 63.8% utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 33) | `SIGNOFF PASS` from c29e439 (run 33): 28 checks, the kit's extra DRC rules included |
+| `rp3a_top` | 51,167 cells of its own logic, 125,323 with the four partitions (sign-off count) | 3,173.76 x 2,434.32 um, 59.0% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 33) | `SIGNOFF PASS` from c29e439 (run 33): 30 checks; the kit's extra DRC rules in a drc-only run: not finished at this commit |
 
 ## Targets against measured results
 
-Figures are from run 32, commit 444d21d: one `make signoff` call in a clean
-clone, with the project's checks on the final layouts of run 31 and the whole
-sign-off runs of both levels.
+Figures are from run 33: one `make signoff` call in a clean clone of commit
+c29e439, with the project's checks on the final layouts of commit
+7086744 and the whole sign-off runs of both levels.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock at the slow corner | 150 MHz (6.667 ns) | partition +0.350 ns, top +0.561 ns (sign-off); +0.364 ns flat across both levels |
-| Hold, every mode and corner | 0 ns | partition +0.088 ns, top +0.042 ns on an input port's budgeted path (sign-off); +0.077 ns flat across both levels |
-| PHY receive and transmit pins | setup and hold met | receive hold +0.407 ns, transmit hold +0.376 ns, setup 2.933 ns or more, flat |
+| Core clock at the slow corner | 150 MHz (6.667 ns) | partition +0.208 ns, top +0.536 ns (sign-off); +0.221 ns flat across both levels |
+| Hold, every mode and corner | 0 ns | partition +0.068 ns, top +0.101 ns on an input port's budgeted path (sign-off); +0.092 ns flat across both levels |
+| PHY receive and transmit pins | setup and hold met | receive hold +0.449 ns, transmit hold +0.477 ns, setup 2.908 ns or more, flat |
 | Sustained throughput, four links at 4x | 9.31 cycles a message | 9.3006 |
 | Frame-timing latency | 12 core cycles | 10 |
 | Crossbar latency | 9 core cycles | 7 link to link and 5 link to baseband without contention (`multicast` run); 8 in the workload, with contention |
 | Die | at most 7.75 mm2 (goal) | 7.726 mm2, 3,173.76 x 2,434.32 um, 1.304:1, PHY centred south |
-| Partition utilization | 62% (+-2) | 63.7% of its area less the memories |
-| Top-logic utilization | 60% (+-2) | 59.3% overall |
+| Partition utilization | 62% (+-2) | 63.8% of its area less the memories |
+| Top-logic utilization | 60% (+-2) | 59.0% overall |
 | Channels between partitions | 40 um | 39.9 um (west channel); wider gaps hold top logic |
-| Global route | no overflow | none in either level's final congestion report before detailed routing; after the top's repair, one gcell edge is one track over its adjusted capacity with free tracks; after placement the partition's router keeps 5 tracks and the top's final report 3 (listed) |
-| Scan chains | 1,000 registers | partition 8 chains of at most 463, top 16 of at most 861, every chain flushed |
-| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.120% VDD, 0.092% VSS; top 0.227% VDD, 0.235% VSS |
-| Idle power | 15% of full load | 5.59% of the workload's standard-cell power |
+| Global route | no overflow | none in either level's final congestion report before detailed routing; after placement the partition's router keeps 2 tracks and the top's final report 1 (listed) |
+| Scan chains | 1,000 registers | partition 8 chains of at most 464, top 16 of at most 861, every chain flushed |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.113% VDD, 0.129% VSS; top 0.227% VDD, 0.235% VSS |
+| Idle power | 15% of full load | 5.37% of the workload's standard-cell power |
 | Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
-| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules in its whole run and 862 with the extra ones in a drc-only run (`make drc-extra-top`), no marker; LVS clean at both |
-| Coverage | 90% of lines and branches | partition 99.5% / 98.7%, top 98.9% / 98.4% |
+| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules in its whole run, the extra ones not finished (run 33); LVS clean at both |
+| Coverage | 90% of lines and branches | partition 99.3% / 98.4%, top 98.7% / 98.3% |
 | Mutants | 85% of 30, 70% of 20 | partition 96.7% / 90.0%; top 90.0% / 80.0% |
 | Equivalence of the final netlist with the RTL | proved | both levels (`make eq`) |
 | PHY word clock | asynchronous to the core | not met: must be locked to `core_clk` at 64:125 (listed) |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` at both levels (run 32) |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` at both levels (run 33) |
 
 Flat timing, the scan flush, idle power, the reset checks and the
 equivalence proofs are the project's own checks (`make flat-timing`, `make
 scan`, `make idle-power`, `make reset-x`, `make reset-x-netlist`, `make eq`);
 `make reset-race` runs in CI. The hand-off views of both levels were built
 and read back in the same clone (`make handoff`, `make handoff-readback`):
-the top's views agree with flat timing within 24 ps at every judged port,
-and each Liberty view holds exactly one corner.
+the top's views agree with flat timing within 18 ps at every
+judged port, and each Liberty view holds exactly one corner.
 
 ## Open items
 
@@ -102,19 +106,23 @@ figure. The main open items are listed below.
   an overflow or underflow, and 1 ppm of offset uses up its margin of about
   two words in about 26 ms at 4x. This misses the requirements' asynchronous
   word clock; no layout carries an offset without loss.
-- Group sync can still come a group late when three or more idle bytes fall
-  within 400 bytes, since the hunt keeps two candidates (specification,
-  section 1.4). A full map of the 400 byte positions did not fit the
-  partition's area.
-- While the baseband keeps a class of a link at 24 entries, that class takes
-  every slot without a matching rule, and link traffic in the link's other
-  classes is dropped at the link limit (specification, section 10, rule b).
-- Surviving mutants of run 32: partition 10, control 98 and 108; top 14,
-  15 and 29, control 96, 97, 103 and 109. Each was read against the RTL and
-  the specification, and none has a test: they change no output, change a
-  signal that no top port shows, or change a choice that the specification
-  leaves open (run 32 gives the reason for each). These readings were not
-  proved.
+- Group sync comes a group late when the first idle byte of a pair follows
+  two unchecked idle bytes within 400 bytes: the hunt keeps its two oldest
+  (specification, section 1.4). `hunt_crowded`, outside the sign-off list,
+  runs two such cases and fails. Pairing every idle byte with the one 400
+  bytes before it needs 400 registers a partition, which made the partition
+  64 um taller and the die larger than its goal (run 33).
+- A class that the baseband itself fills to 16 entries or more drops the
+  link messages for it at the link limit (specification, section 10, rule
+  b); the fabric should not send a link more of a class that links also use
+  than the link carries.
+- Surviving mutants of run 33: partition 10, control 98 and 109; top 14, 15
+  and 29, control 91, 97, 98 and 104. None has a test. Each was read against
+  the RTL and the specification: they change no output, change a signal that
+  no top port shows, change a choice that the specification leaves open, or
+  (top 91) keep the overloaded class within its bound at the sign-off's
+  seed, where the overload check catches it at seeds 2, 5 and 6 (run 33
+  gives the reason for each). These readings were not proved.
 - The sign-off's RTL comparison proves 1,639 of the partition's 3,197
   registers outright; 1,558 of its compare points, behind the 48 registers it
   cannot pair, rest on 20,000 random cycles. `make eq` proves the final
@@ -123,12 +131,13 @@ figure. The main open items are listed below.
   share exceeds them at the four placements, and per-family budgets would
   cover them. Flat timing passes every boundary path (runs/port_budgets.rst,
   section 6).
-- After placement the partition's router keeps 5 tracks of overflow in its
-  last line, and the top's final report 3; the top's floorplan-stage route
-  keeps 2 beside the corridor. Neither level has any in the final report
-  before detailed routing.
+- After placement the partition's router keeps 2 tracks of overflow in its
+  last line and its setup slack is -0.09 ns, and the top's final report keeps
+  1 track. Neither level has any overflow in the final report before
+  detailed routing, and the clock-tree stage repairs the slack.
 - Sign-off runs each test at one seed. `frames` passes at seeds 1 to 40
-  since run 32; the other tests were run at seeds 1 to 3.
+  since run 32; the other tests were run at seeds 1 to 3, `multicast` and
+  `enable` at seeds 1 to 6 in run 33.
 - The DRC of the top notes that density was not checked, and treats the
   partition as a black box taken from its own passing run.
 
@@ -145,8 +154,8 @@ trees, routing, ECO and GDS of both levels, the equivalence proof of each
 level's final netlist against its RTL, the check of the final layouts, the
 scan flush, flat timing, the two four-state reset checks and the idle power
 check. It ends with a line
-`N passed, N failed`. From a clean clone with an empty `HOME` it took 24
-minutes on the project's machine (run 32). Other targets:
+`N passed, N failed`. From a clean clone with an empty `HOME` it took
+27 minutes on the project's machine (run 33, 21 of 21 steps at c29e439). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -165,6 +174,7 @@ minutes on the project's machine (run 32). Other targets:
 | `make check-placed` | placed setup slack and overflow, each met or listed as open |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF per corner, netlist and SDC of both levels, the top's budgets at its pins, PHY views and a manifest |
 | `make handoff-readback` | the top's slow and fast views in a bare wrapper against flat timing, per port |
+| `make hunt-crowded` | the listed miss of specification section 1.4 on the RTL bench, outside CI; it fails while the miss stands |
 | `make drc-extra-top` | after `make signoff`: the kit's extra DRC rules on the top's GDS, in a drc-only sign-off run (about 2.5 hours, 10 GB) |
 
 A stage runs again only when the content of its inputs changes. `build/` may
@@ -189,7 +199,7 @@ integration datasheet is `doc/integration.rst`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | testbench and reference model of the message path |
-| `tests/` | the project's own benches: four-state reset and reset race, scan flush, idle power |
+| `tests/` | the project's own benches: four-state reset and reset race, scan flush, idle power, and a runner for one bench test on the RTL |
 | `views/` | PHY abstract, timing views and simulation model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pin, grid, scan, placement, clock-tree, routing and ECO scripts |
