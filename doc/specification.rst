@@ -200,8 +200,9 @@ holds 24 entries or more, if one does. An overrun is a link message of the
 class dropped at the link limit (section 4.2) after the class was sent in a
 slot, with no other class sent since; the slot that goes to the lower class
 ends it, so an overloaded class still takes every other slot at least. A class
-whose link traffic fits the link therefore keeps its slots, and the baseband
-messages of lower classes wait for the slots that remain (section 10, rule b).
+that its links keep below the link limit therefore keeps its slots, and the
+baseband messages of lower classes wait for the slots that remain (section 10,
+rule b).
 An empty message is sent only when every class is empty. The rule count
 therefore changes the scheduling of streams but not the throughput.
 
@@ -1235,22 +1236,22 @@ a. **Copies for a disabled link.** A copy for a link whose enable bit is low,
    later, so a baseband head waiting on these flags would stop the baseband
    input for that time.
 
-b. **Link limit below the almost-full level.** A message from a link input is
-   dropped at 16 entries, below the 24 at which the baseband input waits. A
-   class queue overloaded by link traffic therefore drains below 24 once the
-   framer has sent its baseband messages, and a waiting baseband head
+b. **Link limit below the almost-full level.** A message from a link input
+   is dropped at 16 entries, below the 24 at which the baseband input waits.
+   A class queue overloaded by link traffic therefore drains below 24 once
+   the framer has sent its baseband messages, and a waiting baseband head
    proceeds. With a single limit at the top of the queue, several links
-   sending to one class would hold it above 24 and stop all baseband messages
-   behind the head. A class at the almost-full level is taken ahead of a
-   higher class only after an overrun of that class (section 1.3): its links
-   then offer it more than the link carries, and it is losing link messages at
-   the limit already. The lower class thus drains below 24 while links
-   overload the classes above it, and the overloaded class keeps every other
-   slot at least. Link traffic that the link carries is never passed over for
-   the baseband, whose messages wait for the slots that remain. A class that
-   the baseband itself fills to 16 entries or more drops the link messages
-   for it at the limit, so the fabric should not send a link more of a class
-   that links also use than the link carries.
+   sending to one class would hold it above 24 and stop all baseband
+   messages behind the head. A class at the almost-full level is taken ahead
+   of a higher class only after an overrun of that class (section 1.3): its
+   links then offer it more than the link carries, and it is losing link
+   messages at the limit already. The lower class thus drains below 24 while
+   links overload the classes above it, and the overloaded class keeps every
+   other slot at least. A class that its links keep below the link limit is
+   never passed over for the baseband, whose messages wait for the slots
+   that remain. A class that the baseband itself fills to 16 entries or more
+   drops the link messages for it at the limit, so the fabric should not
+   send a link more of a class that links also use than the link carries.
 
 c. **Idle entry.** Idle entry lowers ``bb_in_ready`` first and gates the
    crossbar and the baseband port only when every buffer and FIFO is empty and
