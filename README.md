@@ -82,7 +82,7 @@ c29e439, with the project's checks on the final layouts of commit
 | Idle power | 15% of full load | 5.37% of the workload's standard-cell power |
 | Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
 | DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules in its whole run, the extra ones not finished (run 33); LVS clean at both |
-| Coverage | 90% of lines and branches | partition 99.3% / 98.4%, top 98.7% / 98.3% |
+| Coverage | 90% of lines and branches | partition 99.5% / 98.7%, top 98.9% / 98.4% |
 | Mutants | 85% of 30, 70% of 20 | partition 96.7% / 90.0%; top 90.0% / 80.0% |
 | Equivalence of the final netlist with the RTL | proved | both levels (`make eq`) |
 | PHY word clock | asynchronous to the core | not met: must be locked to `core_clk` at 64:125 (listed) |
@@ -123,7 +123,7 @@ figure. The main open items are listed below.
   (top 91) keep the overloaded class within its bound at the sign-off's
   seed, where the overload check catches it at seeds 2, 5 and 6 (run 33
   gives the reason for each). These readings were not proved.
-- The sign-off's RTL comparison proves 1,639 of the partition's 3,197
+- The sign-off's RTL comparison proves 1,644 of the partition's 3,202
   registers outright; 1,558 of its compare points, behind the 48 registers it
   cannot pair, rest on 20,000 random cycles. `make eq` proves the final
   netlist in full.
