@@ -438,7 +438,9 @@ baseband's almost-full classes and the hunt for group sync). They were judged
 by whole runs that recorded their figures, made by one ``make signoff
 SIGNOFF_ARGS="--record -j 11"`` call from a clean clone of commit c29e439
 (run 33), which rebuilt the layouts of commit 7086744 with the same DEF at
-both levels.
+both levels, and then by release runs from a clean clone of commit 31bc8ec
+(``SIGNOFF_ARGS="--release -j 11"``), which passed at both levels with the
+same figures (29 and 31 checks, the record included).
 
 +---------------+----------------------------------------------+----------------------------------+
 | Level         | Command (commit)                             | Result (run 33)                  |

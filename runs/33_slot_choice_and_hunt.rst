@@ -146,6 +146,14 @@ The sign-off lines::
 ``make ci`` from a clean clone of commit c29e439 with an empty ``HOME``
 passed 21 of 21 steps in 1,645 s.
 
+``make signoff SIGNOFF_ARGS="--release -j 11"`` then ran from a clean clone
+of commit 31bc8ec (records and documents after c29e439), from 00:51 to 01:23
+UTC, with the release bars and the comparison of every figure with
+``runs/signoff.csv``. Both levels passed with the recorded figures::
+
+   SIGNOFF PASS rp3a_link: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS rp3a_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 Placement (``make check-placed`` in the clone of the first call): partition setup -0.09 ns
 (TNS -3.31 ns) and 2 tracks of overflow, both listed; top +0.87 ns and 1
 track, listed. The final congestion report before detailed routing has no
@@ -223,7 +231,6 @@ Weaknesses of the new checks
 Not run
 -------
 
-- A release run (``--release``) of these layouts: not run at the time of this record.
 - The top's extra DRC rules: ``make drc-extra-top`` on the GDS of the first call started at 22:47 UTC and had not ended at the time of this record.
 - The bench at seeds other than sign-off's beyond those named above: all 14
   tests at seeds 1 to 3, ``multicast`` and ``enable`` at seeds 1 to 6 on the

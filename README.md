@@ -48,7 +48,10 @@ documents only. One `make signoff
 SIGNOFF_ARGS="--record -j 11"` call in a clean clone of commit c29e439
 rebuilt the same layouts (the same DEF at both levels) and judged them: both
 levels have `SIGNOFF PASS`, the partition with 28 checks and the top with
-30, and `runs/signoff.csv` holds their figures. The project's checks passed
+30, and `runs/signoff.csv` holds their figures. Release runs
+(`SIGNOFF_ARGS=--release`) from a clean clone of commit 31bc8ec passed at
+both levels with the same figures (29 and 31 checks, the record included).
+The project's checks passed
 on the same layouts, the final netlists of both levels were proved equal to
 their RTL, and the hand-off views were built and read back in the same
 clone.
