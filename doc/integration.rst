@@ -460,8 +460,13 @@ same figures (29 and 31 checks, the record included).
 
 The top's whole run leaves out the kit's extra DRC rules, as a release of
 over 10,000 cells does. A drc-only run with them (``make drc-extra-top``, a
-time-out patience of 4 and two jobs) on the top's GDS of run 33 had not
-finished when this datasheet was written.
+time-out patience of 4 and two jobs) on the top's GDS of run 33 passed 862
+rules in 9,801 s. Its deck log counts two Metal4 area markers (rule M4.d),
+both inside partition outlines at their pin edges (u_link0 at x 1,099.1 um,
+u_link2 at x 2,074.6 um), where the check takes the partition as a black
+box. In the merged GDS those Metal4 pads of the partition's via stacks are
+0.1449 um2 against the rule's 0.144 um2, and the partition's own run with
+the same rules has no marker.
 
 The items below are not signed off at the top.
 

@@ -154,6 +154,22 @@ UTC, with the release bars and the comparison of every figure with
    SIGNOFF PASS rp3a_link: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
    SIGNOFF PASS rp3a_top: 31 passed; not applicable: frozen, rebuilt, faults
 
+``make drc-extra-top`` (patience 4, two jobs) ran the kit's extra rules on
+the top's GDS of the first call (the same layout) from 22:47 to 01:33 UTC.
+It passed::
+
+   PASS  drc          3 of 3 items passed, 9801 s
+
+Its deck log counts 2 errors of the maximal rule set, both of rule M4.d
+(Metal4 area at least 0.144 um2), at (1,099.1, 822.6 to 823.3) um inside
+u_link0 and (2,074.5, 837.8 to 838.5) um inside u_link2, at their pin edges;
+the check takes the partitions as black boxes and leaves markers inside
+them out. In the merged GDS, read with KLayout, each of those pads of the
+partition's via stacks merges to 0.1449 um2, and the partition's GDS alone
+has no Metal4 polygon under 0.144 um2; the partition's own run with the
+extra rules has no marker. Run 32's drc-only run had no such marker, since
+the partition's routing then had no pad there. Density was not checked.
+
 Placement (``make check-placed`` in the clone of the first call): partition setup -0.09 ns
 (TNS -3.31 ns) and 2 tracks of overflow, both listed; top +0.87 ns and 1
 track, listed. The final congestion report before detailed routing has no
@@ -231,7 +247,6 @@ Weaknesses of the new checks
 Not run
 -------
 
-- The top's extra DRC rules: ``make drc-extra-top`` on the GDS of the first call started at 22:47 UTC and had not ended at the time of this record.
 - The bench at seeds other than sign-off's beyond those named above: all 14
   tests at seeds 1 to 3, ``multicast`` and ``enable`` at seeds 1 to 6 on the
   RTL.

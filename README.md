@@ -59,7 +59,7 @@ clone.
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
 | `rp3a_link` | 18,539 cells (sign-off count) | 1,100.16 x 1,092.42 um, 63.8% utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 33) | `SIGNOFF PASS` from c29e439 (run 33): 28 checks, the kit's extra DRC rules included |
-| `rp3a_top` | 51,167 cells of its own logic, 125,323 with the four partitions (sign-off count) | 3,173.76 x 2,434.32 um, 59.0% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 33) | `SIGNOFF PASS` from c29e439 (run 33): 30 checks; the kit's extra DRC rules in a drc-only run: not finished at this commit |
+| `rp3a_top` | 51,167 cells of its own logic, 125,323 with the four partitions (sign-off count) | 3,173.76 x 2,434.32 um, 59.0% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 33) | `SIGNOFF PASS` from c29e439 (run 33): 30 checks; the kit's extra DRC rules passed in a drc-only run (run 33) |
 
 ## Targets against measured results
 
@@ -84,7 +84,7 @@ c29e439, with the project's checks on the final layouts of commit
 | Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.113% VDD, 0.129% VSS; top 0.227% VDD, 0.235% VSS |
 | Idle power | 15% of full load | 5.37% of the workload's standard-cell power |
 | Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
-| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules in its whole run, the extra ones not finished (run 33); LVS clean at both |
+| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules in its whole run and 862 with the extra ones in a drc-only run (`make drc-extra-top`), which passed, with 2 Metal4 area markers in the deck's log inside partition outlines, where the check takes the partition as a black box (run 33); LVS clean at both |
 | Coverage | 90% of lines and branches | partition 99.5% / 98.7%, top 98.9% / 98.4% |
 | Mutants | 85% of 30, 70% of 20 | partition 96.7% / 90.0%; top 90.0% / 80.0% |
 | Equivalence of the final netlist with the RTL | proved | both levels (`make eq`) |
@@ -142,7 +142,10 @@ figure. The main open items are listed below.
   since run 32; the other tests were run at seeds 1 to 3, `multicast` and
   `enable` at seeds 1 to 6 in run 33.
 - The DRC of the top notes that density was not checked, and treats the
-  partition as a black box taken from its own passing run.
+  partition as a black box taken from its own passing run. The drc-only run
+  with the extra rules counts 2 Metal4 area markers inside two partitions'
+  outlines, on pads that measure 0.1449 um2 in the merged GDS against 0.144
+  um2 (run 33).
 
 ## Building and testing
 
