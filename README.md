@@ -161,7 +161,8 @@ level's final netlist against its RTL, the check of the final layouts, the
 scan flush, flat timing, the two four-state reset checks and the idle power
 check. It ends with a line
 `N passed, N failed`. From a clean clone with an empty `HOME` it took
-27 minutes on the project's machine (run 33, 21 of 21 steps at c29e439). Other targets:
+25 to 27 minutes on the project's machine (run 33: 21 of 21 steps at c29e439
+and at e0e9067). Other targets:
 
 | Target | What it does |
 |---|---|
