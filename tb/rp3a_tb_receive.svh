@@ -102,9 +102,35 @@
                      lane, sync_cases[index].name, status[3:0]));
     wait_lane_word(lane, idle_word + SYNC_LATE_WORDS);
     read_register(link_address(lane, LINK_STATUS), status);
-    if (status[0] !== 1'b1)
-      fail($sformatf("link %0d %s: STATUS reads %01h, group sync not set %0d words after two idle bytes 400 bytes apart",
-                     lane, sync_cases[index].name, status[3:0], SYNC_LATE_WORDS));
+    if (status[0] !== 1'b1) begin
+      string seen;
+      find_late_sync(lane, sync_cases[index].idle_byte, seen);
+      fail($sformatf("link %0d %s: STATUS reads %01h, group sync not set %0d words after two idle bytes 400 bytes apart, %s",
+                     lane, sync_cases[index].name, status[3:0], SYNC_LATE_WORDS, seen));
+    end
+  endtask
+
+  // STATUS is read again until group sync shows or a further group has
+  // passed. Byte counts are taken at the start of the last clear read and at
+  // the end of the first set one, so they bracket the sync.
+  task automatic find_late_sync(input int lane, input longint idle_byte, output string seen);
+    logic [31:0] status;
+    longint      clear_byte, read_byte;
+    clear_byte = 4 * (idle_byte / 4 + SYNC_LATE_WORDS);
+    status     = '0;
+    while (status[0] !== 1'b1
+           && serdes_phy_pkg::receive_presented[lane] < idle_byte / 4 + WORDS_PER_GROUP + SYNC_LATE_WORDS) begin
+      read_byte = 4 * serdes_phy_pkg::receive_presented[lane];
+      read_register(link_address(lane, LINK_STATUS), status);
+      if (status[0] !== 1'b1)
+        clear_byte = read_byte;
+    end
+    read_byte = 4 * serdes_phy_pkg::receive_presented[lane];
+    if (status[0] === 1'b1)
+      seen = $sformatf("read clear %0d and set %0d bytes after that idle byte", clear_byte - idle_byte,
+                       read_byte - idle_byte);
+    else
+      seen = $sformatf("still clear %0d bytes after that idle byte", read_byte - idle_byte);
   endtask
 
   // The idle pair's group must reach the baseband whole.
@@ -262,6 +288,58 @@
       far[lane].traffic = 1'b0;
       void'(send_sync_group(lane, $sformatf("unpaired K28.5 on lane %0d, clean idle bytes from %s after it, %s bytes from the first of them",
                                             idle_lanes[c], byte_count_text(gaps[c]), strays)));
+      void'(send_group(lane, none));
+    end
+    receive_stream_end(lane);
+  endtask
+
+  // ==========================================================================
+  // Idle pair behind two unchecked idle bytes
+  // ==========================================================================
+  // The hunt starts as in the stray idle test and meets an unpaired K28.5 at
+  // byte P on the chosen lane and a stray K28.5 at P + a. Clean groups with
+  // traffic follow, their idle bytes at P + d, P + d + 400 and on, with
+  // a < d < 400, so no idle byte lies 400 bytes after either K28.5. Group
+  // sync must come at P + d + 400 and that group's messages must arrive. A
+  // hunt that keeps two candidates drops P + d (section 1.4), so these cases
+  // run in the hunt_crowded test, a listed miss.
+  typedef struct {
+    int idle_lane;
+    int stray;
+    int gap;
+  } hunt_pair_t;
+
+  function automatic hunt_pair_t draw_hunt_pair();
+    hunt_pair_t item;
+    item.idle_lane = $urandom_range(0, 3);
+    item.gap       = $urandom_range(2, BYTES_PER_GROUP - 1);
+    item.stray     = $urandom_range(1, item.gap - 1);
+    return item;
+  endfunction
+
+  task automatic test_hunt_pair(int lane, hunt_pair_t pairs [$]);
+    line_byte_t none [$];
+
+    receive_stream_begin(lane);
+    foreach (pairs[c]) begin
+      line_byte_t lead [$];
+      longint     loss_byte;
+      int         offset;
+      void'(send_group(lane, none, 1'b1));
+      void'(send_group(lane, none, 1'b1));
+      loss_byte = lane_byte_count(lane);
+      offset    = 12 + (pairs[c].idle_lane - int'((loss_byte + 12) % 4) + 4) % 4;
+      push_fill(lead, offset);
+      lead.push_back({1'b1, K28_5});
+      push_fill(lead, pairs[c].gap - 1);
+      lead[offset + pairs[c].stray] = {1'b1, K28_5};
+
+      far[lane].traffic = 1'b1;
+      void'(send_group(lane, lead));
+      far[lane].traffic = 1'b0;
+      void'(send_sync_group(lane, $sformatf("at %0dx, unpaired K28.5 on lane %0d at byte P, stray K28.5 at P + %0d, clean idle bytes from P + %0d",
+                                            rate_multiple(lane_rate[lane]), pairs[c].idle_lane, pairs[c].stray,
+                                            pairs[c].gap)));
       void'(send_group(lane, none));
     end
     receive_stream_end(lane);

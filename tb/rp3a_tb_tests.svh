@@ -671,12 +671,30 @@
   // ==========================================================================
   // Two unchecked idle bytes fill the hunt before the first clean idle byte
   // comes, so group sync comes a group late (specification, section 1.4).
+  // Cases 12 and 13 of the third idle test run on link 0 at 4x. Then come
+  // idle pairs behind an unpaired and a stray K28.5, drawn from the seed,
+  // eight at each rate: link 1 at 1x, link 2 at 2x and link 0 at 4x.
+  localparam int HUNT_PAIR_CASES = 8;
+
   task automatic test_hunt_crowded();
     logic [1:0] rates [4];
+    hunt_pair_t pairs [$];
+    int         pair_links [3] = '{1, 2, 0};
+
+    // Drawn before any traffic, so that a seed gives the same cases on any design
+    foreach (pair_links[r]) begin
+      string text;
+      text = "";
+      repeat (HUNT_PAIR_CASES) begin
+        pairs.push_back(draw_hunt_pair());
+        text = {text, $sformatf(" %0d/%0d/%0d", pairs[$].idle_lane, pairs[$].stray, pairs[$].gap)};
+      end
+      note($sformatf("idle pairs on link %0d as lane/a/d:%s", pair_links[r], text));
+    end
 
     start_up();
     start_pulses(PULSE_SPACING);
-    set_rates(rates, RATE_4X, RATE_4X, RATE_4X, RATE_4X);
+    set_rates(rates, RATE_4X, RATE_1X, RATE_2X, RATE_4X);
     write_rates(rates);
     standard_routes(4'hF);
     for (int n = 0; n < 4; n++)
@@ -684,6 +702,8 @@
     links_up(4'hF);
     cycles(PULSE_SPACING / 2);
     test_third_idle(0, HUNT_KEPT_CASES, 13);
+    foreach (pair_links[r])
+      test_hunt_pair(pair_links[r], pairs[HUNT_PAIR_CASES * r : HUNT_PAIR_CASES * r + HUNT_PAIR_CASES - 1]);
   endtask
 
   // Baseband messages for links 0 and 1 are accepted while link 1 is
