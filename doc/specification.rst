@@ -194,12 +194,14 @@ class and are switched in the same way.
 On the transmit side the framer fills the 21 message slots of each group. The
 class of slot m in group g is that of the lowest-numbered enabled rule with
 first <= m <= last and (g AND mask) = match. If no rule matches, or that class
-is empty, the slot takes the highest-numbered non-empty class. After an
-overrun of that class the slot takes instead the highest-numbered class that
-holds 24 entries or more, if one does. An overrun is a link message of the
-class dropped at the link limit (section 4.2) after the class was sent in a
-slot, with no other class sent since; the slot that goes to the lower class
-ends it, so an overloaded class still takes every other slot at least. A class
+is empty, the slot takes the highest-numbered non-empty class. While that class
+has an overrun, the slot takes instead the highest-numbered class that holds 24
+entries or more, if one does. An overrun of a class begins with a link message
+of the class dropped at the link limit (section 4.2) after the class was sent
+in a slot. Each class keeps its own overrun, and slots that go to other classes
+leave it standing. It ends at the next slot that goes to a lower class holding
+24 entries or more, or when the class is empty, so an overloaded class takes at
+least every other slot for which it is the highest non-empty class. A class
 that its links keep below the link limit therefore keeps its slots, and the
 baseband messages of lower classes wait for the slots that remain (section 10,
 rule b).
@@ -1236,22 +1238,25 @@ a. **Copies for a disabled link.** A copy for a link whose enable bit is low,
    later, so a baseband head waiting on these flags would stop the baseband
    input for that time.
 
-b. **Link limit below the almost-full level.** A message from a link input
-   is dropped at 16 entries, below the 24 at which the baseband input waits.
-   A class queue overloaded by link traffic therefore drains below 24 once
-   the framer has sent its baseband messages, and a waiting baseband head
+b. **Link limit below the almost-full level.** A message from a link input is
+   dropped at 16 entries, below the 24 at which the baseband input waits. A
+   class queue overloaded by link traffic therefore drains below 24 once the
+   framer has sent its baseband messages, and a waiting baseband head
    proceeds. With a single limit at the top of the queue, several links
-   sending to one class would hold it above 24 and stop all baseband
-   messages behind the head. A class at the almost-full level is taken ahead
-   of a higher class only after an overrun of that class (section 1.3): its
-   links then offer it more than the link carries, and it is losing link
-   messages at the limit already. The lower class thus drains below 24 while
-   links overload the classes above it, and the overloaded class keeps every
-   other slot at least. A class that its links keep below the link limit is
-   never passed over for the baseband, whose messages wait for the slots
-   that remain. A class that the baseband itself fills to 16 entries or more
-   drops the link messages for it at the limit, so the fabric should not
-   send a link more of a class that links also use than the link carries.
+   sending to one class would hold it above 24 and stop all baseband messages
+   behind the head. A class at the almost-full level is taken ahead of a
+   higher class only after an overrun of that class (section 1.3): its links
+   then offer it more than the link carries, and it is losing link messages at
+   the limit already. Each class keeps its own overrun, so slots that other
+   classes take between its own, such as those of a link stream above it, do
+   not end it. The lower class thus drains below 24 while links overload the
+   classes above it, and the overloaded class keeps at least every other slot
+   for which it is the highest non-empty class. A class that its links keep
+   below the link limit is never passed over for the baseband, whose messages
+   wait for the slots that remain. A class that the baseband itself fills to
+   16 entries or more drops the link messages for it at the limit, so the
+   fabric should not send a link more of a class that links also use than the
+   link carries.
 
 c. **Idle entry.** Idle entry lowers ``bb_in_ready`` first and gates the
    crossbar and the baseband port only when every buffer and FIFO is empty and
@@ -1401,27 +1406,31 @@ head until the link ran again was still sent to that link, as only the head's
 mask was pruned (run 29). The change adds 24 registers to the top, and the
 ``enable`` test now restarts link 1 behind such a head at every seed.
 
-Seven further changes were made after freeze, and run 31 records their
-faults, tests and runs. Both levels were laid out once again with all of them,
-at the fixed outline.
+Seven further changes were made after freeze. Run 31 records their faults,
+tests and runs, and runs 33 and 34 those of the slot choice and run 33 those of
+the hunt, which were made again in the form given below. Both levels were laid
+out again with each set of changes, at the fixed outline.
 
 +------------------------------+-------------------------------------+----------------------------------------+
 | Change                       | Files                               | Reason                                 |
 +==============================+=====================================+========================================+
 | Slots without a matching     | ``rtl/link_framer.sv``,             | A class overloaded by link traffic     |
-| rule take almost-full        | ``rtl/rp3a_link.sv``                | took every such slot, so a class that  |
-| classes first (section 1.3)  |                                     | only the baseband filled never drained |
-|                              |                                     | and the baseband head waited for as    |
-|                              |                                     | long as the overload lasted            |
+| rule take an almost-full     | ``rtl/rp3a_link.sv``                | leaves every other slot to a baseband  |
+| class while the highest      |                                     | class at 24 entries, also where other  |
+| non-empty class has an       |                                     | classes take slots between its own,    |
+| overrun, which each class    |                                     | and a class that its links keep below  |
+| keeps for itself (section    |                                     | the link limit loses nothing to the    |
+| 1.3)                         |                                     | baseband                               |
 +------------------------------+-------------------------------------+----------------------------------------+
 | No wait on the flags of a    | ``rtl/message_crossbar.sv``,        | After an enable the framer drains      |
 | link before its first frame  | ``rtl/rp3a_top.sv``                 | nothing until its next frame start, up |
 | start (section 10, rule a)   |                                     | to a master frame, and the head waited |
 |                              |                                     | on it for that time                    |
 +------------------------------+-------------------------------------+----------------------------------------+
-| Two hunt candidates, idle    | ``rtl/link_deframer.sv``            | Group sync came a group late after a   |
-| checks a word ahead          |                                     | stray idle byte, a slip of fewer than  |
-| (section 1.4)                |                                     | 8 bytes or a failed check              |
+| The hunt keeps its two       | ``rtl/link_deframer.sv``            | A stray idle byte after a kept one, a  |
+| oldest unchecked idle bytes, |                                     | slip of fewer than 8 bytes or a failed |
+| idle checks a word ahead     |                                     | check does not delay group sync by a   |
+| (section 1.4)                |                                     | group                                  |
 +------------------------------+-------------------------------------+----------------------------------------+
 | Loss of group sync counted   | ``rtl/link_regs.sv``                | The loss was not counted, against the  |
 | in ``SYNC_ERRORS``           |                                     | register's definition                  |
@@ -1439,28 +1448,10 @@ at the fixed outline.
 |                              |                                     | answer OKAY with mixed data            |
 +------------------------------+-------------------------------------+----------------------------------------+
 
-Two of these changes were made again after run 32, and run 33 records their
-faults, tests and runs. Both levels were laid out once more with them, at the
-fixed outline.
-
-+------------------------------+-------------------------------------+----------------------------------------+
-| Change                       | Files                               | Reason                                 |
-+==============================+=====================================+========================================+
-| Slots without a matching     | ``rtl/link_framer.sv``,             | A link stream that fitted its link was |
-| rule take an almost-full     | ``rtl/rp3a_link.sv``                | dropped at the link limit while the    |
-| class only after an overrun  |                                     | baseband kept a lower class at 24      |
-| of the highest class         |                                     | entries, since every such slot went to |
-| (section 1.3)                |                                     | that class                             |
-+------------------------------+-------------------------------------+----------------------------------------+
-| The hunt keeps its two       | ``rtl/link_deframer.sv``            | Each new idle byte replaced the later  |
-| oldest unchecked idle bytes  |                                     | candidate, so a stray idle byte after  |
-| (section 1.4)                |                                     | a valid one brought group sync a group |
-|                              |                                     | late                                   |
-+------------------------------+-------------------------------------+----------------------------------------+
-
 The partition keeps its frozen height as well as its width: at 62% the
 changed netlist would size it a row taller, and the top's aspect would widen
-the die with it past its area goal. It is placed at 62.3% instead.
+the die with it past its area goal. It is placed at about 64% instead, with
+neighbouring registers sharing their reset tie cells.
 
 The outline was set once more after these changes, from the utilization
 targets (section 5.3), and stays fixed from commit 574d4d4 on: the floorplan

@@ -412,23 +412,25 @@ package rp3a_model_pkg;
   endfunction
 
   // Class the framer takes for a slot, -1 for an empty message. An almost-full
-  // class goes ahead of higher ones only after an overrun of the highest
-  // non-empty class: it was sent since another class was last sent and still
-  // dropped a link message at the link limit.
+  // class goes ahead of the highest non-empty class only while that class has
+  // an overrun: it was sent in a slot and then still dropped a link message at
+  // the link limit. Each class keeps its own overrun until a lower almost-full
+  // class takes a slot in its place or its queue empties.
   function automatic int slot_class(int link, int slot, int group, logic [7:0] non_empty,
-                                    logic [7:0] almost_full, bit top_overrun);
-    int chosen;
+                                    logic [7:0] almost_full, logic [7:0] overrun);
+    int chosen, top;
     chosen = rule_class(link, slot, group);
     if (chosen >= 0 && non_empty[chosen])
       return chosen;
-    if (top_overrun)
+    top = -1;
+    for (int c = CLASSES - 1; c >= 0 && top < 0; c--)
+      if (non_empty[c])
+        top = c;
+    if (top >= 0 && overrun[top])
       for (int c = CLASSES - 1; c >= 0; c--)
         if (almost_full[c])
           return c;
-    for (int c = CLASSES - 1; c >= 0; c--)
-      if (non_empty[c])
-        return c;
-    return -1;
+    return top;
   endfunction
 
   // ==========================================================================

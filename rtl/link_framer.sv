@@ -307,18 +307,21 @@ module link_framer (
   assign prefetch_slot = commit ? next_slot : 5'd0;
 
   // A class at the almost-full level is one that the baseband waits on, and
-  // link traffic alone never reaches it. It goes ahead of higher classes only
-  // after an overrun of the highest non-empty class: that class was sent in
-  // the slots since another class was last sent and still dropped a link
-  // message at the link limit, so its links offer it more than the link
-  // carries. The slot that goes to the lower class clears the overrun, so
-  // the overloaded class still takes every other slot at least. A class that takes
-  // all its link traffic keeps every slot, since the baseband can wait and a
-  // link cannot.
-  logic [2:0] sent_class;
-  logic       sent_full;
-  logic       overrun;
+  // link traffic alone never reaches it. It goes ahead of a higher class only
+  // after an overrun of the highest non-empty class: that class was sent in a
+  // slot and then still dropped a link message at the link limit, so its
+  // links offer it more than the link carries. Each class keeps its own
+  // overrun. A slot that goes to a lower almost-full class ends it, and so
+  // does an empty queue, while other slots leave it standing, so the
+  // overloaded class still takes every other slot that it competes for. The
+  // end is judged by the class sent, not by the highest class at the commit,
+  // since a higher class can arrive after the choice. A class that takes all
+  // its link traffic keeps every slot, since the baseband can wait and a link
+  // cannot.
   logic [2:0] top_class;
+  logic [7:0] served;
+  logic [7:0] overrun;
+  logic [7:0] yielded;
 
   always_comb begin
     top_class = 3'd0;
@@ -329,28 +332,37 @@ module link_framer (
     end
   end
 
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      yielded[c] = commit & chosen_full & overrun[c] & (chosen_class < 3'(c)) & almost_full[chosen_class];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent_class <= 3'd0;
-      sent_full  <= 1'b0;
-      overrun    <= 1'b0;
+      served  <= 8'h00;
+      overrun <= 8'h00;
     end else if (restart) begin
-      sent_full  <= 1'b0;
-      overrun    <= 1'b0;
+      served  <= 8'h00;
+      overrun <= 8'h00;
     end else begin
-      if (commit) begin
-        sent_class <= chosen_class;
-        sent_full  <= chosen_full;
-      end
-      if (commit && !(chosen_full && sent_full && chosen_class == sent_class)) begin
-        overrun <= 1'b0;
-      end else if (sent_full && count_drop[sent_class]) begin
-        overrun <= 1'b1;
+      for (int c = 0; c < 8; c++) begin
+        if (yielded[c] || !nonempty[c]) begin
+          served[c]  <= 1'b0;
+          overrun[c] <= 1'b0;
+        end else begin
+          if (commit && chosen_full && chosen_class == 3'(c)) begin
+            served[c] <= 1'b1;
+          end
+          if (served[c] && count_drop[c]) begin
+            overrun[c] <= 1'b1;
+          end
+        end
       end
     end
   end
 
-  assign preferred = (overrun & (top_class == sent_class) & (|almost_full)) ? almost_full : available;
+  assign preferred = (overrun[top_class] & (|almost_full)) ? almost_full : available;
 
   always_comb begin
     highest = 3'd0;
