@@ -235,6 +235,181 @@
   endtask
 
   // ==========================================================================
+  // Link stream beside an overloaded class, baseband class below both
+  // ==========================================================================
+  // Links 0 and 1 send every slot to link 2 class 5, twice what link 2
+  // drains, and link 3 sends 13 slots a group to link 2 class 7, which fits.
+  // No slot rule is enabled. Once class 5 overruns, the baseband offers a
+  // message in every cycle, every other one for link 2 class 0. Class 7
+  // keeps its slots and loses nothing, and class 0 at almost-full takes
+  // every other one of the remaining slots from class 5, so that it drains
+  // below 24 and the baseband input keeps moving.
+  localparam logic [7:0]                    NODE_FLOOD     = 8'h0D;
+  localparam logic [7:0]                    NODE_STEADY    = 8'h0E;
+  localparam logic [MESSAGES_PER_GROUP-1:0] STEADY_SLOTS   = 21'h15555F;
+  localparam int                            FLOOD_LEAD     = 2000;
+  localparam int                            BESIDE_SETTLE  = 5000;
+  localparam int                            BESIDE_WINDOW  = 15000;
+  localparam int                            SHARE_MARGIN   = 2;
+
+  task automatic stream_beside_overloaded_class();
+    logic [1:0]  saved_rates [4];
+    logic [1:0]  rates [4];
+    logic [15:0] routes [3];
+    logic [7:0]  nodes [4][$];
+    logic [MESSAGES_PER_GROUP-1:0] slots;
+    logic [4:0]  masks [$];
+    logic [2:0]  classes [$];
+    logic [31:0] level, flood_drops, steady_drops, value;
+    int          fill [4];
+    int          stream_percent, ready_percent, gap_percent;
+    int          shared, group_cycles, groups, free_slots, polls, below, lowest, highest, longest_stall;
+    int          sent, steady, window_steady, window_flood, window_baseband;
+    bit          rotate;
+    longint      started;
+
+    saved_rates = lane_rate;
+    foreach (fill[n]) begin
+      fill[n]  = far[n].fill_percent;
+      nodes[n] = far[n].nodes;
+    end
+    slots          = far[3].used_slots;
+    routes[0]      = route_table[0][NODE_FLOOD];
+    routes[1]      = route_table[1][NODE_FLOOD];
+    routes[2]      = route_table[3][NODE_STEADY];
+    masks          = bb_masks;
+    classes        = bb_classes;
+    rotate         = bb_rotate;
+    stream_percent = bb_stream_percent;
+    ready_percent  = bb_ready_percent;
+    gap_percent    = bb_gap_percent;
+
+    for (int r = 0; r < SLOT_RULES; r++)
+      if (slot_rules[2][r].enable)
+        fail($sformatf("bench fault: link 2 rule %0d is enabled, the check needs every rule off", r));
+    if (pulse_period == 0)
+      fail("bench fault: frame pulses are stopped, the framers need them to run");
+    set_rates(rates, RATE_4X, RATE_4X, RATE_4X, RATE_4X);
+    restart_at_rates(rates);
+
+    write_route(0, NODE_FLOOD, route_entry(5'b00100, 3'd5));
+    write_route(1, NODE_FLOOD, route_entry(5'b00100, 3'd5));
+    write_route(3, NODE_STEADY, route_entry(5'b00100, 3'd7));
+    read_register(link_address(2, LINK_QUEUE_DROP + 12'(4 * 5)), flood_drops);
+    read_register(link_address(2, LINK_QUEUE_DROP + 12'(4 * 7)), steady_drops);
+
+    // Both floods and the stream start together
+    rx_use(0, 100, '{NODE_FLOOD});
+    rx_use(1, 100, '{NODE_FLOOD});
+    rx_use(3, 100, '{NODE_STEADY});
+    far[3].used_slots = STEADY_SLOTS;
+    sent    = far[3].expected_rx_messages;
+    steady  = board.delivered_from[3];
+    started = core_cycle;
+    rx_resume(4'b1011);
+    cycles(FLOOD_LEAD);
+
+    bb_use('{5'b00100, 5'b10000}, '{3'd0});
+    bb_rotate         = 1'b1;
+    bb_stream_percent = 100;
+    bb_ready_percent  = 100;
+    bb_gap_percent    = 0;
+    bb_longest_stall  = 0;
+    bb_stream         = 1'b1;
+    cycles(BESIDE_SETTLE);
+
+    // Class 0 level polled through the window
+    window_flood    = board.delivered_from[0] + board.delivered_from[1];
+    window_steady   = board.delivered_from[3];
+    window_baseband = board.delivered_count[2];
+    polls   = 0;
+    below   = 0;
+    lowest  = QUEUE_DEPTH;
+    highest = 0;
+    while (core_cycle < started + FLOOD_LEAD + BESIDE_SETTLE + BESIDE_WINDOW) begin
+      read_register(link_address(2, LINK_QUEUE_LEVEL), level);
+      polls++;
+      if (level < ALMOST_FULL)
+        below++;
+      if (level < lowest)
+        lowest = level;
+      if (level > highest)
+        highest = level;
+    end
+    window_flood    = board.delivered_from[0] + board.delivered_from[1] - window_flood;
+    window_steady   = board.delivered_from[3] - window_steady;
+    window_baseband = board.delivered_count[2] - window_baseband - window_flood - window_steady;
+    longest_stall   = bb_longest_stall;
+
+    group_cycles = int'(cycles_per_message(lane_rate[2]) * MESSAGES_PER_GROUP);
+    groups       = int'(core_cycle - started) / group_cycles;
+    bb_stream    = 1'b0;
+    bb_rotate    = 1'b0;
+    rx_quiet(4'b1011);
+    drain(8000);
+    read_register(link_address(2, LINK_QUEUE_DROP + 12'(4 * 5)), value);
+    flood_drops = value - flood_drops;
+    read_register(link_address(2, LINK_QUEUE_DROP + 12'(4 * 7)), value);
+    steady_drops = value - steady_drops;
+    sent   = far[3].expected_rx_messages - sent;
+    steady = board.delivered_from[3] - steady;
+
+    note($sformatf("link 3 stream to link 2 class 7 beside links 0 and 1 overloading class 5: %0d of %0d stream messages left on lane 2, QUEUE_DROP 7 of link 2 reads %0d and QUEUE_DROP 5 reads %0d",
+                   steady, sent, steady_drops, flood_drops));
+    note($sformatf("last %0d cycles: lane 2 sent %0d class 7, %0d class 5 and %0d baseband class 0 messages, longest wait at bb_in %0d cycles, class 0 level %0d to %0d, below %0d in %0d of %0d reads",
+                   BESIDE_WINDOW, window_steady, window_flood, window_baseband, longest_stall, lowest, highest,
+                   ALMOST_FULL, below, polls));
+
+    // Bench faults
+    if (sent < (groups - 2) * $countones(STEADY_SLOTS))
+      fail($sformatf("bench fault: link 3 sent only %0d stream messages in %0d groups", sent, groups));
+    if (flood_drops == 0)
+      fail("bench fault: QUEUE_DROP 5 of link 2 reads 0, links 0 and 1 did not overload class 5");
+    if (highest < ALMOST_FULL)
+      fail($sformatf("bench fault: link 2 class 0 held at most %0d entries, the baseband did not bring it to almost-full",
+                     highest));
+
+    // Design checks
+    if (steady != sent || steady_drops != 0)
+      fail($sformatf("%0d of %0d messages of a link 3 stream to link 2 class 7 (13 a group of 21) never left on lane 2 and QUEUE_DROP 7 of link 2 reads %0d, while links overloaded class 5 and the baseband kept class 0 at almost-full: a class that its links keep below the link limit is never passed over for the baseband (rule b)",
+                     sent - steady, sent, steady_drops));
+
+    // Class 7 leaves 8 slots a group and class 0 gets every other one, about
+    // 4 a group (one in 49 cycles at 4x). A head for class 0 thus waits well
+    // under a group, even across the stream's run of 5 slots. The checks
+    // allow two groups of waiting and half of that count.
+    free_slots = MESSAGES_PER_GROUP - $countones(STEADY_SLOTS);
+    if (longest_stall > 2 * group_cycles)
+      fail($sformatf("bb_in_ready stayed low for %0d cycles, more than %0d, while links 0 and 1 overloaded link 2 class 5 beside a class 7 stream: the baseband class 0 at almost-full must get every other slot that class 7 leaves (rule b)",
+                     longest_stall, 2 * group_cycles));
+    if (window_baseband < BESIDE_WINDOW / group_cycles * free_slots / 4)
+      fail($sformatf("only %0d baseband messages left on lane 2 in %0d cycles, fewer than %0d, while links 0 and 1 overloaded link 2 class 5 beside a class 7 stream (rule b)",
+                     window_baseband, BESIDE_WINDOW, BESIDE_WINDOW / group_cycles * free_slots / 4));
+    if (below == 0)
+      fail($sformatf("link 2 class 0 never read below %0d entries in %0d reads over %0d cycles of an overload of class 5 (lowest %0d): it must drain below almost-full and let the baseband input move (rule b)",
+                     ALMOST_FULL, polls, BESIDE_WINDOW, lowest));
+    shared = window_flood + window_baseband;
+    if (window_baseband > window_flood + SHARE_MARGIN)
+      fail($sformatf("the overloaded link 2 class 5 took only %0d of the %0d slots that it shared with the baseband's class 0: it keeps every other slot at least (section 1.3)",
+                     window_flood, shared));
+
+    account("link 3 stream beside link 2 class 5 overloaded, baseband class 0");
+    far[3].used_slots = slots;
+    rx_use(0, fill[0], nodes[0]);
+    rx_use(1, fill[1], nodes[1]);
+    rx_use(3, fill[3], nodes[3]);
+    write_route(0, NODE_FLOOD, routes[0]);
+    write_route(1, NODE_FLOOD, routes[1]);
+    write_route(3, NODE_STEADY, routes[2]);
+    restart_at_rates(saved_rates);
+    bb_use(masks, classes);
+    bb_rotate         = rotate;
+    bb_stream_percent = stream_percent;
+    bb_ready_percent  = ready_percent;
+    bb_gap_percent    = gap_percent;
+  endtask
+
+  // ==========================================================================
   // Baseband traffic while a restarted link waits for its frame start
   // ==========================================================================
   // Link 0 runs again while the frame pulses are held back, so its framer

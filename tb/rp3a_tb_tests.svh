@@ -370,6 +370,7 @@
     check_transmit_counters(4'hF);
     overload_under_baseband();
     stream_over_baseband_class();
+    stream_beside_overloaded_class();
     traffic_before_frame_start();
 
     // Link 2 disabled while multicasts name it.
