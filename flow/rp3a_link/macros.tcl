@@ -78,9 +78,12 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Memory tie-offs
 # ------------------------------------------------------------------------------
-# Synthesis drives the memories' constant inputs (bit masks, BIST, delay) from
-# two tie cells through buffer trees, whose nets ran the whole width of every
-# channel. The trees are removed and each pin gets a tie cell of its own.
+# Synthesis drives the memories' constant inputs (bit masks, BIST, delay) and
+# the resets of registers without one from two tie cells through buffer trees,
+# whose nets ran the whole width of every channel. The trees are removed and
+# each pin gets a tie cell of its own. Without a separation, repair_design then
+# lets neighbouring registers share one again, which takes about 770 tie cells
+# (0.8 points of utilization) off the partition; memory pins keep their own.
 set tie_buffers {}
 set frontier {}
 foreach inst [$block getInsts] {
@@ -110,8 +113,8 @@ while {[llength $frontier] > 0} {
 if {[llength $tie_buffers] > 0} {
     remove_buffers [get_cells $tie_buffers]
 }
-repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
 
 # The new tie cells stand off any row until the placer takes them.
 foreach inst [$block getInsts] {
