@@ -62,3 +62,13 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 33_slot_choice_and_hunt,rp3a_top,cts,0.82,0,0.05,n/r,n/a,6629093
 33_slot_choice_and_hunt,rp3a_top,route,0.83,0,-0.01,n/r,0,6641070
 33_slot_choice_and_hunt,rp3a_top,eco,0.83,0,0.12,n/r,0,6653323
+34_exact_hunt_trial,rp3a_link,place,-0.11,-3.68,-0.29,1,n/a,954719
+34_exact_hunt_trial,rp3a_link,cts,0.32,0,0.10,n/r,n/a,974547
+34_exact_hunt_trial,rp3a_link,route,0.49,0,0.08,0,0,980332
+34_overrun_per_class,rp3a_link,place,-0.08,-2.97,-0.25,3,n/a,928309
+34_overrun_per_class,rp3a_link,cts,0.31,0,0.10,n/r,n/a,946072
+34_overrun_per_class,rp3a_link,route,0.40,0,0.09,0,0,946948
+34_overrun_per_class,rp3a_top,place,0.84,0,-0.21,1,n/a,6588282
+34_overrun_per_class,rp3a_top,cts,0.87,0,0.05,n/r,n/a,6629716
+34_overrun_per_class,rp3a_top,route,1.04,0,0.03,1,0,6641642
+34_overrun_per_class,rp3a_top,eco,1.04,0,0.09,n/r,0,6655112
