@@ -47,9 +47,8 @@ depend on the orientation. Note that the block's abstract carries no
 before the second instance is mirrored.
 
 Figures in this datasheet are from the final layouts of both levels of run
-33, built from commit 7086744 and again, with the same DEF at both levels,
-from commit c29e439, and from the hand-off views built from them in the
-same clone. Release 1.0 (commit b8233d1, run 30) holds the layouts of run 29,
+34, built from commit b0cb409, and from the hand-off views built from them in
+the same clone. Release 1.0 (commit b8233d1, run 30) holds the layouts of run 29,
 and its release runs are given in the sign-off section. The pin shapes of
 both levels are those of run 31.
 
@@ -60,7 +59,7 @@ Pins by edge
 Signal pins are 1.0 um deep and 0.2 um wide on the top's routing tracks,
 except the serial pins. On the west, east and north edges each track position
 carries two pins, one on each of the edge's two layers. The table gives the
-pins of each edge with their layers (final layout of run 33). Positions are
+pins of each edge with their layers (final layout of run 34). Positions are
 the centres of the first and last pin, measured from the block's origin.
 
 +--------+------------------------------------------------+------+----------------------+--------------------------+
@@ -83,7 +82,7 @@ the centres of the first and last pin, measured from the block's origin.
 +--------+------------------------------------------------+------+----------------------+--------------------------+
 
 The south pins, which the chip joins to the pads, are listed below by lane
-(pin centres in x, final layout of run 33). The four pins of a lane are 12 um
+(pin centres in x, final layout of run 34). The four pins of a lane are 12 um
 apart.
 
 +-----------+----------------------------------------------------------+
@@ -140,24 +139,24 @@ section on crossing FIFOs).
 The budgets count from the block's registers, and the clock reaches them late.
 The table gives the early and late arrival of the rising edge at the register
 nearest the mean arrival of each clock, after the edge at the block's pin, and
-that mean arrival over the clock's registers (hand-off views of run 33). The
+that mean arrival over the clock's registers (hand-off views of run 34). The
 chip should clock its own registers on these interfaces with about the same
 latency, or meet the budgets at the pins in section 5.
 
 +--------+--------------+---------------------+---------------------+
 | Corner | Clock        | Early, late (ns)    | Mean (ns)           |
 +========+==============+=====================+=====================+
-| slow   | ``core_clk`` | 2.964, 3.276        | 3.120               |
+| slow   | ``core_clk`` | 2.976, 3.289        | 3.133               |
 +--------+--------------+---------------------+---------------------+
-| slow   | ``axi_clk``  | 2.908, 3.214        | 3.062               |
+| slow   | ``axi_clk``  | 3.208, 3.546        | 3.389               |
 +--------+--------------+---------------------+---------------------+
-| typ    | ``core_clk`` | 1.837, 2.030        | 1.933               |
+| typ    | ``core_clk`` | 1.845, 2.039        | 1.942               |
 +--------+--------------+---------------------+---------------------+
-| typ    | ``axi_clk``  | 1.810, 2.001        | 1.907               |
+| typ    | ``axi_clk``  | 2.015, 2.227        | 2.128               |
 +--------+--------------+---------------------+---------------------+
-| fast   | ``core_clk`` | 1.209, 1.337        | 1.273               |
+| fast   | ``core_clk`` | 1.217, 1.345        | 1.281               |
 +--------+--------------+---------------------+---------------------+
-| fast   | ``axi_clk``  | 1.217, 1.345        | 1.281               |
+| fast   | ``axi_clk``  | 1.371, 1.515        | 1.447               |
 +--------+--------------+---------------------+---------------------+
 
 ------
@@ -167,7 +166,7 @@ Resets
 The three resets are active low and asynchronous. Each asserts at once and is
 released through a two-stage synchronizer in its own domain, so the chip need
 not time their release. Inside the block, assertion reaches every register
-within 6.0 ns of the pin, which flat timing of run 33 meets. A reset counts
+within 6.0 ns of the pin, which flat timing of run 34 meets. A reset counts
 only while the clock of its domain runs. The minimum lengths and the effect of
 each reset alone are listed below (specification, section on resets).
 
@@ -203,31 +202,31 @@ each input and take each output within them. Every input is assumed driven by
 ``sg13g2_buf_4`` and every output loaded with 20 fF. The same budgets are
 given as delays at the block's pins for each corner in the generated port
 SDC, which the chip can apply with the block's Liberty views as they stand.
-The figures at the pins are those of the hand-off views of run 33.
+The figures at the pins are those of the hand-off views of run 34.
 
 +------------------------------+--------------+----------+----------------------+----------------------+
 | Ports                        | Clock        | Budget   | At the pins, slow:   | At the pins, fast:   |
 |                              |              | max, min | max, min (ns)        | max, min (ns)        |
 |                              |              | (ns)     |                      |                      |
 +==============================+==============+==========+======================+======================+
-| ``frame_pulse``              | ``core_clk`` | 3.0, 0   | in 6.276, 2.964      | in 4.337, 1.209      |
+| ``frame_pulse``              | ``core_clk`` | 3.0, 0   | in 6.289, 2.976      | in 4.345, 1.217      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``s_axi_*`` inputs           | ``axi_clk``  | 6.0, 0   | in 9.214, 2.908      | in 7.345, 1.217      |
+| ``s_axi_*`` inputs           | ``axi_clk``  | 6.0, 0   | in 9.546, 3.208      | in 7.515, 1.371      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``s_axi_*`` outputs          | ``axi_clk``  | 6.0, 0   | out 3.092, -3.214    | out 4.783, -1.345    |
+| ``s_axi_*`` outputs          | ``axi_clk``  | 6.0, 0   | out 2.792, -3.546    | out 4.629, -1.515    |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``bb_in_data``,              | ``core_clk`` | 2.7, 0   | in 5.976, 2.964      | in 4.037, 1.209      |
+| ``bb_in_data``,              | ``core_clk`` | 2.7, 0   | in 5.989, 2.976      | in 4.045, 1.217      |
 | ``bb_in_valid``,             |              |          |                      |                      |
 | ``bb_out_ready``             |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``bb_out_data``,             | ``core_clk`` | 2.7, 0   | out -0.264, -3.276   | out 1.491, -1.337    |
+| ``bb_out_data``,             | ``core_clk`` | 2.7, 0   | out -0.276, -3.289   | out 1.483, -1.345    |
 | ``bb_out_valid``,            |              |          |                      |                      |
 | ``bb_in_ready``              |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``scan_in``, ``scan_en``,    | ``core_clk`` | 1.667, 0 | in 4.943, 2.964      | in 3.004, 1.209      |
+| ``scan_in``, ``scan_en``,    | ``core_clk`` | 1.667, 0 | in 4.956, 2.976      | in 3.012, 1.217      |
 | ``scan_mode``                |              |          |                      |                      |
 +------------------------------+--------------+----------+----------------------+----------------------+
-| ``scan_out``                 | ``core_clk`` | 1.667, 0 | out -1.297, -3.276   | out 0.458, -1.337    |
+| ``scan_out``                 | ``core_clk`` | 1.667, 0 | out -1.309, -3.289   | out 0.450, -1.345    |
 +------------------------------+--------------+----------+----------------------+----------------------+
 
 In scan shift every port has 5.0 ns, 25% of the 20 ns period, counted from
@@ -238,7 +237,7 @@ address bits 1 and 0, and both protection fields).
 
 Note that an output's budget at the pins is tighter than inside the block by
 the clock reconvergence credit between the launching register and the
-reference register, up to 0.30 ns at the slow corner (AXI outputs, run 33),
+reference register, up to 0.33 ns at the slow corner (AXI outputs, run 34),
 because the chip cannot take that credit. The chip's timing must apply the
 block's derates (5% early and late on cells and nets) to the views, because
 their clock-to-output arcs are nominal while their setup and hold arcs already
@@ -259,7 +258,7 @@ west edge only. The abstract also lists the ends of the top's Metal1 rails at
 the west edge (channel and north-west region) and the east edge (corridor) as
 supply pins. The PHY's analog supply is never joined to the core grid.
 
-The top's grid layers are listed below (final layout of run 33). Positions are
+The top's grid layers are listed below (final layout of run 34). Positions are
 strap centres from the block's origin.
 
 +-------------+------------+-----------+------------------+----------------------------------------+
@@ -276,14 +275,14 @@ strap centres from the block's origin.
 +-------------+------------+-----------+------------------+----------------------------------------+
 
 The supplies are listed below with the power drawn and the static IR drop of
-the whole sign-off runs of run 33.
+the whole sign-off runs of run 34.
 
 +-----------------+---------------------------+------------------------------------+--------------------------------+
 | Supply          | Pins                      | Drawn at the workload, typical     | Static IR drop (limit)         |
-|                 |                           | corner (run 33)                    | (run 33)                       |
+|                 |                           | corner (run 34)                    | (run 34)                       |
 +=================+===========================+====================================+================================+
-| ``VDD``,        | TopMetal2 straps, west    | Block 354.8 mW, of which one       | Partition 0.113% ``VDD``,      |
-| ``VSS``         | and east edges            | partition 35.3 mW (its own run).   | 0.129% ``VSS`` (1.0%). Top     |
+| ``VDD``,        | TopMetal2 straps, west    | Block 354.9 mW, of which one       | Partition 0.124% ``VDD``,      |
+| ``VSS``         | and east edges            | partition 35.4 mW (its own run).   | 0.091% ``VSS`` (1.0%). Top     |
 |                 |                           | The PHY's digital supply draws     | 0.227% ``VDD``, 0.235% ``VSS`` |
 |                 |                           | 40 mA                              | (2.0%)                         |
 +-----------------+---------------------------+------------------------------------+--------------------------------+
@@ -294,8 +293,8 @@ the whole sign-off runs of run 33.
 The drop limit of 3% per rail is shared out as 1.0% inside a partition and
 2.0% in the top, with the supply taken at the block's straps. The chip's own
 drop up to the strap ends comes on top of the measured figures. At idle the
-standard-cell power of the routed netlists is 10.8 mW against 200.4 mW at the
-workload, 5.37% at the typical corner (run 33, limit 15%).
+standard-cell power of the routed netlists is 11.2 mW against 200.5 mW at the
+workload, 5.61% at the typical corner (run 34, limit 15%).
 
 The serial lines and the analog supply run straight down from the PHY's south
 edge on TopMetal2 through its 30 um ring to the block's south edge. The chip
@@ -318,14 +317,14 @@ Test
 ----
 
 Every register is on a scan chain, shifted on ``core_clk`` at 50 MHz. The
-chains are listed below (final layouts of run 33). The scan flush of run 33
-passes on all 48 chains, with 13,762 registers of the top and 3,707 in each
+chains are listed below (final layouts of run 34). The scan flush of run 34
+passes on all 48 chains, with 13,762 registers of the top and 3,718 in each
 partition.
 
 +------------------------+----------------------------------+---------------------------+
 | Chains                 | Ports                            | Longest chain             |
 +========================+==================================+===========================+
-| 8 in each partition    | ``scan_in`` and ``scan_out``     | 464 registers             |
+| 8 in each partition    | ``scan_in`` and ``scan_out``     | 465 registers             |
 |                        | [8n+7:8n] for ``u_link`` n       |                           |
 +------------------------+----------------------------------+---------------------------+
 | 16 of the top          | ``scan_in`` and ``scan_out``     | 861 registers             |
@@ -365,8 +364,8 @@ Views and modes
 
 ``make handoff`` collects the views of both levels in one folder per level,
 with a manifest that gives the size and sha256 of every file, the commit of
-the checkout and the stamps of the final layouts. In run 33 it collected 33
-files (702 MiB) from commit c29e439, whose working tree differed only in
+the checkout and the stamps of the final layouts. In run 34 it collected 33
+files (705 MiB) from commit b0cb409, whose working tree differed only in
 ``runs/signoff.csv``, which the recording run had written again. The views and the
 constraints that go with them are listed below.
 
@@ -398,10 +397,10 @@ reference register through a helper of the sign-off command, so they run only
 where it is installed. The port SDC at the pins needs nothing else.
 
 Read into a bare wrapper with the port SDC, the top's slow and fast views gave
-the same slack as flat timing within 18 ps at every constrained port (run 33,
+the same slack as flat timing within 38 ps at every constrained port (run 34,
 tolerance 50 ps, ``make handoff-readback``). The largest differences were in
-setup, on ``scan_in[9]`` at the slow corner (+2.200 ns against +2.218 ns)
-and at the fast corner (+3.868 ns against +3.883 ns). The resets were not
+setup, on ``scan_in[24]`` at the slow corner (+2.869 ns against +2.907 ns)
+and on ``scan_in[30]`` at the fast corner (+3.975 ns against +3.996 ns). The resets were not
 judged there, nor the scan outputs, which ``scan_mode`` holds low in
 functional mode. The typical view was not read back.
 
@@ -432,41 +431,36 @@ figures lie within the record's tolerance of those recorded in run 29.
 The partition's whole run of run 29, with the kit's extra DRC rules
 included, passed as well (862 rules, no marker).
 
-The layouts of this hand-off are those of run 33, which mend seven faults of
-release 1.0, two of them changed again after run 32 (the slot choice for the
-baseband's almost-full classes and the hunt for group sync). They were judged
-by whole runs that recorded their figures, made by one ``make signoff
-SIGNOFF_ARGS="--record -j 11"`` call from a clean clone of commit c29e439
-(run 33), which rebuilt the layouts of commit 7086744 with the same DEF at
-both levels, and then by release runs from a clean clone of commit 31bc8ec
-(``SIGNOFF_ARGS="--release -j 11"``), which passed at both levels with the
-same figures (29 and 31 checks, the record included).
+The layouts of this hand-off are those of run 34, which mend seven faults of
+release 1.0; the slot choice for the baseband's almost-full classes was made
+again after runs 32 and 33, and the hunt for group sync after run 32. They
+were judged by whole runs that recorded their figures, made by one ``make
+signoff SIGNOFF_ARGS="--record -j 11"`` call from a clean clone of commit
+b0cb409 (run 34), and then by release runs from a clean clone of commit
+e752e91 (``SIGNOFF_ARGS="--release -j 11"``), which rebuilt the same layouts
+with the same DEF at both levels and passed with the same figures (29 and 31
+checks, the record included).
 
 +---------------+----------------------------------------------+----------------------------------+
-| Level         | Command (commit)                             | Result (run 33)                  |
+| Level         | Command (commit)                             | Result (run 34)                  |
 +===============+==============================================+==================================+
 | ``rp3a_link`` | ``signoff run signoff/rp3a_link.toml -j 8    | ``SIGNOFF PASS``, 28 checks      |
-|               | --record -j 11`` (c29e439)                   | passed. Setup +0.208 ns, hold    |
-|               |                                              | +0.068 ns; DRC with the extra    |
+|               | --record -j 11`` (b0cb409)                   | passed. Setup +0.400 ns, hold    |
+|               |                                              | +0.098 ns; DRC with the extra    |
 |               |                                              | rules (862), no marker; LVS      |
 |               |                                              | clean                            |
 +---------------+----------------------------------------------+----------------------------------+
 | ``rp3a_top``  | ``signoff run signoff/rp3a_top.toml          | ``SIGNOFF PASS``, 30 checks      |
-|               | -D partition_views=finish -j 8 --record      | passed. Setup +0.536 ns, hold    |
-|               | -j 11`` (c29e439)                            | +0.101 ns; DRC without the extra |
+|               | -D partition_views=finish -j 8 --record      | passed. Setup +0.754 ns, hold    |
+|               | -j 11`` (b0cb409)                            | +0.050 ns; DRC without the extra |
 |               |                                              | rules (590), no marker; LVS      |
 |               |                                              | clean                            |
 +---------------+----------------------------------------------+----------------------------------+
 
 The top's whole run leaves out the kit's extra DRC rules, as a release of
 over 10,000 cells does. A drc-only run with them (``make drc-extra-top``, a
-time-out patience of 4 and two jobs) on the top's GDS of run 33 passed 862
-rules in 9,801 s. Its deck log counts two Metal4 area markers (rule M4.d),
-both inside partition outlines at their pin edges (u_link0 at x 1,099.1 um,
-u_link2 at x 2,074.6 um), where the check takes the partition as a black
-box. In the merged GDS those Metal4 pads of the partition's via stacks are
-0.1449 um2 against the rule's 0.144 um2, and the partition's own run with
-the same rules has no marker.
+time-out patience of 4 and two jobs) on the top's GDS of run 34 had not
+finished at this revision; on the GDS of run 33 it passed 862 rules.
 
 The items below are not signed off at the top.
 
@@ -478,19 +472,18 @@ The items below are not signed off at the top.
 The sign-off configuration's pending list holds the misses below, each
 accepted with its figure.
 
-* After placement the top's final congestion report keeps 1 track of
-  global-route overflow, on TopMetal1 at the spine's east edge beside the
-  corridor (run 33). The final congestion report before detailed routing
-  shows none.
-* The partition keeps 2 tracks of global-route overflow in the router's last
-  line after placement (run 33), and none in the final congestion reports of
-  that step and before detailed routing.
-* The partition's setup slack after placement is -0.09 ns at the slow corner
-  (run 33). The clock-tree stage repairs it to +0.17 ns.
+* After placement the routers' last lines keep 1 track of global-route
+  overflow at the top and 3 tracks in the partition, and the final
+  congestion reports of that step show none (run 34).
+* Before detailed routing the top's global route keeps 1 track on Metal5 at
+  one gcell edge beside the corridor, over the adjusted capacity with free
+  tracks left (run 34). The partition has none.
+* The partition's setup slack after placement is -0.08 ns at the slow corner
+  (run 34). The clock-tree stage repairs it.
 * The PHY word clock must be frequency-locked to ``core_clk`` at 64
   ``phy_clk`` cycles to 125 core cycles (section on clocks).
 
-The router closes both levels with no violation (run 33). Sign-off runs each
+The router closes both levels with no violation (run 34). Sign-off runs each
 bench test at one seed. The ``frames`` test, which missed at some seeds
 before run 32, passes at seeds 1 to 40.
 
@@ -502,9 +495,9 @@ Known limits
   of 450 um. At the four placements (run 31) the top's share exceeds them by
   up to 1.76 ns for a data input and 2.94 ns for a data output in setup. The
   paths do not fail, because the partition's own side of each is shorter
-  than its budget leaves it. Flat timing across both levels passes (run 33,
-  setup +0.221 ns, hold +0.092 ns, every partition boundary at least +0.812
-  ns setup and +0.219 ns hold). Timing the partition alone against its
+  than its budget leaves it. Flat timing across both levels passes (run 34,
+  setup +0.392 ns, hold +0.072 ns, every partition boundary at least +1.074
+  ns setup and +0.222 ns hold). Timing the partition alone against its
   present budgets therefore does not cover these placements, and only flat
   timing across both levels does (Port budgets of the link partition,
   section 6).

@@ -801,8 +801,8 @@ memories, which are the kit's, and the PHY.
 | Partition memories         | 5 x 0.0963 + 0.0281 = 0.509  | Kit                    |
 |                            | mm2                          |                        |
 +----------------------------+------------------------------+------------------------+
-| Partition logic            | 0.383 mm2 with scan flops,   | Synthesis, final       |
-|                            | 0.442 mm2 routed             | layout (run 33)        |
+| Partition logic            | 0.385 mm2 with scan flops,   | Synthesis, final       |
+|                            | 0.437 mm2 routed             | layout (run 34)        |
 +----------------------------+------------------------------+------------------------+
 | Pin channels               | 2 x 82.3 um for a pair (236  | Floorplan              |
 |                            | nets), 55.8 um for the last  |                        |
@@ -811,11 +811,11 @@ memories, which are the kit's, and the PHY.
 | Partition                  | 1,100.16 x 1,092.42 um,      | Floorplan              |
 |                            | 1.202 mm2                    |                        |
 +----------------------------+------------------------------+------------------------+
-| Partition utilization      | 63.8% of its area less the   | Final layout, run 33   |
+| Partition utilization      | 63.2% of its area less the   | Final layout, run 34   |
 |                            | memories                     |                        |
 +----------------------------+------------------------------+------------------------+
 | Top logic                  | 1.242 mm2 with scan flops,   | Synthesis (run 28),    |
-|                            | 1.381 mm2 routed             | final layout (run 33)  |
+|                            | 1.380 mm2 routed             | final layout (run 34)  |
 +----------------------------+------------------------------+------------------------+
 | PHY with keep-out ring     | 0.81 x 0.66 mm               | Fixed                  |
 +----------------------------+------------------------------+------------------------+
@@ -831,9 +831,9 @@ memories, which are the kit's, and the PHY.
 | Top regions                | 2.340 mm2 (spine, corridor,  | Floorplan, run 28      |
 |                            | north-west, beside the PHY)  |                        |
 +----------------------------+------------------------------+------------------------+
-| Top-logic utilization      | 59.0% overall                | Final layout, run 33   |
+| Top-logic utilization      | 59.0% overall                | Final layout, run 34   |
 +----------------------------+------------------------------+------------------------+
-| Largest gap between        | 973.4 um (spine, filled with | Final layout, run 33   |
+| Largest gap between        | 973.4 um (spine, filled with | Final layout, run 34   |
 | partitions                 | top logic), channel 39.9 um  |                        |
 +----------------------------+------------------------------+------------------------+
 
@@ -1451,7 +1451,10 @@ out again with each set of changes, at the fixed outline.
 The partition keeps its frozen height as well as its width: at 62% the
 changed netlist would size it a row taller, and the top's aspect would widen
 the die with it past its area goal. It is placed at about 64% instead, with
-neighbouring registers sharing their reset tie cells.
+neighbouring registers sharing their reset tie cells. A hunt that keeps every
+idle byte of the last 400 bytes (section 1.4) needs 400 more registers in each
+partition, which put the partition at 68.0% of its area at this outline (run
+34), so the hunt keeps two candidates.
 
 The outline was set once more after these changes, from the utilization
 targets (section 5.3), and stays fixed from commit 574d4d4 on: the floorplan
@@ -1472,11 +1475,11 @@ east onto the router's cell grid, which widened the die to 3,173.76 um. The scan
 +------------------------------+--------------------------+-------------------------------+
 | Partition size               | 1,100.16 x 1,092.42 um   | floorplan, run 26             |
 +------------------------------+--------------------------+-------------------------------+
-| Partition utilization        | 63.8% of its area less   | final layout, run 33          |
+| Partition utilization        | 63.2% of its area less   | final layout, run 34          |
 |                              | the memories (target 62% |                               |
 |                              | +-2)                     |                               |
 +------------------------------+--------------------------+-------------------------------+
-| Top-logic utilization        | 59.0% overall (target    | final layout, run 33          |
+| Top-logic utilization        | 59.0% overall (target    | final layout, run 34          |
 |                              | 60% +-2)                 |                               |
 +------------------------------+--------------------------+-------------------------------+
 | West channel                 | 39.9 um (limit 40 um)    | floorplan, run 26             |

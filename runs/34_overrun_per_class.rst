@@ -155,6 +155,26 @@ The sign-off lines::
    SIGNOFF PASS rp3a_link: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
    SIGNOFF PASS rp3a_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+``make handoff`` and ``make handoff-readback`` then ran in the same clone:
+33 files (705 MiB), and the top's slow and fast views agree with flat timing
+within 38 ps at every judged port (``scan_in[24]`` setup at the slow corner,
++2.869 ns against +2.907 ns), 0 failures.
+
+``make signoff SIGNOFF_ARGS="--release -j 11"`` ran from a clean clone of
+commit e752e91 (this record's first commit, with ``runs/signoff.csv``), from
+04:41 to 05:15 UTC. It rebuilt the same layouts (the final DEF of each level
+byte for byte that of the recording run) and both levels passed with the
+recorded figures::
+
+   SIGNOFF PASS rp3a_link: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS rp3a_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+A ``make ci`` from a clean clone of commit b0cb409 with an empty ``HOME``
+passed 20 steps and failed the last, ``idle-power``, whose simulator build
+stopped with "No space left on device": build folders of earlier runs had
+filled the disk. After they were removed, ``make idle-power`` passed in the
+same build folder (5.61%).
+
 Placement (``make check-placed``): partition setup -0.08 ns (TNS -2.97 ns)
 and 3 tracks of overflow in the router's last line, both listed; top +0.84
 ns and 1 track, listed. The final congestion report before detailed routing

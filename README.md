@@ -14,7 +14,7 @@ quad SerDes PHY (`serdes_phy`, 750 x 600 um). The design contains 24 SRAMs.
 
 ![Routed top level](runs/rp3a_top_route.png)
 
-The picture shows the routed top of run 33 (commit 7086744).
+The picture shows the routed top of run 34 (commit b0cb409).
 
 The datasheet is `doc/specification.rst`, the port and register reference
 `doc/interface.rst`, and the review table `doc/design_review.rst`.
@@ -32,64 +32,65 @@ of release 1.0 (run 31): the slot choice for the baseband's almost-full
 classes, no wait on a link before its first frame start, the hunt for group
 sync and the count of its loss, a slot rule read whole, slot 0 ready after a
 load to any preset word (2ab3d92, b4f92c9), and a register access handed
-over whole or not at all across a reset of one side (da3dccc). The last two
-changed the slot choice and the hunt again (run 33): a slot without a
-matching rule takes the highest non-empty class, and an almost-full class
-goes ahead of it only after an overrun of that class, which then keeps every
-other slot at least (300d43f); the hunt keeps its two oldest unchecked idle
-bytes, so no later idle byte displaces a kept one (3a73354). The partition
-keeps its frozen height as well as its width (7086744), and the outline is
-that of run 28: die 7.726 mm2 against the goal of at most 7.75 mm2.
+over whole or not at all across a reset of one side (da3dccc). The hunt
+keeps its two oldest unchecked idle bytes, so no later idle byte displaces a
+kept one (3a73354, run 33). A slot without a matching rule takes the highest
+non-empty class, and an almost-full class goes ahead of it only while that
+class has an overrun; each class keeps its own overrun, so the overloaded
+class keeps every other slot that it competes for and slots of other classes
+do not end it (300d43f, run 33; d68de50, run 34). In the partition's layout
+neighbouring registers share their reset tie cells (b0cb409), and the
+outline is that of run 28: die 7.726 mm2 against the goal of at most 7.75
+mm2.
 
 Release 1.0 is commit b8233d1 (run 30). The layout of this repository is that
-of run 33, built from commit 7086744, and the commits after it change the
-reference model, the bench, a make target outside CI, the pending list and
-documents only. One `make signoff
-SIGNOFF_ARGS="--record -j 11"` call in a clean clone of commit c29e439
-rebuilt the same layouts (the same DEF at both levels) and judged them: both
-levels have `SIGNOFF PASS`, the partition with 28 checks and the top with
-30, and `runs/signoff.csv` holds their figures. Release runs
-(`SIGNOFF_ARGS=--release`) from a clean clone of commit 31bc8ec passed at
-both levels with the same figures (29 and 31 checks, the record included).
-The project's checks passed
-on the same layouts, the final netlists of both levels were proved equal to
-their RTL, and the hand-off views were built and read back in the same
-clone.
+of run 34, built from commit b0cb409, and the commits after it change the
+pending list, records and documents only. One `make signoff
+SIGNOFF_ARGS="--record -j 11"` call in a clean clone of commit b0cb409
+built the layouts and judged them: both levels have `SIGNOFF PASS`, the
+partition with 28 checks and the top with 30, and `runs/signoff.csv`
+holds their figures. Release runs (`SIGNOFF_ARGS=--release`) from a clean
+clone of commit e752e91 rebuilt the same layouts (the same DEF at both
+levels) and passed at both levels with the recorded figures (29 and 31
+checks, the record included). The project's checks passed on the same
+layouts, the final netlists of both levels were proved equal to their RTL,
+and the hand-off views were built and read back in the clone of the
+recording run.
 
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
-| `rp3a_link` | 18,539 cells (sign-off count) | 1,100.16 x 1,092.42 um, 63.8% utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 33) | `SIGNOFF PASS` from c29e439 (run 33): 28 checks, the kit's extra DRC rules included |
-| `rp3a_top` | 51,167 cells of its own logic, 125,323 with the four partitions (sign-off count) | 3,173.76 x 2,434.32 um, 59.0% top-logic utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 33) | `SIGNOFF PASS` from c29e439 (run 33): 30 checks; the kit's extra DRC rules passed in a drc-only run (run 33) |
+| `rp3a_link` | 18,652 cells (sign-off count) | 1,100.16 x 1,092.42 um, 63.2% utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 34) | `SIGNOFF PASS` from b0cb409 (run 34): 28 checks, the kit's extra DRC rules included |
+| `rp3a_top` | 51,058 cells of its own logic, 125,666 with the four partitions (sign-off count) | 3,173.76 x 2,434.32 um, 59.0% top-logic utilization, 1 track of overflow with free tracks at the global route before detailed routing (listed), 0 router DRC (run 34) | `SIGNOFF PASS` from b0cb409 (run 34): 30 checks; the kit's extra DRC rules in a drc-only run on this GDS not finished at this commit |
 
 ## Targets against measured results
 
-Figures are from run 33: one `make signoff` call in a clean clone of commit
-c29e439, with the project's checks on the final layouts of commit
-7086744 and the whole sign-off runs of both levels.
+Figures are from run 34: one `make signoff` call in a clean clone of commit
+b0cb409, with the project's checks on the final layouts and the whole
+sign-off runs of both levels.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock at the slow corner | 150 MHz (6.667 ns) | partition +0.208 ns, top +0.536 ns (sign-off); +0.221 ns flat across both levels |
-| Hold, every mode and corner | 0 ns | partition +0.068 ns, top +0.101 ns on an input port's budgeted path (sign-off); +0.092 ns flat across both levels |
-| PHY receive and transmit pins | setup and hold met | receive hold +0.449 ns, transmit hold +0.477 ns, setup 2.908 ns or more, flat |
+| Core clock at the slow corner | 150 MHz (6.667 ns) | partition +0.400 ns, top +0.754 ns (sign-off); +0.392 ns flat across both levels |
+| Hold, every mode and corner | 0 ns | partition +0.098 ns, top +0.050 ns on an input port's budgeted path (sign-off); +0.072 ns flat across both levels |
+| PHY receive and transmit pins | setup and hold met | receive hold +0.322 ns, transmit hold +0.479 ns, setup 2.926 ns or more, flat |
 | Sustained throughput, four links at 4x | 9.31 cycles a message | 9.3006 |
 | Frame-timing latency | 12 core cycles | 10 |
 | Crossbar latency | 9 core cycles | 7 link to link and 5 link to baseband without contention (`multicast` run); 8 in the workload, with contention |
 | Die | at most 7.75 mm2 (goal) | 7.726 mm2, 3,173.76 x 2,434.32 um, 1.304:1, PHY centred south |
-| Partition utilization | 62% (+-2) | 63.8% of its area less the memories |
+| Partition utilization | 62% (+-2) | 63.2% of its area less the memories |
 | Top-logic utilization | 60% (+-2) | 59.0% overall |
 | Channels between partitions | 40 um | 39.9 um (west channel); wider gaps hold top logic |
-| Global route | no overflow | none in either level's final congestion report before detailed routing; after placement the partition's router keeps 2 tracks and the top's final report 1 (listed) |
-| Scan chains | 1,000 registers | partition 8 chains of at most 464, top 16 of at most 861, every chain flushed |
-| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.113% VDD, 0.129% VSS; top 0.227% VDD, 0.235% VSS |
-| Idle power | 15% of full load | 5.37% of the workload's standard-cell power |
+| Global route | no overflow | partition none before detailed routing; top 1 track on Metal5 at the global route before detailed routing, where the adjusted capacity is exceeded with free tracks left (listed); after placement the routers' last lines keep 3 tracks in the partition and 1 in the top (listed) |
+| Scan chains | 1,000 registers | partition 8 chains of at most 465, top 16 of at most 861, every chain flushed |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.124% VDD, 0.091% VSS; top 0.228% VDD, 0.235% VSS |
+| Idle power | 15% of full load | 5.61% of the workload's standard-cell power |
 | Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
-| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules in its whole run and 862 with the extra ones in a drc-only run (`make drc-extra-top`), which passed, with 2 Metal4 area markers in the deck's log inside partition outlines, where the check takes the partition as a black box (run 33); LVS clean at both |
-| Coverage | 90% of lines and branches | partition 99.5% / 98.7%, top 98.9% / 98.4% |
-| Mutants | 85% of 30, 70% of 20 | partition 96.7% / 90.0%; top 90.0% / 80.0% |
+| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules in its whole run, no marker; the drc-only run with the extra ones (`make drc-extra-top`) on the run-34 GDS had not finished at this commit (on run 33's GDS it passed 862 rules); LVS clean at both |
+| Coverage | 90% of lines and branches | partition 99.5% / 98.8%, top 98.9% / 98.4% |
+| Mutants | 85% of 30, 70% of 20 | partition 96.7% / 90.0%; top 90.0% / 85.0% |
 | Equivalence of the final netlist with the RTL | proved | both levels (`make eq`) |
 | PHY word clock | asynchronous to the core | not met: must be locked to `core_clk` at 64:125 (listed) |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` at both levels (run 33) |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` at both levels (run 34) |
 
 Flat timing, the scan flush, idle power, the reset checks and the
 equivalence proofs are the project's own checks (`make flat-timing`, `make
@@ -111,22 +112,22 @@ figure. The main open items are listed below.
   word clock; no layout carries an offset without loss.
 - Group sync comes a group late when the first idle byte of a pair follows
   two unchecked idle bytes within 400 bytes: the hunt keeps its two oldest
-  (specification, section 1.4). `hunt_crowded`, outside the sign-off list,
-  runs two such cases and fails. Pairing every idle byte with the one 400
-  bytes before it needs 400 registers a partition, which made the partition
-  64 um taller and the die larger than its goal (run 33).
+  (specification, section 1.4), and that group's 21 messages are lost.
+  `hunt_crowded`, outside the sign-off list, runs 26 such cases and fails
+  on all of them. Pairing every idle byte with the one 400 bytes before it
+  needs 400 registers a partition; built behind its own clock gate it passed
+  every case, but put the partition at 68.0% of its area against 62% +-2 at
+  the fixed outline (run 34).
 - A class that the baseband itself fills to 16 entries or more drops the
   link messages for it at the link limit (specification, section 10, rule
   b); the fabric should not send a link more of a class that links also use
   than the link carries.
-- Surviving mutants of run 33: partition 10, control 98 and 109; top 14, 15
-  and 29, control 91, 97, 98 and 104. None has a test. Each was read against
+- Surviving mutants of run 34: partition 10, control 98 and 108; top 14, 15
+  and 29, control 96, 97 and 103. None has a test. Each was read against
   the RTL and the specification: they change no output, change a signal that
-  no top port shows, change a choice that the specification leaves open, or
-  (top 91) keep the overloaded class within its bound at the sign-off's
-  seed, where the overload check catches it at seeds 2, 5 and 6 (run 33
-  gives the reason for each). These readings were not proved.
-- The sign-off's RTL comparison proves 1,644 of the partition's 3,202
+  no top port shows, or change a choice that the specification leaves open
+  (run 34 gives the reason for each). These readings were not proved.
+- The sign-off's RTL comparison proves 1,655 of the partition's 3,213
   registers outright; 1,558 of its compare points, behind the 48 registers it
   cannot pair, rest on 20,000 random cycles. `make eq` proves the final
   netlist in full.
@@ -134,18 +135,19 @@ figure. The main open items are listed below.
   share exceeds them at the four placements, and per-family budgets would
   cover them. Flat timing passes every boundary path (runs/port_budgets.rst,
   section 6).
-- After placement the partition's router keeps 2 tracks of overflow in its
-  last line and its setup slack is -0.09 ns, and the top's final report keeps
-  1 track. Neither level has any overflow in the final report before
-  detailed routing, and the clock-tree stage repairs the slack.
+- After placement the partition's router keeps 3 tracks of overflow in its
+  last line and its setup slack is -0.08 ns, and the top's router keeps 1
+  track in its last line; the clock-tree stage repairs the slack. The
+  partition has no overflow before detailed routing. The top's global route
+  before detailed routing keeps 1 track on Metal5 beside the corridor (2
+  in run 33), over the adjusted capacity with free tracks left; the router
+  closes it with no violation.
 - Sign-off runs each test at one seed. `frames` passes at seeds 1 to 40
-  since run 32; the other tests were run at seeds 1 to 3, `multicast` and
-  `enable` at seeds 1 to 6 in run 33.
+  since run 32; the other tests were run at seeds 1 and 2 and `multicast` at
+  seeds 1 to 10 in run 34.
 - The DRC of the top notes that density was not checked, and treats the
   partition as a black box taken from its own passing run. The drc-only run
-  with the extra rules counts 2 Metal4 area markers inside two partitions'
-  outlines, on pads that measure 0.1449 um2 in the merged GDS against 0.144
-  um2 (run 33).
+  with the extra rules had not finished on the run-34 GDS at this commit.
 
 ## Building and testing
 
