@@ -55,7 +55,8 @@ With the first version, seed 1 gave class 5 264 of 614 shared slots and
 seeds 4, 9 and 10 gave it 24, 0 and 0, and the share check failed. A copy that
 sends any almost-full class first loses 980 of 1,456 stream messages and
 fails the stream check. The earlier overload and stream checks pass as before,
-and all fourteen sign-off tests pass at seeds 1 and 2.
+and all fourteen sign-off tests pass at seeds 1 to 5 on the RTL of commit
+d68de50 with this bench.
 
 Partition area
 --------------
@@ -173,7 +174,9 @@ A ``make ci`` from a clean clone of commit b0cb409 with an empty ``HOME``
 passed 20 steps and failed the last, ``idle-power``, whose simulator build
 stopped with "No space left on device": build folders of earlier runs had
 filled the disk. After they were removed, ``make idle-power`` passed in the
-same build folder (5.61%).
+same build folder (5.61%). ``make ci`` from a clean clone of commit 8edb33b
+(the documents of this run) with an empty ``HOME`` then passed 21 of 21 steps
+in 1,759 s, beside the drc-only run below.
 
 Placement (``make check-placed``): partition setup -0.08 ns (TNS -2.97 ns)
 and 3 tracks of overflow in the router's last line, both listed; top +0.84
@@ -239,6 +242,7 @@ Weaknesses of the new checks
 Not run
 -------
 
-- The bench at other seeds than those named above. The reasons for the
-  survivors were not proved.
+- The bench at other seeds than those named above (all fourteen tests at
+  seeds 1 to 5, ``multicast`` at 1 to 10). The reasons for the survivors
+  were not proved.
 - The message-register form of the exact hunt was not built.

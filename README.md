@@ -143,7 +143,7 @@ figure. The main open items are listed below.
   in run 33), over the adjusted capacity with free tracks left; the router
   closes it with no violation.
 - Sign-off runs each test at one seed. `frames` passes at seeds 1 to 40
-  since run 32; the other tests were run at seeds 1 and 2 and `multicast` at
+  since run 32; the other tests were run at seeds 1 to 5 and `multicast` at
   seeds 1 to 10 in run 34.
 - The DRC of the top notes that density was not checked, and treats the
   partition as a black box taken from its own passing run. The drc-only run
@@ -163,8 +163,9 @@ level's final netlist against its RTL, the check of the final layouts, the
 scan flush, flat timing, the two four-state reset checks and the idle power
 check. It ends with a line
 `N passed, N failed`. From a clean clone with an empty `HOME` it took
-25 to 27 minutes on the project's machine (run 33: 21 of 21 steps at c29e439
-and at e0e9067). Other targets:
+25 to 30 minutes on the project's machine (run 34: 21 of 21 steps at
+8edb33b in 1,759 s, beside the drc-only run of the extra DRC rules). Other
+targets:
 
 | Target | What it does |
 |---|---|
