@@ -97,7 +97,7 @@ equivalence proofs are the project's own checks (`make flat-timing`, `make
 scan`, `make idle-power`, `make reset-x`, `make reset-x-netlist`, `make eq`);
 `make reset-race` runs in CI. The hand-off views of both levels were built
 and read back in the same clone (`make handoff`, `make handoff-readback`):
-the top's views agree with flat timing within 18 ps at every
+the top's views agree with flat timing within 38 ps at every
 judged port, and each Liberty view holds exactly one corner.
 
 ## Open items
