@@ -459,8 +459,10 @@ checks, the record included).
 
 The top's whole run leaves out the kit's extra DRC rules, as a release of
 over 10,000 cells does. A drc-only run with them (``make drc-extra-top``, a
-time-out patience of 4 and two jobs) on the top's GDS of run 34 had not
-finished at this revision; on the GDS of run 33 it passed 862 rules.
+time-out patience of 4 and two jobs) on the top's GDS of run 34 passed 862
+rules in 10,296 s, and its deck log counts no error of the maximal rule set.
+The check takes the partitions as black boxes, and the partition's own run
+with the same rules has no marker.
 
 The items below are not signed off at the top.
 

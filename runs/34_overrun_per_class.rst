@@ -178,6 +178,17 @@ same build folder (5.61%). ``make ci`` from a clean clone of commit 8edb33b
 (the documents of this run) with an empty ``HOME`` then passed 21 of 21 steps
 in 1,759 s, beside the drc-only run below.
 
+``make drc-extra-top`` (patience 4, two jobs) ran the kit's extra rules on
+the top's GDS of the recording run from 04:11 to 07:03 UTC. It passed::
+
+   PASS  drc          3 of 3 items passed, 10296 s
+
+Its deck log ends with "Number of DRC errors for maximum rule set: 0"; the
+two Metal4 area markers inside partition outlines that run 33's log counted
+are not there. Density was not checked. The disk of the machine filled up
+while this run was in its first half, which stopped the CI run above; the
+run's reports written before and after that time were read and are whole.
+
 Placement (``make check-placed``): partition setup -0.08 ns (TNS -2.97 ns)
 and 3 tracks of overflow in the router's last line, both listed; top +0.84
 ns and 1 track, listed. The final congestion report before detailed routing

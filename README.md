@@ -60,7 +60,7 @@ recording run.
 | Level | Synthesis | Layout | Whole sign-off run |
 |---|---|---|---|
 | `rp3a_link` | 18,652 cells (sign-off count) | 1,100.16 x 1,092.42 um, 63.2% utilization, no overflow in the final congestion report before detailed routing, 0 router DRC (run 34) | `SIGNOFF PASS` from b0cb409 (run 34): 28 checks, the kit's extra DRC rules included |
-| `rp3a_top` | 51,058 cells of its own logic, 125,666 with the four partitions (sign-off count) | 3,173.76 x 2,434.32 um, 59.0% top-logic utilization, 1 track of overflow with free tracks at the global route before detailed routing (listed), 0 router DRC (run 34) | `SIGNOFF PASS` from b0cb409 (run 34): 30 checks; the kit's extra DRC rules in a drc-only run on this GDS not finished at this commit |
+| `rp3a_top` | 51,058 cells of its own logic, 125,666 with the four partitions (sign-off count) | 3,173.76 x 2,434.32 um, 59.0% top-logic utilization, 1 track of overflow with free tracks at the global route before detailed routing (listed), 0 router DRC (run 34) | `SIGNOFF PASS` from b0cb409 (run 34): 30 checks; the kit's extra DRC rules passed in a drc-only run (run 34) |
 
 ## Targets against measured results
 
@@ -85,7 +85,7 @@ sign-off runs of both levels.
 | Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.124% VDD, 0.091% VSS; top 0.228% VDD, 0.235% VSS |
 | Idle power | 15% of full load | 5.61% of the workload's standard-cell power |
 | Control outputs after reset | none unknown | 12 of 12 known on the RTL and on the final netlists |
-| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules in its whole run, no marker; the drc-only run with the extra ones (`make drc-extra-top`) on the run-34 GDS had not finished at this commit (on run 33's GDS it passed 862 rules); LVS clean at both |
+| DRC and LVS | no marker | partition: 862 rules with the extra ones, no marker; top: 590 rules in its whole run and 862 with the extra ones in a drc-only run (`make drc-extra-top`), no marker, and none in the deck's log (run 34); LVS clean at both |
 | Coverage | 90% of lines and branches | partition 99.5% / 98.8%, top 98.9% / 98.4% |
 | Mutants | 85% of 30, 70% of 20 | partition 96.7% / 90.0%; top 90.0% / 85.0% |
 | Equivalence of the final netlist with the RTL | proved | both levels (`make eq`) |
@@ -146,8 +146,7 @@ figure. The main open items are listed below.
   since run 32; the other tests were run at seeds 1 to 5 and `multicast` at
   seeds 1 to 10 in run 34.
 - The DRC of the top notes that density was not checked, and treats the
-  partition as a black box taken from its own passing run. The drc-only run
-  with the extra rules had not finished on the run-34 GDS at this commit.
+  partition as a black box taken from its own passing run.
 
 ## Building and testing
 
